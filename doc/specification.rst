@@ -1,0 +1,1022 @@
+=========================
+Qujing-PMI specification
+=========================
+
+Qujing-PMI selects the transmission rank and the Type I single-panel
+precoder (PMI) of every subband of a CSI report in the 5G NR modem. It is
+one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and
+about 50,000 placed cells. The channel estimator sends up to 20 Gram
+matrices a report (19 subbands and the wideband) on a 128-bit stream, and
+the block returns one 64-bit result word a matrix to the CSI report
+encoder. Ports, registers, protocols and resets are specified in the
+Qujing-PMI interface specification.
+
+The reference model ``model/qujing_model.py`` implements every formula of
+this document bit for bit. Its exhaustive search is the golden result
+against which the testbench checks the block.
+
+Function
+========
+
+Codebook
+--------
+
+The codebook is Type I single panel for 8 CSI-RS ports with
+(N1, N2) = (4, 1), (O1, O2) = (4, 1) and codebook mode 1 (3GPP TS 38.214,
+section 5.2.2.2.1). There are 16 beams. Element ``c`` (0 to 3) of beam
+``l`` is ``v(l, c) = exp(j 2 pi l c / 16)``, and a layer is a beam with a
+co-phase ``phi = j^n`` on the second polarization, so that its column is
+``w = [v; phi v]``. A layer is written (beam, co-phase index). Beam sums
+are taken modulo 16 and co-phase sums modulo 4.
+
+.. list-table:: Precoders
+   :header-rows: 1
+   :widths: 8 46 10 12 10 14
+
+   * - rank
+     - layers
+     - i11 = l
+     - i13
+     - i2 = n
+     - precoders
+   * - 1
+     - (l, n)
+     - 0 to 15
+     - 0
+     - 0 to 3
+     - 64
+   * - 2
+     - (l, n), (l + 4 i13, n + 2)
+     - 0 to 15
+     - 0 to 3
+     - 0 to 1
+     - 128
+   * - 3
+     - (l, n), (l', n), (l, n + 2) with l' = l + 4 (i13 + 1)
+     - 0 to 15
+     - 0 to 2
+     - 0 to 1
+     - 96
+   * - 4
+     - (l, n), (l', n), (l, n + 2), (l', n + 2)
+     - 0 to 15
+     - 0 to 2
+     - 0 to 1
+     - 96
+
+Every beam of a precoder lies in the orthogonal group ``g = l mod 4``. The
+normalization of the standard is left out because it only scales the SNR
+of each rank, which a register sets.
+
+The subset mask permits beam ``b`` when its bit ``b`` is 1, and a precoder
+is permitted when all of its beams are. Ranks above the rank limit are not
+searched. When no precoder is permitted (a mask of 0), the result word is
+marked not valid.
+
+Capacity and result
+-------------------
+
+For a Gram matrix ``G`` and a precoder ``W`` of rank ``r`` the block forms
+``A = I + rho_r W^H G W``, factors it as ``L D L^H`` with ``L`` unit lower
+triangular, and scores the precoder with the capacity
+``C = sum_k log2(d_k)``. All of it is in the fixed-point arithmetic of the
+section Arithmetic, where ``rho_r`` is ``R_r / 2^28`` for the SNR scale
+register ``R_r`` of rank ``r``.
+
+The result of a matrix is the best permitted precoder in the following
+order. Candidate X is better than candidate B when ``C_X > C_B``, or when
+the capacities are equal and X has the lower rank, or when capacity and
+rank are equal and X has the lower key ``16 l + 4 i13 + n`` (i13 is 0 at
+rank 1). This is a total order, so the result does not depend on the order
+in which the search visits the candidates.
+
+Search tree
+-----------
+
+Each rank is searched as a tree of its own, because ``rho_r`` differs
+between ranks. Level ``k`` of the tree fixes layer ``k``. The level-1
+candidates (l, n) of every rank are scored from the beam-gain table, which
+a pre-pass fills, so they need no projection. Level 2 chooses i13. A
+candidate of level 2 or 3 has a single child, because layers 3 and 4 repeat
+the beams of layers 1 and 2 with the co-phase ``n + 2``.
+
+A node is one use of the projection array. The pre-pass projects all 16
+beams of every matrix whose mask is not 0, and every tree candidate of
+level 2 or more is one node. A child whose beam is not permitted is never generated.
+
+.. list-table:: Candidates and nodes of one matrix, full mask, rank limit 4
+   :header-rows: 1
+
+   * - tree
+     - level 1
+     - level 2
+     - level 3
+     - level 4
+     - nodes
+   * - pre-pass
+     - 
+     - 
+     - 
+     - 
+     - 16
+   * - rank 1
+     - 64
+     - 
+     - 
+     - 
+     - 0
+   * - rank 2
+     - 32
+     - 128
+     - 
+     - 
+     - 128
+   * - rank 3
+     - 32
+     - 96
+     - 96
+     - 
+     - 192
+   * - rank 4
+     - 32
+     - 96
+     - 96
+     - 96
+     - 288
+   * - total
+     - 
+     - 
+     - 
+     - 
+     - 624
+
+With pruning disabled the node count of a matrix is exactly
+``N = 16 + P2 + 2 P3 + 3 P4``, where ``P_r`` is the number of permitted
+precoders of rank ``r`` (0 above the rank limit). It depends on the mask
+and the rank limit only. With a mask of 0 the pre-pass is skipped and
+``N = 0``.
+
+Pruning
+-------
+
+After the pre-pass the block holds, for every orthogonal group ``g`` and
+co-phase ``c``, the largest gain of a permitted beam,
+``Gmax[g][c] = max gain[b][c]`` over permitted ``b`` with ``b mod 4 = g``
+(0 when there is none). From it each rank has the table
+``TB_r[g][c] = log2q(4096 + floor(R_r Gmax[g][c] / 2^16))``. A candidate
+of rank ``r`` at level ``k < r`` in group ``g`` has the bound
+``C_k + sum TB_r[g][c_m]`` over its remaining layers ``m = k + 1 .. r``,
+where ``C_k`` is its partial capacity and ``c_m`` the co-phase that the
+codebook fixes for layer ``m``.
+
+A candidate below the leaves is dropped when its bound is strictly below
+the capacity of the best result so far. The test is made when the bound is
+formed and again when the candidate leaves the stack. Leaves are never
+dropped, and they update the best result. The prune disable bit of the
+CONTROL register turns both tests off.
+
+Pruning never changes the result. Each later diagonal satisfies
+``d_m <= A_mm <= 4096 + floor(R_r Gmax / 2^16)`` and ``log2q`` is monotone,
+so no descendant of a candidate can score above its bound. A descendant
+whose capacity equals the best one can still win by the tie rule, which is
+why only a bound strictly below the best prunes.
+
+With pruning on, the number of nodes depends on the visiting order, and
+only the results are specified. The node field of a result word is then
+at most the unpruned count ``N``.
+
+Search order
+------------
+
+The result does not depend on the search order. The order below is the one
+that the search control implements, and the node counts with pruning on
+follow from it. A matrix is started once all of its beats are in the Gram
+store, and its search has three phases.
+
+#. Pre-pass. Beams 0 to 15 are projected in order (16 nodes). The pre-pass
+   is skipped when the mask is 0.
+#. Bulk phase. One item a cycle goes through the factor unit, with no use
+   of the array: the bound tables ``TB_r[g][c]`` for ranks 2 to the rank
+   limit, then the rank-1 leaves (``l`` ascending over permitted beams,
+   ``n`` from 0 to 3), then the level-1 candidates for ranks from the rank
+   limit down to 2, ``l`` from 15 down to 0 and ``n`` from 1 down to 0.
+   Each level-1 candidate is scored, bounded and pruned against the running
+   best, and pushed onto the stack if it is kept.
+#. Tree. The top of the stack is popped whenever the pop engine is free.
+   Its bound is checked again, its children are generated (i13 ascending at
+   level 1, over permitted child beams only, and the single child at levels
+   2 and 3), its context is loaded, and the children are issued to the array
+   back to back. A child below the leaves is pushed if its bound survives,
+   and a leaf updates the running best. Pushes have the stack port before
+   pops, and up to four parents can have children in flight.
+
+The first parent popped is therefore (rank 2, l = 0, n = 0). After it, the
+order depends on which pushes arrive before each pop. The matrix ends when
+the stack is empty and no node is in flight, and its result word is then
+written.
+
+The array idles during the bulk phase (about 200 cycles), while the
+context of a parent is loaded when no other parent has children ready, and
+while the last nodes of a matrix drain (about 60 cycles). Together these
+add about 290 cycles to every matrix.
+
+Arithmetic
+==========
+
+All values are integers. ``floor(x / 2^n)`` is an arithmetic right shift,
+applied to the real and the imaginary part separately after the exact sum.
+Complex elements are ``re + j im``.
+
+Beam coefficients
+-----------------
+
+The coefficients are Q1.14, 16-bit signed:
+``v(l, c) = CS[(l c) mod 16] + j SN[(l c) mod 16]`` with
+``CS[k] = round(16384 cos(2 pi k / 16))`` and
+``SN[k] = round(16384 sin(2 pi k / 16))``.
+
+.. list-table:: Coefficient table
+   :header-rows: 1
+
+   * - k
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - CS[k]
+     - 16384
+     - 15137
+     - 11585
+     - 6270
+     - 0
+     - -6270
+     - -11585
+     - -15137
+   * - SN[k]
+     - 0
+     - 6270
+     - 11585
+     - 15137
+     - 16384
+     - 15137
+     - 11585
+     - 6270
+
+For k of 8 to 15, ``CS[k] = -CS[k - 8]`` and ``SN[k] = -SN[k - 8]``.
+
+Projection and pre-pass
+-----------------------
+
+The Gram matrix is used exactly as received, with no Hermitian check. The
+projection of beam ``l`` is, for rows ``i`` of 0 to 7,
+
+.. math::
+
+   a_i = \left\lfloor \frac{\sum_{c=0}^{3} G_{i,c}\, v(l,c)}{2^{14}} \right\rfloor ,\qquad
+   b_i = \left\lfloor \frac{\sum_{c=0}^{3} G_{i,c+4}\, v(l,c)}{2^{14}} \right\rfloor
+
+so that ``G w = a + phi b``. The pre-pass forms, with sums over ``i`` of
+0 to 3,
+
+.. math::
+
+   X = \left\lfloor \frac{\sum \overline{v(l,i)}\, a_i}{2^{14}} \right\rfloor ,\quad
+   Y = \left\lfloor \frac{\sum \overline{v(l,i)}\, b_i}{2^{14}} \right\rfloor ,\quad
+   Z = \left\lfloor \frac{\sum \overline{v(l,i)}\, a_{i+4}}{2^{14}} \right\rfloor ,\quad
+   U = \left\lfloor \frac{\sum \overline{v(l,i)}\, b_{i+4}}{2^{14}} \right\rfloor
+
+and the four co-phase gains ``w^H G w``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - n
+     - g_n
+   * - 0
+     - Re X + Re U + Re Y + Re Z
+   * - 1
+     - Re X + Re U - Im Y + Im Z
+   * - 2
+     - Re X + Re U - Re Y - Re Z
+   * - 3
+     - Re X + Re U + Im Y - Im Z
+
+The stored gain is ``gain[l][n] = min(max(g_n, 0), 2^24 - 1)``. Because
+``|g_n| <= 2^23`` for any input, only the clamp at 0 can act.
+
+Cross terms
+-----------
+
+A node of level ``k`` projects the beam ``l_k`` of its new layer and forms,
+against every earlier layer ``j`` (beam ``l_j``, co-phase ``c_j``), the cross
+term ``s_kj = w_j^H G w_k``:
+
+.. math::
+
+   p_i = a_i + j^{c_k} b_i ,\quad
+   P = \left\lfloor \frac{\sum_{i<4} \overline{v(l_j,i)}\, p_i}{2^{14}} \right\rfloor ,\quad
+   Q = \left\lfloor \frac{\sum_{i<4} \overline{v(l_j,i)}\, p_{i+4}}{2^{14}} \right\rfloor ,\quad
+   s_{kj} = P + \overline{j^{c_j}}\, Q
+
+``p_i`` and ``s_kj`` are exact.
+
+Factor update
+-------------
+
+The factor is kept in Q.12 (1.0 is 4096). ``R_r`` is the 16-bit SNR scale
+of rank ``r``.
+
+.. math::
+
+   A_{kk} = 4096 + \left\lfloor \frac{R_r\, \mathrm{gain}[l_k][c_k]}{2^{16}} \right\rfloor ,\qquad
+   A_{kj} = \left\lfloor \frac{R_r\, s_{kj}}{2^{16}} \right\rfloor
+
+Layer 1 has ``d_1 = A_11``. For a later layer ``k`` and ``j`` from 1 to
+``k - 1`` in turn:
+
+.. math::
+
+   u_{kj} &= \mathrm{sat}_{27}\!\left( A_{kj} - \sum_{m<j}
+            \left\lfloor \frac{u_{km}\, \overline{l_{jm}}}{2^{16}} \right\rfloor \right) \\
+   l_{kj} &= \mathrm{sat}_{24}\!\left( \left\lfloor \frac{u_{kj}\, rm_j}{2^{e_j}} \right\rfloor \right) \\
+   t_{kj} &= \left\lfloor \frac{\mathrm{Re}\,u_{kj}\,\mathrm{Re}\,l_{kj} + \mathrm{Im}\,u_{kj}\,\mathrm{Im}\,l_{kj}}{2^{16}} \right\rfloor \\
+   d_k &= \max\!\left( A_{kk} - \sum_{j<k} t_{kj},\ 4096 \right)
+
+``sat_n`` clamps each part to the n-bit signed range. The product
+``u conj(l)`` is formed as ``re = u.re l.re + u.im l.im`` and
+``im = u.im l.re - u.re l.im`` before the shift. ``l_kj`` is Q.16, and
+``t_kj`` is never negative.
+
+The reciprocal of ``d`` (always 4096 or more) is the pair ``(e, rm)``:
+``e = floor(log2 d)``, ``m = d >> (e - 15)`` when ``e >= 15`` and
+``m = d << (15 - e)`` otherwise, and ``rm = floor(2^31 / m)``, which needs
+17 bits. Then ``1/d`` is about ``rm 2^(-16-e)``, so a Q.12 numerator over
+``d`` in Q.16 is ``floor(u rm / 2^e)``.
+
+Logarithm
+---------
+
+For ``x >= 4096``, ``log2q(x)`` is ``log2(x / 4096)`` in Q.12. With
+``e = floor(log2 x)``, ``f`` the 12 bits below the leading one,
+``t = f[11:6]`` and ``s = f[5:0]``:
+
+.. math::
+
+   \mathrm{log2q}(x) = 4096 (e - 12) + LT[t] +
+      \left\lfloor \frac{(LT[t+1] - LT[t])\, s}{64} \right\rfloor
+
+with ``LT[t] = round(4096 log2(1 + t/64))`` for ``t`` of 0 to 64, rounded
+half up (no entry lies within 0.009 of a half):
+
+.. code-block:: text
+
+   t  0..12    0   92  182  271  358  445  530  613  696  778  858  937 1016
+   t 13..25 1093 1169 1244 1319 1392 1465 1536 1607 1677 1746 1814 1882 1949
+   t 26..38 2015 2080 2145 2208 2272 2334 2396 2457 2518 2578 2637 2696 2754
+   t 39..51 2812 2869 2926 2982 3037 3092 3146 3200 3254 3307 3359 3412 3463
+   t 52..64 3514 3565 3615 3665 3715 3764 3812 3861 3908 3956 4003 4050 4096
+
+``log2q`` is monotone non-decreasing, which makes the bound exact. The
+capacity of a candidate is ``C = sum_k log2q(d_k)``.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - width
+     - note
+   * - Gram element, coefficient
+     - signed, Q1.14 for v
+     - 16 + 16
+     - 
+   * - a_i, b_i
+     - signed
+     - 20 + 20
+     - 
+   * - gain
+     - unsigned
+     - 24
+     - never above 2^23
+   * - s_kj, A_kj
+     - signed
+     - 25 + 25
+     - 
+   * - A_kk, d_k
+     - unsigned Q.12
+     - 24
+     - below 2^23 + 4096
+   * - u_kj
+     - signed Q.12
+     - 27 + 27
+     - saturated
+   * - l_kj
+     - signed Q.16
+     - 24 + 24
+     - saturated
+   * - e, rm
+     - unsigned
+     - 5, 17
+     - e of 12 to 23
+   * - capacity, bound
+     - unsigned Q6.12
+     - 18
+     - at most 180,232, no saturation needed
+
+Result word
+-----------
+
+Each matrix gives one 64-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 4:0
+     - index
+     - matrix index in the report, 0 to 19
+   * - 5
+     - valid
+     - 1 when a precoder was permitted
+   * - 7:6
+     - rank
+     - rank minus 1
+   * - 11:8
+     - i11
+     - beam l
+   * - 13:12
+     - i13
+     - 0 at rank 1
+   * - 15:14
+     - i2
+     - n
+   * - 33:16
+     - capacity
+     - Q6.12
+   * - 49:34
+     - nodes
+     - nodes spent on this matrix, saturating at 65,535
+   * - 63:50
+     - 
+     - 0
+
+A word that is not valid holds the matrix index and zeros elsewhere.
+
+Throughput
+==========
+
+The projection array has ``LANES`` complex multiply-accumulate lanes, 2 to
+6. The default is 2, which is the count nearest 50,000 placed cells (the
+first synthesis gave 59,150 cells at 2 lanes and 72,996 at 4). A pre-pass
+beam takes 80 multiply-accumulates, and a node of level ``k`` takes
+``64 + 8 (k - 1)``, which is 64 for the projection and 8 for each cross
+term. The ideal cost of a node is its multiply-accumulates over
+``LANES``, rounded up.
+
+.. list-table:: Ideal cycles of one node
+   :header-rows: 1
+
+   * - LANES
+     - pre-pass beam
+     - level 2
+     - level 3
+     - level 4
+   * - 2
+     - 40
+     - 36
+     - 40
+     - 44
+   * - 3
+     - 27
+     - 24
+     - 27
+     - 30
+   * - 4
+     - 20
+     - 18
+     - 20
+     - 22
+   * - 5
+     - 16
+     - 15
+     - 16
+     - 18
+   * - 6
+     - 14
+     - 12
+     - 14
+     - 15
+
+.. list-table:: Ideal cycles of one unpruned matrix, full mask, rank limit 4
+   :header-rows: 1
+
+   * - LANES
+     - cycles
+     - cycles a node
+     - 64 / LANES + 4
+     - report of 20 matrices
+   * - 2
+     - 24,064
+     - 38.6
+     - 36.0
+     - 489.6 us
+   * - 3
+     - 16,176
+     - 25.9
+     - 25.3
+     - 329.1 us
+   * - 4
+     - 12,032
+     - 19.3
+     - 20.0
+     - 244.8 us
+   * - 5
+     - 9,856
+     - 15.8
+     - 16.8
+     - 200.5 us
+   * - 6
+     - 8,192
+     - 13.1
+     - 14.7
+     - 166.7 us
+
+For a mask and rank limit the ideal count is
+``16 c_1 + P2 c_2 + P3 (c_2 + c_3) + P4 (c_2 + c_3 + c_4)``, with ``c_1`` the
+pre-pass beam cost and ``c_k`` the cost of a level-k node. At the
+unpruned workload the measured cycles a node, times ``LANES`` and divided
+by ``64 + 4 LANES``, must not exceed 1.10.
+
+The array runs each node in segments that each start on lane 0: the first
+Gram read with its 16 multiply-accumulates, the cross terms or pre-pass
+gains of the previous node (``B``), and the other three reads with 48. A
+node therefore costs ``ceil(16 / LANES) + ceil(48 / LANES) + ceil(B /
+LANES)`` cycles, with ``B`` of 16 for a pre-pass beam and ``8 (k - 1)`` for a
+node of level ``k``. The ``B`` segment of a node runs between the first and
+the later reads of the next node, which hides the latency of the
+accumulators. These costs equal the ideal ones at 2 and 4 lanes and exceed
+them by up to 2 cycles at 3, 5 and 6 lanes.
+
+.. list-table:: Array cycles of one node and of one unpruned matrix
+   :header-rows: 1
+
+   * - LANES
+     - pre-pass beam
+     - level 2
+     - level 3
+     - level 4
+     - unpruned matrix
+   * - 2
+     - 40
+     - 36
+     - 40
+     - 44
+     - 24,064
+   * - 3
+     - 28
+     - 25
+     - 28
+     - 30
+     - 16,704
+   * - 4
+     - 20
+     - 18
+     - 20
+     - 22
+     - 12,032
+   * - 5
+     - 18
+     - 16
+     - 18
+     - 19
+     - 10,688
+   * - 6
+     - 14
+     - 13
+     - 14
+     - 15
+     - 8,512
+
+The whole search adds about 290 cycles a matrix to the array cycles (see
+Search order). With the unpruned workload of 40 matrices and 24,960 nodes,
+the RTL took the following cycles a node, measured from the first pre-pass
+to the last result.
+
+.. list-table:: Measured cost a node, unpruned
+   :header-rows: 1
+
+   * - LANES
+     - cycles a node
+     - ratio to 64 / LANES + 4
+   * - 2
+     - 39.03
+     - 1.084
+   * - 3
+     - 27.23
+     - 1.075
+   * - 4
+     - 19.75
+     - 0.988
+   * - 5
+     - 17.71
+     - 1.054
+   * - 6
+     - 15.29
+     - 1.043
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - function
+   * - Gram ingest
+     - ``gram_ingest``
+     - Writes the 128-bit beats into the eight Gram banks through a
+       four-word buffer a bank, and serves the read port of the array.
+       Array reads have priority.
+   * - projection array
+     - ``projection_array``, ``projection_lane``
+     - ``LANES`` lanes fed by one read of all eight banks. Forms a, b,
+       the pre-pass gains and the cross terms.
+   * - factor and bound
+     - ``cholesky_update``
+     - Holds the beam-gain table and ``Gmax``. Forms ``A``, the new factor
+       row, ``d_k``, ``log2q``, the capacity, the bound and the prune
+       decision exactly 21 cycles after the array's last result of a node,
+       and the reciprocal of a parent when it is popped.
+   * - search control
+     - ``search_control``
+     - Candidate stack, depth-first order, rank limit, subset mask and the
+       running best, compared and updated in one cycle.
+   * - report sequencer
+     - ``report_sequencer``
+     - Opens reports on ``rpt_start``, assigns Gram buffers and report
+       slots, takes the register snapshot and hands jobs to the search.
+   * - report assembly
+     - ``report_assembly``
+     - Writes result words into the report buffer and sends them on the
+       report stream.
+   * - register port
+     - ``register_port``
+     - Registers in the ``reg_clk`` domain, the snapshot and the status
+       crossing.
+
+No child is issued before the bound of its parent is known. The running
+best is compared and updated in one cycle.
+
+Memories
+========
+
+All 16 memories are single-port fakeram macros of the kit, each behind a
+wrapper. A macro cannot read and write in one cycle, and a write replaces
+the word (the kit's behavioural model, which ORs writes, is replaced in
+simulation by a project model). Read data is registered next to the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - memory
+     - macros
+     - wrapper
+     - organization
+   * - Gram store
+     - 8 x ``fakeram_256x64``
+     - ``sram_256x64``
+     - Bank ``i`` holds row ``i``. Address ``{buf, matrix[4:0], w[1:0]}``
+       with buffer A at ``buf = 0`` and B at 1, 80 words used in each.
+   * - beam-gain table
+     - 2 x ``fakeram_256x128``
+     - ``sram_256x128``
+     - Table ``l & 1``, address ``8 matrix + (l >> 1)``, 160 words used in
+       each. Only the report being searched is kept.
+   * - candidate stack
+     - 4 x ``fakeram_256x128``
+     - ``sram_256x128``
+     - One entry a candidate at the same address in all four, last in
+       first out.
+   * - report buffer
+     - 2 x ``fakeram7_128x64``
+     - ``sram_128x64``
+     - Report slot ``s`` uses macro ``s``, address = matrix index.
+
+.. list-table:: Word formats
+   :header-rows: 1
+   :widths: 22 78
+
+   * - memory
+     - word
+   * - Gram bank
+     - ``[31:0]`` column ``2w``, ``[63:32]`` column ``2w + 1``, each as
+       ``{im[15:0], re[15:0]}``.
+   * - beam-gain table
+     - ``{gain3, gain2, gain1, gain0}``, 32 bits each, with the 24-bit
+       gain in the low bits and the rest 0.
+   * - report buffer
+     - The result word.
+
+Candidate stack entry
+---------------------
+
+An entry is 512 bits at one address of the four stack macros, with bits
+``128k + 127 .. 128k`` in macro ``k``. Bits not listed are 0, and a level-1
+entry uses only the fields of macro 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - bits
+     - field
+   * - 1:0
+     - rank minus 1
+   * - 3:2
+     - level of the candidate, 1 to 3
+   * - 7:4
+     - beam l (i11)
+   * - 9:8
+     - i13
+   * - 11:10
+     - n (i2)
+   * - 29:12
+     - partial capacity, Q6.12
+   * - 47:30
+     - bound, Q6.12
+   * - 72:48
+     - ``d`` of the newest factor row, 25 bits
+   * - 77:73, 82:78
+     - ``e_1``, ``e_2``
+   * - 144:128, 161:145
+     - ``rm_1``, ``rm_2``
+   * - 185:162, 209:186
+     - ``l_21``, real and imaginary parts
+   * - 279:256, 303:280
+     - ``l_31``, real and imaginary parts
+   * - 407:384, 431:408
+     - ``l_32``, real and imaginary parts
+
+The entry keeps ``d`` of its newest row rather than its reciprocal. The
+reciprocal is formed (by an exact restoring division) once a popped parent
+survives its bound check, because the bulk phase pushes up to 96 entries
+at one a cycle and a divider at that rate would cost more than it saves.
+
+The stack never holds more than 104 entries. The bulk phase pushes at most
+96 level-1 candidates (32 for each of ranks 2 to 4), and every deeper entry
+is pushed later and so lies above all of them. A level-1 entry is therefore
+popped only when no deeper entry is on the stack, and at most four parents
+are in flight, each with at most 3 children to push. A deeper parent pushes
+at most one child for the entry it removes. The depth is thus at most
+``96 - p + 3 p`` with ``p`` of 4 or fewer, which is 104, well below the
+256 entries of the macros.
+
+Clocks, resets and modes
+========================
+
+``core_clk`` on ``clk_core`` has a period of 1017.25 ps (983.04 MHz, eight
+times the 122.88 Msps NR rate). ``reg_clk`` on ``clk_reg`` has a period of
+16.276 ns (61.44 MHz) and is asynchronous to it. In mode ``shift`` both run
+at 10 ns from their own ports with ``scan_en`` and ``test_mode`` at 1. In
+mode ``func`` both are 0.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own domain. Datapath registers have no reset, and
+control registers take the synchronized reset synchronously, so that every
+flop but the synchronizers and four port flops is a scan flop. The
+crossings between the two domains are four-phase handshakes with two-stage
+synchronizers, and the data they carry is held stable from acknowledge
+until the request falls. Their paths are bounded by a maximum delay of
+1.0 ns.
+
+Every unit has a root clock gate that stops it when it has no work.
+Synthesis adds gates on register banks, so that at least 90% of the flops
+are gated. Every root gate is forced open while its domain's synchronized
+reset is asserted and for 4 cycles after it is released, because a gate
+that closes in reset would leave synchronously reset flops uncleared.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.5 times as wide as high, sized for 50% starting
+utilization, counted as standard cells and macros over the core area with
+scan flops swapped and taps placed, before any repair.
+
+.. list-table:: Sizes (first cut, fixed at RTL freeze)
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - quantity
+     - value
+     - derivation
+   * - macro area
+     - 14,767 um2
+     - 8 x 702.24 + 6 x 1404.48 + 2 x 361.15
+   * - standard-cell area
+     - about 6,500 um2
+     - first synthesis estimate
+   * - core area, base
+     - 42,534 um2
+     - (14,767 + 6,500) / 0.50
+   * - core outline, base
+     - 252.6 x 168.4 um
+     - 1.5 : 1
+   * - east strip given up in rev2
+     - about 10 um
+     - 4% of the base die width
+   * - core area, rev2
+     - 40,833 um2
+     - 242.5 x 168.4 um, taking the strip from the core
+   * - starting utilization, rev2
+     - 52.1%
+     - 21,267 / 40,833
+   * - cell area allowed at 56%, rev2
+     - 8,099 um2
+     - 0.56 x 40,833 - 14,767
+   * - room for tree, hold and setup repair
+     - about 1,600 um2
+     - about 24% of the cell area
+
+The macros are 16.72 um wide: ``fakeram_256x64`` is 42.0 um high,
+``fakeram_256x128`` 84.0 um and ``fakeram7_128x64`` 21.6 um.
+
+Placement
+---------
+
+The data flows west to east and then south. The eight Gram banks stand in
+two rows of four (66.9 um of width each) on the north and south core edges
+at the west end. Gram ingest sits at the west edge between the rows, and
+the projection lanes at the centre of the eight banks, so that the 512-bit
+read bus is short and even. The factor and bound unit sits east of the
+lanes. The six ``fakeram_256x128`` macros (100.3 um of width) stand in a
+row on the north edge east of the Gram banks, the beam-gain tables next to
+the factor unit and then the candidate stack, with search control below
+them. Report assembly and the two report buffers sit on the south edge near
+the report pins. The register port, the reset synchronizers and the
+crossings sit at the north edge in the gap between the macro rows, beside
+the register pins.
+
+Macros are placed R0 or MY, flush with the core edge, with their pins (all
+on one vertical edge, on M4) facing a channel and with halos for taps. No
+macro and no pin lies in the east 4% of the die width, so that rev2 can
+move the east edge without touching them.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``gram_*``
+   * - south
+     - ``rpt_*``
+   * - north
+     - ``reg_*``, ``scan_*``, ``test_mode``, clocks and resets
+   * - east
+     - none (the LDPC decoder)
+
+Revision rev2 moves the east edge in by 4% of the base width and keeps the
+netlist, the macros and every west, north and south pin at its base
+position. Its utilization must stay at or below 56% at every stage, routed
+included, so both outlines are reported from the first placement on.
+
+Power
+-----
+
+The grid has M1 rails, M2 follow pins, M5 and M6 straps (M5 also over the
+macros, whose M4 supply pins it reaches) and M8 and M9 straps carrying the
+supply pins of the block. Signals use M1 to M7. The static drop must stay
+within 2% a rail at the workload, with the macros at 1.5 mW
+(``fakeram_256x64``), 2.5 mW (``fakeram_256x128``) and 1.0 mW
+(``fakeram7_128x64``). Full load is about 25 mW of cells and 29 mW of
+macros (8 x 1.5 + 6 x 2.5 + 2 x 1.0).
+
+Clock tree
+----------
+
+Root clock gates (``ICGx*`` cells, test enable on ``scan_en``) stop each
+unit in idle, which keeps idle cell power within 15% of full load. The root
+gates see their clock about 250 ps before the leaf flops, so their enables
+come straight from a flop, computed a cycle ahead and placed beside the
+gate. The macros are clocked about 50 ps before the registers around them,
+which covers their 50 ps hold requirement without buffer chains and adds
+to their read paths. Port flops sit on the ordinary tree, near the mean
+clock arrival.
+
+Timing budget
+-------------
+
+.. list-table:: core_clk stage at SS, 0.63 V, 100 C
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - period
+     - 1017
+   * - setup uncertainty
+     - -30
+   * - clock on-chip variation after pessimism removal
+     - about -25
+   * - scan flop clock to output and setup
+     - -133 to -158
+   * - 5% derate on the rest
+     - about -40
+   * - logic and wire of one stage
+     - about 760
+
+A macro read takes 218 ps clock to output, 240 ps with the derate that the
+typical-only macro views are given, so its data is registered next to the
+macro. The west inputs leave about 575 ps to the first flop after their
+410 ps input delay, and the south outputs about 475 ps from the last flop
+before their 510 ps output delay. ``rpt_ready`` drives the load enable of
+the south output register directly and has about 470 ps. The register port
+has about 8.9 ns on each side of its 7.3 ns budgets. Long paths are cut in
+the RTL at the first placed run, with scan, gates, OCV and uncertainty in,
+until the worst slow-corner path is within 5% of the period. Figures on
+macro paths rest on typical-only timing views and are estimates.
+
+Test
+====
+
+The design is full scan. Flops are swapped to ``SDFH*`` cells before the
+utilization is measured and stitched by location after global placement
+into 22 chains: one on ``reg_clk`` (about 375 flops) and 21 on
+``core_clk`` (about 600 flops each). No chain ends on the first stage of a
+synchronizer. The kit's scan flop has only an
+inverting output, so the chains invert. The flops outside the chains are
+the two-stage reset synchronizers of both domains and the four port flops
+with asynchronous clear: ``gram_ready``, ``rpt_valid``, ``rpt_done`` and
+``reg_ack``.
+
+Refinements of the architecture plan
+====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - refinement
+     - reason
+   * - ``L D L^H`` with a reciprocal a layer, in place of a Cholesky factor
+       with ``1/sqrt(d)`` by table and Newton step
+     - ``d_k`` is what the capacity needs, a square root adds a table and
+       a Newton step to the 24-cycle update, and the reciprocal can be
+       formed after the prune decision, off that latency.
+   * - The reciprocal is formed when a parent is popped, not before it is
+       pushed
+     - The bulk phase pushes up to 96 entries at one a cycle.
+   * - Level-1 candidates, rank-1 leaves and bound tables are evaluated in
+       a bulk phase, one a cycle
+     - They need no projection, so the array is not used for them.
+   * - The prune decision of a node comes exactly 21 cycles after the
+       array's last result
+     - A fixed schedule of the factor row meets the 24-cycle limit with
+       3 cycles to spare and needs no handshake inside the unit.
+   * - ``LANES`` defaults to 2
+     - It is the count nearest 50,000 placed cells, and its node cost
+       stays within the 1.10 goal.
+   * - Cross terms ``A_kj`` formed on the lanes, 8 multiply-accumulates
+       each
+     - No unit formed them, and a node of level ``k`` costs
+       ``(64 + 8(k - 1)) / LANES`` cycles with them.
+   * - Level-1 candidates come from the beam-gain table and are not nodes
+     - The pre-pass already holds their gains, so 624 nodes a matrix
+       remain.
+   * - Bound from ``Gmax`` a group and co-phase, held in registers
+     - The even and odd split of the beam-gain table never gives a
+       parallel read for the bound, because beams of one group share
+       parity.
+   * - ``gram_last`` alone ends a report, and a count that differs sets a
+       sticky flag
+     - The estimator knows where its report ends, the matrix count
+       register can disagree with it, and a report must never wait for
+       beats that will not come.
+   * - The estimator and the encoder discard their partial reports after a
+       core reset
+     - Otherwise the rest of an abandoned Gram report is taken as the
+       start of the next one.
+   * - Root clock gates forced open in reset and for 4 cycles after
+     - A gate that closes in reset leaves synchronously reset flops
+       uncleared.
+   * - A mask of 0 skips the pre-pass and gives a word that is not valid
+     - No precoder can be chosen, and the unpruned count ``N = 0`` stays
+       exact.
+   * - Project simulation models for all three macros
+     - The kit's behavioural model ORs writes and the ``fakeram7_128x64``
+       model is an empty stub.
