@@ -1,0 +1,33 @@
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+  logic        read_q;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // output register beside the macro, loaded only after a read
+  always_ff @(posedge clk) begin
+    read_q <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
