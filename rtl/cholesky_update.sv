@@ -51,7 +51,7 @@ module cholesky_update #(
   localparam logic [1:0] ITEM_LEAF = 2'd1;
   localparam logic [1:0] ITEM_ROOT = 2'd2;
 
-  // log2(1 + t/64) in Q.12, rounded
+  // round(4096 log2(1 + t/64))
   function automatic logic [12:0] log_table(input logic [6:0] t);
     case (t)
       7'd0: log_table = 13'd0;
@@ -177,7 +177,6 @@ module cholesky_update #(
 
   // parent contexts
   logic [1:0]         context_rank [4];
-  logic [1:0]         context_level [4];
   logic [3:0]         context_beam [4];
   logic [1:0]         context_n [4];
   logic [17:0]        context_capacity [4];
@@ -190,7 +189,8 @@ module cholesky_update #(
   logic signed [23:0] context_l32_re [4];
   logic signed [23:0] context_l32_im [4];
 
-  // reciprocal of the newest d of a parent, two quotient bits a cycle
+  // parent load and reciprocal
+  // floor(2^31 / m) by restoring division, two quotient bits a cycle
   logic        divide_busy;
   logic [3:0]  divide_count;
   logic [1:0]  divide_context;
@@ -198,7 +198,7 @@ module cholesky_update #(
   logic [4:0]  divide_e;
   logic [15:0] divide_m;
   logic [16:0] divide_r;
-  logic [17:0] divide_q;
+  logic [14:0] divide_q;
   logic [24:0] parent_d;
   logic [4:0]  parent_e;
   logic [15:0] parent_m;
@@ -248,17 +248,16 @@ module cholesky_update #(
       divide_e <= parent_e;
       divide_m <= parent_m;
       divide_r <= 17'd8192;
-      divide_q <= 18'd0;
+      divide_q <= 15'd0;
     end else if (divide_busy) begin
       divide_r <= next_r;
-      divide_q <= {divide_q[15:0], step_bit, next_bit};
+      divide_q <= {divide_q[12:0], step_bit, next_bit};
     end
   end
 
   always_ff @(posedge clk) begin
     if (parent_valid) begin
       context_rank[parent_context] <= parent_entry[1:0];
-      context_level[parent_context] <= parent_entry[3:2];
       context_beam[parent_context] <= parent_entry[7:4];
       context_n[parent_context] <= parent_entry[11:10];
       context_capacity[parent_context] <= parent_entry[29:12];
@@ -266,6 +265,8 @@ module cholesky_update #(
       context_e[parent_context][1] <= parent_entry[82:78];
       context_rm[parent_context][0] <= parent_entry[144:128];
       context_rm[parent_context][1] <= parent_entry[161:145];
+      context_rm[parent_context][2] <= 17'd0;
+      context_e[parent_context][2] <= 5'd0;
       context_l21_re[parent_context] <= parent_entry[185:162];
       context_l21_im[parent_context] <= parent_entry[209:186];
       context_l31_re[parent_context] <= parent_entry[279:256];
@@ -281,21 +282,23 @@ module cholesky_update #(
 
   // step pipelines
   logic [STEPS-1:0]      at;
+  logic [STEPS-1:1]      at_q;
   logic [STEPS-1:0]      slot_at;
+  logic [STEPS-1:1]      slot_q;
   logic [TAG_WIDTH-1:0]  slot_tag [2];
   logic                  next_slot;
   logic                  node_arrive;
 
   assign node_arrive = result_valid & ~result_prepass;
-  assign at[0] = node_arrive;
-  assign slot_at[0] = next_slot;
+  assign at = {at_q, node_arrive};
+  assign slot_at = {slot_q, next_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      at[STEPS-1:1] <= '0;
+      at_q <= '0;
       next_slot <= 1'b0;
     end else begin
-      at[STEPS-1:1] <= at[STEPS-2:0];
+      at_q <= at[STEPS-2:0];
       if (node_arrive) begin
         next_slot <= ~next_slot;
       end
@@ -303,7 +306,7 @@ module cholesky_update #(
   end
 
   always_ff @(posedge clk) begin
-    slot_at[STEPS-1:1] <= slot_at[STEPS-2:0];
+    slot_q <= slot_at[STEPS-2:0];
     if (node_arrive) begin
       slot_tag[next_slot] <= result_tag;
     end
@@ -314,27 +317,28 @@ module cholesky_update #(
   endfunction
 
   logic [ITEM_STEPS-1:0] item_at;
-  logic [1:0]            item_kind_at [ITEM_STEPS];
-  logic [1:0]            item_rank_at [ITEM_STEPS];
-  logic [3:0]            item_beam_at [ITEM_STEPS];
-  logic [1:0]            item_phase_at [ITEM_STEPS];
+  logic [ITEM_STEPS-1:1] item_at_q;
+  logic [1:0]            item_kind_at [1:ITEM_STEPS-1];
+  logic [1:0]            item_rank_at [1:ITEM_STEPS-1];
+  logic [3:0]            item_beam_at [1:ITEM_STEPS-1];
+  logic [1:0]            item_phase_at [1:ITEM_STEPS-1];
 
-  assign item_at[0] = item_valid;
-  assign item_kind_at[0] = item_kind;
-  assign item_rank_at[0] = item_rank;
-  assign item_beam_at[0] = item_beam;
-  assign item_phase_at[0] = item_phase;
+  assign item_at = {item_at_q, item_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      item_at[ITEM_STEPS-1:1] <= '0;
+      item_at_q <= '0;
     end else begin
-      item_at[ITEM_STEPS-1:1] <= item_at[ITEM_STEPS-2:0];
+      item_at_q <= item_at[ITEM_STEPS-2:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int step = 1; step < ITEM_STEPS; step++) begin
+    item_kind_at[1] <= item_kind;
+    item_rank_at[1] <= item_rank;
+    item_beam_at[1] <= item_beam;
+    item_phase_at[1] <= item_phase;
+    for (int step = 2; step < ITEM_STEPS; step++) begin
       item_kind_at[step] <= item_kind_at[step-1];
       item_rank_at[step] <= item_rank_at[step-1];
       item_beam_at[step] <= item_beam_at[step-1];
@@ -400,25 +404,28 @@ module cholesky_update #(
     end
   end
 
-  // gain times scale: A_kk of a node, A_11 of a root, and the bound table entries
+  // scaled gains
   logic [15:0] gain_scale_r;
   logic [23:0] gain_scale_g;
   logic [31:0] gain_scale_low;
   logic [31:0] gain_scale_high;
   logic [24:0] gain_scaled;
   logic [23:0] gain_read;
-  logic [3:0]  gain_beam;
+  logic        gain_table;
+  logic [3:0]  node_gain_beam;
+
+  assign node_gain_beam = tag_beam(tag_at(5'd2));
   logic [1:0]  gain_phase;
 
   always_comb begin
     if (item_at[2]) begin
-      gain_beam = item_beam_at[2];
+      gain_table = item_beam_at[2][0];
       gain_phase = item_phase_at[2];
     end else begin
-      gain_beam = tag_beam(tag_at(5'd2));
+      gain_table = node_gain_beam[0];
       gain_phase = tag_phase(tag_at(5'd2));
     end
-    gain_read = table_rdata[gain_beam[0]][32*gain_phase +: 24];
+    gain_read = table_rdata[gain_table][32*gain_phase +: 24];
   end
 
   always_ff @(posedge clk) begin
@@ -434,7 +441,7 @@ module cholesky_update #(
     gain_scaled <= 25'd4096 + 25'((40'(gain_scale_low) + (40'(gain_scale_high) << 8)) >> 16);
   end
 
-  // cross terms times scale
+  // scaled cross terms
   logic [15:0]        cross_scale_r;
   logic signed [24:0] cross_scale_re;
   logic signed [24:0] cross_scale_im;
@@ -462,7 +469,10 @@ module cholesky_update #(
     cross_scaled_im <= 25'((42'(cross_low_im) + (42'(cross_high_im) <<< 8)) >>> 16);
   end
 
-  // factor row: shared multipliers on a fixed schedule (steps from the array result)
+  // factor row
+  // every node runs the same schedule, counted in steps from the array result, and nodes arrive at
+  // least 13 cycles apart and no intermediate value lives longer, so the multipliers and the
+  // intermediate registers are shared, and rows beyond the node's level are forced to 0
   logic signed [26:0] u1_re;
   logic signed [26:0] u1_im;
   logic signed [26:0] u2_re;
@@ -486,15 +496,14 @@ module cholesky_update #(
   logic signed [26:0] u3_next_re;
   logic signed [26:0] u3_next_im;
 
-  // u times conj(l), subtracted from a base
+  // base - floor(u conj(l) / 2^16)
+  // the floor is folded into one sum as (base 2^16 + 2^16 - 1 - x) >> 16
   logic signed [26:0] cm_u_re;
   logic signed [26:0] cm_u_im;
   logic signed [23:0] cm_l_re;
   logic signed [23:0] cm_l_im;
-  logic signed [40:0] cm_re_low;
-  logic signed [40:0] cm_re_high;
-  logic signed [40:0] cm_im_low;
-  logic signed [40:0] cm_im_high;
+  logic signed [36:0] cm_re_piece [3];
+  logic signed [36:0] cm_im_piece [3];
   logic signed [37:0] cm_base_re;
   logic signed [37:0] cm_base_im;
   logic signed [37:0] cm_raw_re;
@@ -515,8 +524,8 @@ module cholesky_update #(
       cm_base_re = v3_re;
       cm_base_im = v3_im;
     end
-    cm_diff_re = 38'(((54'(cm_base_re) <<< 16) + 54'sd65535 - 54'(cm_re_low) - (54'(cm_re_high) <<< 12)) >>> 16);
-    cm_diff_im = 38'(((54'(cm_base_im) <<< 16) + 54'sd65535 - 54'(cm_im_low) - (54'(cm_im_high) <<< 12)) >>> 16);
+    cm_diff_re = 38'(((54'(cm_base_re) <<< 16) + 54'sd65535 - 54'(cm_re_piece[0]) - (54'(cm_re_piece[1]) <<< 8) - (54'(cm_re_piece[2]) <<< 16)) >>> 16);
+    cm_diff_im = 38'(((54'(cm_base_im) <<< 16) + 54'sd65535 - 54'(cm_im_piece[0]) - (54'(cm_im_piece[1]) <<< 8) - (54'(cm_im_piece[2]) <<< 16)) >>> 16);
   end
 
   always_ff @(posedge clk) begin
@@ -536,10 +545,12 @@ module cholesky_update #(
       cm_l_re <= context_l32_re[cm_context];
       cm_l_im <= context_l32_im[cm_context];
     end
-    cm_re_low <= cm_u_re * $signed({1'b0, cm_l_re[11:0]}) + cm_u_im * $signed({1'b0, cm_l_im[11:0]});
-    cm_re_high <= cm_u_re * $signed(cm_l_re[23:12]) + cm_u_im * $signed(cm_l_im[23:12]);
-    cm_im_low <= cm_u_im * $signed({1'b0, cm_l_re[11:0]}) - cm_u_re * $signed({1'b0, cm_l_im[11:0]});
-    cm_im_high <= cm_u_im * $signed(cm_l_re[23:12]) - cm_u_re * $signed(cm_l_im[23:12]);
+    cm_re_piece[0] <= cm_u_re * $signed({1'b0, cm_l_re[7:0]}) + cm_u_im * $signed({1'b0, cm_l_im[7:0]});
+    cm_re_piece[1] <= cm_u_re * $signed({1'b0, cm_l_re[15:8]}) + cm_u_im * $signed({1'b0, cm_l_im[15:8]});
+    cm_re_piece[2] <= cm_u_re * $signed(cm_l_re[23:16]) + cm_u_im * $signed(cm_l_im[23:16]);
+    cm_im_piece[0] <= cm_u_im * $signed({1'b0, cm_l_re[7:0]}) - cm_u_re * $signed({1'b0, cm_l_im[7:0]});
+    cm_im_piece[1] <= cm_u_im * $signed({1'b0, cm_l_re[15:8]}) - cm_u_re * $signed({1'b0, cm_l_im[15:8]});
+    cm_im_piece[2] <= cm_u_im * $signed(cm_l_re[23:16]) - cm_u_re * $signed(cm_l_im[23:16]);
     cm_raw_re <= cm_diff_re;
     cm_raw_im <= cm_diff_im;
   end
@@ -589,7 +600,7 @@ module cholesky_update #(
     end
   end
 
-  // u times the reciprocal, shifted down by e
+  // l = u rm / 2^e, saturated
   logic signed [26:0] lm_u_re;
   logic signed [26:0] lm_u_im;
   logic [16:0]        lm_rm;
@@ -650,13 +661,12 @@ module cholesky_update #(
     end
   end
 
-  // u dot l, subtracted from A_kk
+  // d = A_kk - sum of floor(u . l / 2^16)
   logic signed [26:0] tm_u_re;
   logic signed [26:0] tm_u_im;
   logic signed [23:0] tm_l_re;
   logic signed [23:0] tm_l_im;
-  logic signed [40:0] tm_low;
-  logic signed [40:0] tm_high;
+  logic signed [36:0] tm_piece [3];
   logic signed [37:0] tm_base;
   logic signed [37:0] tm_out;
 
@@ -673,9 +683,10 @@ module cholesky_update #(
     end
     tm_l_re <= lm_l_re;
     tm_l_im <= lm_l_im;
-    tm_low <= tm_u_re * $signed({1'b0, tm_l_re[11:0]}) + tm_u_im * $signed({1'b0, tm_l_im[11:0]});
-    tm_high <= tm_u_re * $signed(tm_l_re[23:12]) + tm_u_im * $signed(tm_l_im[23:12]);
-    tm_out <= 38'(((54'(tm_base) <<< 16) + 54'sd65535 - 54'(tm_low) - (54'(tm_high) <<< 12)) >>> 16);
+    tm_piece[0] <= tm_u_re * $signed({1'b0, tm_l_re[7:0]}) + tm_u_im * $signed({1'b0, tm_l_im[7:0]});
+    tm_piece[1] <= tm_u_re * $signed({1'b0, tm_l_re[15:8]}) + tm_u_im * $signed({1'b0, tm_l_im[15:8]});
+    tm_piece[2] <= tm_u_re * $signed(tm_l_re[23:16]) + tm_u_im * $signed(tm_l_im[23:16]);
+    tm_out <= 38'(((54'(tm_base) <<< 16) + 54'sd65535 - 54'(tm_piece[0]) - (54'(tm_piece[1]) <<< 8) - (54'(tm_piece[2]) <<< 16)) >>> 16);
   end
 
   assign tm_base = at[9] ? 38'(akk) : partial_d;
@@ -686,11 +697,11 @@ module cholesky_update #(
     end
   end
 
-  // log2q, three stages
+  // log2q
   logic [24:0] log_x;
   logic [4:0]  log_e1;
   logic [11:0] log_f;
-  logic [4:0]  log_e2;
+  logic [3:0]  log_e2;
   logic [12:0] log_base;
   logic [6:0]  log_slope;
   logic [5:0]  log_fraction;
@@ -713,12 +724,12 @@ module cholesky_update #(
     log_e1 <= leading_one(log_x);
     log_f <= 12'(log_x >> (leading_one(log_x) - 5'd12));
     d_at[0] <= log_x;
-    log_e2 <= log_e1;
+    log_e2 <= 4'(log_e1 - 5'd12);
     log_base <= log_table({1'b0, log_f[11:6]});
     log_slope <= 7'(log_table({1'b0, log_f[11:6]} + 7'd1) - log_table({1'b0, log_f[11:6]}));
     log_fraction <= log_f[5:0];
     d_at[1] <= d_at[0];
-    log_value <= {log_e2[3:0] - 4'd12, 12'd0} + 16'(log_base) + 16'((13'(log_slope) * 13'(log_fraction)) >> 6);
+    log_value <= {log_e2, 12'd0} + 16'(log_base) + 16'((13'(log_slope) * 13'(log_fraction)) >> 6);
     d_at[2] <= d_at[1];
     d_at[3] <= d_at[2];
   end
@@ -738,19 +749,25 @@ module cholesky_update #(
   logic [15:0] rest_n2_entry;
   logic [1:0]  rest_table;
 
+  // bound of the layers still open
+  logic [15:0] rest_n_value;
+  logic [15:0] rest_n2_value;
+  logic        rest_once_q;
+  logic        rest_double_q;
+
   always_comb begin
-    if (item_at[7]) begin
-      rest_rank = item_rank_at[7];
-      rest_group = item_beam_at[7][1:0];
-      rest_n = item_phase_at[7];
+    if (item_at[6]) begin
+      rest_rank = item_rank_at[6];
+      rest_group = item_beam_at[6][1:0];
+      rest_n = item_phase_at[6];
       rest_level = 2'd1;
     end else begin
-      rest_rank = context_rank[tag_context(tag_at(5'd18))];
-      rest_group = context_beam[tag_context(tag_at(5'd18))][1:0];
-      rest_n = context_n[tag_context(tag_at(5'd18))];
-      rest_level = tag_depth(tag_at(5'd18)) + 2'd1;
+      rest_rank = context_rank[tag_context(tag_at(5'd17))];
+      rest_group = context_beam[tag_context(tag_at(5'd17))][1:0];
+      rest_n = context_n[tag_context(tag_at(5'd17))];
+      rest_level = tag_depth(tag_at(5'd17)) + 2'd1;
     end
-    // layers above the candidate: co-phase n once (ranks 3 and 4 at level 1), n + 2 once or twice
+    // co-phase n once for ranks 3 and 4 at level 1, n + 2 once or twice
     rest_once = (rest_level == 2'd1) & (rest_rank >= 2'd2);
     if ((rest_rank == 2'd3) & (rest_level != 2'd3)) begin
       rest_twice = 2'd2;
@@ -763,7 +780,11 @@ module cholesky_update #(
   end
 
   always_ff @(posedge clk) begin
-    bound_rest <= (rest_once ? 18'(rest_n_entry) : 18'd0) + ((rest_twice == 2'd2) ? {1'b0, rest_n2_entry, 1'b0} : 18'(rest_n2_entry));
+    rest_n_value <= rest_n_entry;
+    rest_n2_value <= rest_n2_entry;
+    rest_once_q <= rest_once;
+    rest_double_q <= rest_twice == 2'd2;
+    bound_rest <= (rest_once_q ? 18'(rest_n_value) : 18'd0) + (rest_double_q ? {1'b0, rest_n2_value, 1'b0} : 18'(rest_n2_value));
     if (item_at[8]) begin
       capacity <= 18'(log_value);
       bound <= 18'(log_value) + bound_rest;
@@ -851,7 +872,7 @@ module cholesky_update #(
     node_release <= tag_release(decide_tag);
   end
 
-  // the prune decision of a node follows its last projection result by a fixed count
+  // node update latency
   assert property (@(posedge clk) disable iff (!rst_n) node_done |-> $past(result_valid & ~result_prepass, DECISION_LATENCY));
   assert property (@(posedge clk) disable iff (!rst_n) $past(result_valid & ~result_prepass, DECISION_LATENCY) |-> node_done);
 

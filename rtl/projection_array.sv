@@ -45,7 +45,7 @@ module projection_array #(
     A_REST
   } a_phase_t;
 
-  // beam coefficient, Q1.14
+  // beam coefficients, Q1.14
   function automatic logic signed [15:0] cosine(input logic [3:0] k);
     case (k)
       4'd0: cosine = 16'sd16384;
@@ -111,6 +111,8 @@ module projection_array #(
   end
 
   // segment sequencer
+  // the cross terms of a node run after the first read of the next node, which covers the
+  // accumulate latency without idle cycles
   a_phase_t             a_phase;
   logic                 a_prepass;
   logic [5:0]           a_address;
@@ -193,7 +195,7 @@ module projection_array #(
         segment_cycle <= 5'd0;
       end
 
-      // a rest segment that ends hands its node to the cross-term stage
+      // node moves to the cross-term stage
       if ((a_phase == A_REST) & segment_last) begin
         b_pending <= 1'b1;
         b_hold <= 2'd3;
@@ -245,7 +247,9 @@ module projection_array #(
     end
   end
 
-  // command for the lanes, three cycles ahead of operand selection
+  // lane command and Gram reads
+  // the sequencer runs three cycles ahead of operand selection, so a read issued with the
+  // first command of its word has its data in the cycle that uses it
   logic [6:0] command_base;
   logic [6:0] command_length;
   logic [1:0] command_newest;
@@ -346,12 +350,18 @@ module projection_array #(
   logic [1:0]           x_newest;
   logic [3:0]           x_beam;
   logic                 x_prepass;
-  logic [1:0]           x_depth;
   logic [1:0]           x_phase_index;
   logic [3:0]           x_own_beam;
   logic [11:0]          x_layer_beams;
   logic [511:0]         read_hold;
-  logic [1:0]           read_pipe;
+  logic [6:0]           lane_position [LANES];
+
+  // lane positions, one cycle early
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_position[lane] <= command_base_pipe[1] + 7'(lane);
+    end
+  end
 
   assign x_valid = command_valid[2];
   assign x_b = command_b[2];
@@ -361,23 +371,24 @@ module projection_array #(
   assign x_newest = command_newest_pipe[2];
   assign x_beam = command_beam_pipe[2];
   assign x_prepass = command_b_pipe[2][0];
-  assign x_depth = command_b_pipe[2][2:1];
   assign x_phase_index = command_b_pipe[2][4:3];
   assign x_own_beam = command_b_pipe[2][8:5];
   assign x_layer_beams = command_b_pipe[2][20:9];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pipe <= 2'd0;
-    end else begin
-      read_pipe <= {read_pipe[0], gram_read_enable};
-    end
-  end
-
-  // the previous read is kept for cycles that straddle two reads
+  // a cycle can straddle two reads when LANES does not divide 16, so the previous read is kept
   if (STRADDLE) begin : g_hold
+    logic read_pipe;
+
     always_ff @(posedge clk) begin
-      if (read_pipe[0]) begin
+      if (!rst_n) begin
+        read_pipe <= 1'b0;
+      end else begin
+        read_pipe <= gram_read_enable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_pipe) begin
         read_hold <= gram_read_data;
       end
     end
@@ -413,7 +424,7 @@ module projection_array #(
     logic [3:0]         index;
 
     always_comb begin
-      position = x_base + 7'(lane);
+      position = lane_position[lane];
       word = x_a0 ? 2'd0 : position[5:4] + 2'd1;
       row = position[2:0];
       parity = position[3];
@@ -485,10 +496,10 @@ module projection_array #(
     );
   end
 
-  // accumulate control, aligned with the lane products
+  // accumulate control
   logic [2:0]  product_valid;
   logic [2:0]  product_b;
-  logic [2:0]  product_a0;
+  logic [1:0]  product_a0;
   logic [2:0]  product_b_last;
   logic [6:0]  product_base [3];
   logic [6:0]  product_length [3];
@@ -504,7 +515,7 @@ module projection_array #(
 
   always_ff @(posedge clk) begin
     product_b <= {product_b[1:0], x_b};
-    product_a0 <= {product_a0[1:0], x_a0};
+    product_a0 <= {product_a0[0], x_a0};
     product_b_last <= {product_b_last[1:0], command_b_last[2]};
     product_base[0] <= x_base;
     product_length[0] <= x_length;
@@ -517,21 +528,44 @@ module projection_array #(
     end
   end
 
+  logic [LANES-1:0] lane_in_range;
+  logic [LANES-1:0] lane_low;
+  logic [2:0]       lane_row [LANES];
+  logic [LANES-1:0] lane_first;
+  logic [LANES-1:0] lane_last;
+  logic [LANES-1:0] lane_half;
+
+  // lane decode for the accumulate stage
+  always_ff @(posedge clk) begin
+    logic [6:0] position;
+    logic [6:0] last;
+    logic [1:0] word;
+    last = (product_base[1] + 7'(LANES) > product_length[1]) ? product_length[1] - 7'd1 : product_base[1] + 7'(LANES) - 7'd1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      position = product_base[1] + 7'(lane);
+      word = product_a0[1] ? 2'd0 : position[5:4] + 2'd1;
+      lane_in_range[lane] <= position <= last;
+      lane_low[lane] <= position[4:2] == product_base[1][4:2];
+      lane_row[lane] <= position[2:0];
+      lane_first[lane] <= ~word[0] & ~position[3];
+      lane_last[lane] <= word[0] & position[3];
+      lane_half[lane] <= word[1];
+    end
+  end
+
   logic       p_valid;
   logic       p_b;
-  logic       p_a0;
   logic [6:0] p_base;
   logic [6:0] p_length;
   logic [6:0] p_last_position;
 
   assign p_valid = product_valid[2];
   assign p_b = product_b[2];
-  assign p_a0 = product_a0[2];
   assign p_base = product_base[2];
   assign p_length = product_length[2];
   assign p_last_position = (p_base + 7'(LANES) > p_length) ? p_length - 7'd1 : p_base + 7'(LANES) - 7'd1;
 
-  // row accumulators of the a and b projections
+  // row accumulators and the a, b store
   logic signed [35:0] accumulator_re [8];
   logic signed [35:0] accumulator_im [8];
 
@@ -544,9 +578,6 @@ module projection_array #(
     logic signed [35:0] addend_im;
     logic signed [35:0] sum_re;
     logic signed [35:0] sum_im;
-    logic [6:0]         position;
-    logic [1:0]         word;
-
     always_comb begin
       hit = 1'b0;
       first = 1'b0;
@@ -555,13 +586,11 @@ module projection_array #(
       addend_re = '0;
       addend_im = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        position = p_base + 7'(lane);
-        word = p_a0 ? 2'd0 : position[5:4] + 2'd1;
-        if (p_valid & ~p_b & (position <= p_last_position) & (position[2:0] == 3'(row))) begin
+        if (p_valid & ~p_b & lane_in_range[lane] & (lane_row[lane] == 3'(row))) begin
           hit = 1'b1;
-          first = ~word[0] & ~position[3];
-          last = word[0] & position[3];
-          half = word[1];
+          first = lane_first[lane];
+          last = lane_last[lane];
+          half = lane_half[lane];
           addend_re = addend_re | 36'(product_re[lane]);
           addend_im = addend_im | 36'(product_im[lane]);
         end
@@ -596,7 +625,8 @@ module projection_array #(
     assign store_im[1][row] = b_im;
   end
 
-  // cross-term and gain outputs: sums of the lanes by output
+  // cross-term and gain outputs
+  // lanes that share an output are summed, and an output that runs into the next cycle is carried
   logic signed [39:0] low_re;
   logic signed [39:0] low_im;
   logic signed [39:0] high_re;
@@ -608,22 +638,15 @@ module projection_array #(
   logic               high_ends;
 
   always_comb begin
-    logic [6:0] position;
     low_re = '0;
     low_im = '0;
     high_re = '0;
     high_im = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      position = p_base + 7'(lane);
-      if (position <= p_last_position) begin
-        if (position[4:2] == p_base[4:2]) begin
-          low_re = low_re + 40'(product_re[lane]);
-          low_im = low_im + 40'(product_im[lane]);
-        end else begin
-          high_re = high_re + 40'(product_re[lane]);
-          high_im = high_im + 40'(product_im[lane]);
-        end
-      end
+      low_re = low_re + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
+      low_im = low_im + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
+      high_re = high_re + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
+      high_im = high_im + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
     end
   end
 

@@ -28,7 +28,7 @@ module projection_lane (
     v_im <= coefficient_im;
   end
 
-  // first stage: the coefficient is split into an unsigned low byte and a signed high byte
+  // half products by coefficient byte
   always_ff @(posedge clk) begin
     re_low <= x_re * $signed({1'b0, v_re[7:0]}) - x_im * $signed({1'b0, v_im[7:0]});
     re_high <= x_re * $signed(v_re[15:8]) - x_im * $signed(v_im[15:8]);
@@ -36,7 +36,7 @@ module projection_lane (
     im_high <= x_re * $signed(v_im[15:8]) + x_im * $signed(v_re[15:8]);
   end
 
-  // second stage
+  // product
   always_ff @(posedge clk) begin
     product_re <= 38'(re_low) + (38'(re_high) <<< 8);
     product_im <= 38'(im_low) + (38'(im_high) <<< 8);

@@ -1,5 +1,5 @@
 module qujing #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -25,8 +25,8 @@ module qujing #(
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
 
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [21:0]  scan_in,
+  output logic [21:0]  scan_out,
   input  logic         scan_en,
   input  logic         test_mode
 );
@@ -471,6 +471,6 @@ module qujing #(
   );
 
   // scan chains are stitched after placement
-  assign scan_out = 8'd0;
+  assign scan_out = 22'd0;
 
 endmodule

@@ -111,7 +111,7 @@ module search_control #(
   assign job_ready = (state == IDLE);
   assign matrix_begin = (state == WAIT) & (job_matrices > matrix);
 
-  // running best: compare and update in the cycle of the leaf
+  // running best
   logic leaf_beats;
 
   always_comb begin
@@ -144,7 +144,8 @@ module search_control #(
     end
   end
 
-  // candidate stack: four macros at one address, pushes win the port
+  // candidate stack
+  // pushes have the port, and a pop waits for a cycle without one
   logic         pop_request;
   logic         stack_ce;
   logic         stack_we;
@@ -233,7 +234,7 @@ module search_control #(
   assign search_idle = (state == TREE) & (pop_state == POP_IDLE) & (stack_pointer == 9'd0) & (nodes_in_flight == 5'd0) & ~push_valid;
   assign pop_request = (state == TREE) & (pop_state == POP_IDLE) & (stack_pointer != 9'd0) & ~push_valid & context_available;
 
-  // children of the parent: layer beams and co-phases
+  // layers of the child
   logic [3:0] other_beam;
   logic [1:0] n_plus_two;
   logic [3:0] layer_beam [4];
@@ -332,7 +333,7 @@ module search_control #(
     end
   end
 
-  // node issue: the pre-pass beams, then the children of popped parents
+  // node issue
   logic tree_issue;
   logic prepass_issue;
 
@@ -371,7 +372,7 @@ module search_control #(
     end
   end
 
-  // the child shown next is the last one when no later i13 is permitted
+  // release the context with the last child
   always_comb begin
     issue_release = 1'b1;
     for (int i = 0; i < 4; i++) begin
@@ -383,7 +384,7 @@ module search_control #(
 
   assign issue_i13 = (node_valid & node_ready) ? next_i13 : child_i13;
 
-  // search sequence of one report
+  // search sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -533,10 +534,13 @@ module search_control #(
     end
   end
 
-  // no child leaves before its parent's bound was checked and its context loaded
+  // stack depth
+  assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (stack_pointer < 9'd256));
+
+  // no child before its parent's bound
   assert property (@(posedge clk) disable iff (!rst_n) (node_valid & node_ready & ~node_prepass) |-> context_ready[node_tag[12:11]]);
 
-  // the running best takes a better leaf in the cycle after it arrives
+  // running best in one cycle
   assert property (@(posedge clk) disable iff (!rst_n) (leaf_valid & leaf_beats & ~matrix_begin) |=> (best_valid & (best_capacity == $past(leaf_capacity)) & (best_rank == $past(leaf_rank)) & (best_key == $past(leaf_key))));
 
 endmodule
