@@ -412,9 +412,9 @@ module cholesky_update #(
   logic [24:0] gain_scaled;
   logic [23:0] gain_read;
   logic        gain_table;
-  logic [3:0]  node_gain_beam;
+  logic [TAG_WIDTH-1:0] gain_tag;
 
-  assign node_gain_beam = tag_beam(tag_at(5'd2));
+  assign gain_tag = tag_at(5'd2);
   logic [1:0]  gain_phase;
 
   always_comb begin
@@ -422,8 +422,8 @@ module cholesky_update #(
       gain_table = item_beam_at[2][0];
       gain_phase = item_phase_at[2];
     end else begin
-      gain_table = node_gain_beam[0];
-      gain_phase = tag_phase(tag_at(5'd2));
+      gain_table = gain_tag[2];
+      gain_phase = tag_phase(gain_tag);
     end
     gain_read = table_rdata[gain_table][32*gain_phase +: 24];
   end
@@ -485,7 +485,7 @@ module cholesky_update #(
   logic signed [24:0] a3_im;
   logic signed [37:0] v3_re;
   logic signed [37:0] v3_im;
-  logic [24:0]        akk;
+  logic [24:0]        a_kk;
   logic signed [37:0] partial_d;
   logic signed [23:0] new_l1_re [2];
   logic signed [23:0] new_l1_im [2];
@@ -497,75 +497,92 @@ module cholesky_update #(
   logic signed [26:0] u3_next_im;
 
   // base - floor(u conj(l) / 2^16)
-  // the floor is folded into one sum as (base 2^16 + 2^16 - 1 - x) >> 16
-  logic signed [26:0] cm_u_re;
-  logic signed [26:0] cm_u_im;
-  logic signed [23:0] cm_l_re;
-  logic signed [23:0] cm_l_im;
-  logic signed [36:0] cm_re_piece [3];
-  logic signed [36:0] cm_im_piece [3];
-  logic signed [37:0] cm_base_re;
-  logic signed [37:0] cm_base_im;
-  logic signed [37:0] cm_raw_re;
-  logic signed [37:0] cm_raw_im;
-  logic signed [37:0] cm_diff_re;
-  logic signed [37:0] cm_diff_im;
-  logic [1:0]         cm_context;
+  // three products, c (a + b), a (c + d) and b (c - d), give ac + bd and bc - ad, and the floor
+  // is folded into one sum as (base 2^16 + 2^16 - 1 - x) >> 16
+  logic signed [26:0] correction_u_re;
+  logic signed [26:0] correction_u_im;
+  logic signed [23:0] correction_l_re;
+  logic signed [23:0] correction_l_im;
+  logic signed [26:0] correction_a;
+  logic signed [26:0] correction_b;
+  logic signed [23:0] correction_c;
+  logic signed [27:0] correction_a_plus_b;
+  logic signed [24:0] correction_c_plus_d;
+  logic signed [24:0] correction_c_minus_d;
+  logic signed [40:0] correction_k1_low;
+  logic signed [39:0] correction_k1_high;
+  logic signed [39:0] correction_k2_low;
+  logic signed [39:0] correction_k2_high;
+  logic signed [39:0] correction_k3_low;
+  logic signed [39:0] correction_k3_high;
+  logic signed [37:0] correction_base_re;
+  logic signed [37:0] correction_base_im;
+  logic signed [37:0] correction_raw_re;
+  logic signed [37:0] correction_raw_im;
+  logic signed [37:0] correction_diff_re;
+  logic signed [37:0] correction_diff_im;
+  logic [1:0]         correction_context;
 
   always_comb begin
-    cm_context = tag_context(at[3] ? tag_at(5'd3) : (at[4] ? tag_at(5'd4) : tag_at(5'd6)));
-    if (at[5]) begin
-      cm_base_re = 38'(a2_re);
-      cm_base_im = 38'(a2_im);
-    end else if (at[6]) begin
-      cm_base_re = 38'(a3_re);
-      cm_base_im = 38'(a3_im);
+    correction_context = tag_context(at[3] ? tag_at(5'd3) : (at[4] ? tag_at(5'd4) : tag_at(5'd6)));
+    if (at[3]) begin
+      correction_u_re = 27'(cross_scaled_re);
+      correction_u_im = 27'(cross_scaled_im);
+      correction_l_re = context_l21_re[correction_context];
+      correction_l_im = context_l21_im[correction_context];
+    end else if (at[4]) begin
+      correction_u_re = u1_re;
+      correction_u_im = u1_im;
+      correction_l_re = context_l31_re[correction_context];
+      correction_l_im = context_l31_im[correction_context];
     end else begin
-      cm_base_re = v3_re;
-      cm_base_im = v3_im;
+      correction_u_re = u2_next_re;
+      correction_u_im = u2_next_im;
+      correction_l_re = context_l32_re[correction_context];
+      correction_l_im = context_l32_im[correction_context];
     end
-    cm_diff_re = 38'(((54'(cm_base_re) <<< 16) + 54'sd65535 - 54'(cm_re_piece[0]) - (54'(cm_re_piece[1]) <<< 8) - (54'(cm_re_piece[2]) <<< 16)) >>> 16);
-    cm_diff_im = 38'(((54'(cm_base_im) <<< 16) + 54'sd65535 - 54'(cm_im_piece[0]) - (54'(cm_im_piece[1]) <<< 8) - (54'(cm_im_piece[2]) <<< 16)) >>> 16);
+    if (at[5]) begin
+      correction_base_re = 38'(a2_re);
+      correction_base_im = 38'(a2_im);
+    end else if (at[6]) begin
+      correction_base_re = 38'(a3_re);
+      correction_base_im = 38'(a3_im);
+    end else begin
+      correction_base_re = v3_re;
+      correction_base_im = v3_im;
+    end
+    correction_diff_re = 38'(((54'(correction_base_re) <<< 16) + 54'sd65535 - 54'(correction_k1_low) - (54'(correction_k1_high) <<< 12) + 54'(correction_k3_low) + (54'(correction_k3_high) <<< 12)) >>> 16);
+    correction_diff_im = 38'(((54'(correction_base_im) <<< 16) + 54'sd65535 - 54'(correction_k1_low) - (54'(correction_k1_high) <<< 12) + 54'(correction_k2_low) + (54'(correction_k2_high) <<< 12)) >>> 16);
   end
 
   always_ff @(posedge clk) begin
-    if (at[3]) begin
-      cm_u_re <= 27'(cross_scaled_re);
-      cm_u_im <= 27'(cross_scaled_im);
-      cm_l_re <= context_l21_re[cm_context];
-      cm_l_im <= context_l21_im[cm_context];
-    end else if (at[4]) begin
-      cm_u_re <= u1_re;
-      cm_u_im <= u1_im;
-      cm_l_re <= context_l31_re[cm_context];
-      cm_l_im <= context_l31_im[cm_context];
-    end else begin
-      cm_u_re <= u2_next_re;
-      cm_u_im <= u2_next_im;
-      cm_l_re <= context_l32_re[cm_context];
-      cm_l_im <= context_l32_im[cm_context];
-    end
-    cm_re_piece[0] <= cm_u_re * $signed({1'b0, cm_l_re[7:0]}) + cm_u_im * $signed({1'b0, cm_l_im[7:0]});
-    cm_re_piece[1] <= cm_u_re * $signed({1'b0, cm_l_re[15:8]}) + cm_u_im * $signed({1'b0, cm_l_im[15:8]});
-    cm_re_piece[2] <= cm_u_re * $signed(cm_l_re[23:16]) + cm_u_im * $signed(cm_l_im[23:16]);
-    cm_im_piece[0] <= cm_u_im * $signed({1'b0, cm_l_re[7:0]}) - cm_u_re * $signed({1'b0, cm_l_im[7:0]});
-    cm_im_piece[1] <= cm_u_im * $signed({1'b0, cm_l_re[15:8]}) - cm_u_re * $signed({1'b0, cm_l_im[15:8]});
-    cm_im_piece[2] <= cm_u_im * $signed(cm_l_re[23:16]) - cm_u_re * $signed(cm_l_im[23:16]);
-    cm_raw_re <= cm_diff_re;
-    cm_raw_im <= cm_diff_im;
+    correction_a <= correction_u_re;
+    correction_b <= correction_u_im;
+    correction_c <= correction_l_re;
+    correction_a_plus_b <= 28'(correction_u_re) + 28'(correction_u_im);
+    correction_c_plus_d <= 25'(correction_l_re) + 25'(correction_l_im);
+    correction_c_minus_d <= 25'(correction_l_re) - 25'(correction_l_im);
+    correction_k1_low <= correction_a_plus_b * $signed({1'b0, correction_c[11:0]});
+    correction_k1_high <= correction_a_plus_b * $signed(correction_c[23:12]);
+    correction_k2_low <= correction_a * $signed({1'b0, correction_c_plus_d[11:0]});
+    correction_k2_high <= correction_a * $signed(correction_c_plus_d[24:12]);
+    correction_k3_low <= correction_b * $signed({1'b0, correction_c_minus_d[11:0]});
+    correction_k3_high <= correction_b * $signed(correction_c_minus_d[24:12]);
+    correction_raw_re <= correction_diff_re;
+    correction_raw_im <= correction_diff_im;
   end
 
   always_comb begin
     if (tag_depth(tag_at(5'd6)) >= 2'd2) begin
-      u2_next_re = saturate27(cm_raw_re);
-      u2_next_im = saturate27(cm_raw_im);
+      u2_next_re = saturate27(correction_raw_re);
+      u2_next_im = saturate27(correction_raw_im);
     end else begin
       u2_next_re = '0;
       u2_next_im = '0;
     end
     if (tag_depth(tag_at(5'd9)) == 2'd3) begin
-      u3_next_re = saturate27(cm_raw_re);
-      u3_next_im = saturate27(cm_raw_im);
+      u3_next_re = saturate27(correction_raw_re);
+      u3_next_im = saturate27(correction_raw_im);
     end else begin
       u3_next_re = '0;
       u3_next_im = '0;
@@ -584,15 +601,15 @@ module cholesky_update #(
     if (at[5]) begin
       a3_re <= cross_scaled_re;
       a3_im <= cross_scaled_im;
-      akk <= gain_scaled;
+      a_kk <= gain_scaled;
     end
     if (at[6]) begin
       u2_re <= u2_next_re;
       u2_im <= u2_next_im;
     end
     if (at[7]) begin
-      v3_re <= cm_raw_re;
-      v3_im <= cm_raw_im;
+      v3_re <= correction_raw_re;
+      v3_im <= correction_raw_im;
     end
     if (at[9]) begin
       u3_re <= u3_next_re;
@@ -601,99 +618,99 @@ module cholesky_update #(
   end
 
   // l = u rm / 2^e, saturated
-  logic signed [26:0] lm_u_re;
-  logic signed [26:0] lm_u_im;
-  logic [16:0]        lm_rm;
-  logic signed [36:0] lm_re_low;
-  logic signed [36:0] lm_im_low;
-  logic signed [36:0] lm_re_high;
-  logic signed [36:0] lm_im_high;
-  logic signed [44:0] lm_product_re;
-  logic signed [44:0] lm_product_im;
-  logic signed [23:0] lm_l_re;
-  logic signed [23:0] lm_l_im;
-  logic [1:0]         lm_context;
-  logic [4:0]         lm_e;
+  logic signed [26:0] factor_u_re;
+  logic signed [26:0] factor_u_im;
+  logic [16:0]        factor_rm;
+  logic signed [36:0] factor_re_low;
+  logic signed [36:0] factor_im_low;
+  logic signed [36:0] factor_re_high;
+  logic signed [36:0] factor_im_high;
+  logic signed [44:0] factor_product_re;
+  logic signed [44:0] factor_product_im;
+  logic signed [23:0] factor_l_re;
+  logic signed [23:0] factor_l_im;
+  logic [1:0]         factor_context;
+  logic [4:0]         factor_e;
 
   always_comb begin
-    lm_context = tag_context(at[3] ? tag_at(5'd3) : (at[6] ? tag_at(5'd6) : tag_at(5'd9)));
+    factor_context = tag_context(at[3] ? tag_at(5'd3) : (at[6] ? tag_at(5'd6) : tag_at(5'd9)));
     if (at[6]) begin
-      lm_e = context_e[tag_context(tag_at(5'd6))][0];
+      factor_e = context_e[tag_context(tag_at(5'd6))][0];
     end else if (at[9]) begin
-      lm_e = context_e[tag_context(tag_at(5'd9))][1];
+      factor_e = context_e[tag_context(tag_at(5'd9))][1];
     end else begin
-      lm_e = context_e[tag_context(tag_at(5'd12))][2];
+      factor_e = context_e[tag_context(tag_at(5'd12))][2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (at[3]) begin
-      lm_u_re <= 27'(cross_scaled_re);
-      lm_u_im <= 27'(cross_scaled_im);
-      lm_rm <= context_rm[lm_context][0];
+      factor_u_re <= 27'(cross_scaled_re);
+      factor_u_im <= 27'(cross_scaled_im);
+      factor_rm <= context_rm[factor_context][0];
     end else if (at[6]) begin
-      lm_u_re <= u2_next_re;
-      lm_u_im <= u2_next_im;
-      lm_rm <= context_rm[lm_context][1];
+      factor_u_re <= u2_next_re;
+      factor_u_im <= u2_next_im;
+      factor_rm <= context_rm[factor_context][1];
     end else begin
-      lm_u_re <= u3_next_re;
-      lm_u_im <= u3_next_im;
-      lm_rm <= context_rm[lm_context][2];
+      factor_u_re <= u3_next_re;
+      factor_u_im <= u3_next_im;
+      factor_rm <= context_rm[factor_context][2];
     end
-    lm_re_low <= lm_u_re * $signed({1'b0, lm_rm[8:0]});
-    lm_im_low <= lm_u_im * $signed({1'b0, lm_rm[8:0]});
-    lm_re_high <= lm_u_re * $signed({1'b0, lm_rm[16:9]});
-    lm_im_high <= lm_u_im * $signed({1'b0, lm_rm[16:9]});
-    lm_product_re <= 45'(lm_re_low) + (45'(lm_re_high) <<< 9);
-    lm_product_im <= 45'(lm_im_low) + (45'(lm_im_high) <<< 9);
-    lm_l_re <= saturate24(lm_product_re >>> lm_e);
-    lm_l_im <= saturate24(lm_product_im >>> lm_e);
+    factor_re_low <= factor_u_re * $signed({1'b0, factor_rm[8:0]});
+    factor_im_low <= factor_u_im * $signed({1'b0, factor_rm[8:0]});
+    factor_re_high <= factor_u_re * $signed({1'b0, factor_rm[16:9]});
+    factor_im_high <= factor_u_im * $signed({1'b0, factor_rm[16:9]});
+    factor_product_re <= 45'(factor_re_low) + (45'(factor_re_high) <<< 9);
+    factor_product_im <= 45'(factor_im_low) + (45'(factor_im_high) <<< 9);
+    factor_l_re <= saturate24(factor_product_re >>> factor_e);
+    factor_l_im <= saturate24(factor_product_im >>> factor_e);
   end
 
   always_ff @(posedge clk) begin
     if (at[7]) begin
-      new_l1_re[slot_at[7]] <= lm_l_re;
-      new_l1_im[slot_at[7]] <= lm_l_im;
+      new_l1_re[slot_at[7]] <= factor_l_re;
+      new_l1_im[slot_at[7]] <= factor_l_im;
     end
     if (at[10]) begin
-      new_l2_re[slot_at[10]] <= lm_l_re;
-      new_l2_im[slot_at[10]] <= lm_l_im;
+      new_l2_re[slot_at[10]] <= factor_l_re;
+      new_l2_im[slot_at[10]] <= factor_l_im;
     end
   end
 
   // d = A_kk - sum of floor(u . l / 2^16)
-  logic signed [26:0] tm_u_re;
-  logic signed [26:0] tm_u_im;
-  logic signed [23:0] tm_l_re;
-  logic signed [23:0] tm_l_im;
-  logic signed [36:0] tm_piece [3];
-  logic signed [37:0] tm_base;
-  logic signed [37:0] tm_out;
+  logic signed [26:0] pivot_u_re;
+  logic signed [26:0] pivot_u_im;
+  logic signed [23:0] pivot_l_re;
+  logic signed [23:0] pivot_l_im;
+  logic signed [36:0] pivot_piece [3];
+  logic signed [37:0] pivot_base;
+  logic signed [37:0] pivot_out;
 
   always_ff @(posedge clk) begin
     if (at[7]) begin
-      tm_u_re <= u1_re;
-      tm_u_im <= u1_im;
+      pivot_u_re <= u1_re;
+      pivot_u_im <= u1_im;
     end else if (at[10]) begin
-      tm_u_re <= u2_re;
-      tm_u_im <= u2_im;
+      pivot_u_re <= u2_re;
+      pivot_u_im <= u2_im;
     end else begin
-      tm_u_re <= u3_re;
-      tm_u_im <= u3_im;
+      pivot_u_re <= u3_re;
+      pivot_u_im <= u3_im;
     end
-    tm_l_re <= lm_l_re;
-    tm_l_im <= lm_l_im;
-    tm_piece[0] <= tm_u_re * $signed({1'b0, tm_l_re[7:0]}) + tm_u_im * $signed({1'b0, tm_l_im[7:0]});
-    tm_piece[1] <= tm_u_re * $signed({1'b0, tm_l_re[15:8]}) + tm_u_im * $signed({1'b0, tm_l_im[15:8]});
-    tm_piece[2] <= tm_u_re * $signed(tm_l_re[23:16]) + tm_u_im * $signed(tm_l_im[23:16]);
-    tm_out <= 38'(((54'(tm_base) <<< 16) + 54'sd65535 - 54'(tm_piece[0]) - (54'(tm_piece[1]) <<< 8) - (54'(tm_piece[2]) <<< 16)) >>> 16);
+    pivot_l_re <= factor_l_re;
+    pivot_l_im <= factor_l_im;
+    pivot_piece[0] <= pivot_u_re * $signed({1'b0, pivot_l_re[7:0]}) + pivot_u_im * $signed({1'b0, pivot_l_im[7:0]});
+    pivot_piece[1] <= pivot_u_re * $signed({1'b0, pivot_l_re[15:8]}) + pivot_u_im * $signed({1'b0, pivot_l_im[15:8]});
+    pivot_piece[2] <= pivot_u_re * $signed(pivot_l_re[23:16]) + pivot_u_im * $signed(pivot_l_im[23:16]);
+    pivot_out <= 38'(((54'(pivot_base) <<< 16) + 54'sd65535 - 54'(pivot_piece[0]) - (54'(pivot_piece[1]) <<< 8) - (54'(pivot_piece[2]) <<< 16)) >>> 16);
   end
 
-  assign tm_base = at[9] ? 38'(akk) : partial_d;
+  assign pivot_base = at[9] ? 38'(a_kk) : partial_d;
 
   always_ff @(posedge clk) begin
     if (at[10] | at[13]) begin
-      partial_d <= tm_out;
+      partial_d <= pivot_out;
     end
   end
 
@@ -702,7 +719,7 @@ module cholesky_update #(
   logic [4:0]  log_e1;
   logic [11:0] log_f;
   logic [3:0]  log_e2;
-  logic [12:0] log_base;
+  logic [11:0] log_base;
   logic [6:0]  log_slope;
   logic [5:0]  log_fraction;
   logic [15:0] log_value;
@@ -710,10 +727,10 @@ module cholesky_update #(
 
   always_comb begin
     if (at[16]) begin
-      if (tm_out < 38'sd4096) begin
+      if (pivot_out < 38'sd4096) begin
         log_x = 25'd4096;
       end else begin
-        log_x = 25'(tm_out);
+        log_x = 25'(pivot_out);
       end
     end else begin
       log_x = gain_scaled;
@@ -725,7 +742,7 @@ module cholesky_update #(
     log_f <= 12'(log_x >> (leading_one(log_x) - 5'd12));
     d_at[0] <= log_x;
     log_e2 <= 4'(log_e1 - 5'd12);
-    log_base <= log_table({1'b0, log_f[11:6]});
+    log_base <= 12'(log_table({1'b0, log_f[11:6]}));
     log_slope <= 7'(log_table({1'b0, log_f[11:6]} + 7'd1) - log_table({1'b0, log_f[11:6]}));
     log_fraction <= log_f[5:0];
     d_at[1] <= d_at[0];
@@ -863,14 +880,31 @@ module cholesky_update #(
     end
   end
 
+  // only the used fields of the stack entry are registered
+  logic [82:0] entry_header;
+  logic [81:0] entry_row2;
+  logic [47:0] entry_row3;
+  logic [47:0] entry_row4;
+
+  assign push_entry = {80'd0, entry_row4, 80'd0, entry_row3, 46'd0, entry_row2, 45'd0, entry_header};
+
   always_ff @(posedge clk) begin
     leaf_capacity <= capacity;
     leaf_rank <= decide_rank;
     leaf_key <= {entry[7:4], entry[9:8], entry[11:10]};
-    push_entry <= entry;
+    entry_header <= entry[82:0];
+    entry_row2 <= entry[209:128];
+    entry_row3 <= entry[303:256];
+    entry_row4 <= entry[431:384];
     node_context <= decide_context;
     node_release <= tag_release(decide_tag);
   end
+
+  // a bulk read never meets a pre-pass write in the same gain table
+  assert property (@(posedge clk) disable iff (!rst_n) !(prepass_write & read_from_item & (prepass_beam[0] == item_beam[0])));
+
+  // shared intermediate registers need nodes at least 13 cycles apart
+  assert property (@(posedge clk) disable iff (!rst_n) node_arrive |-> (at[12:1] == 12'd0));
 
   // node update latency
   assert property (@(posedge clk) disable iff (!rst_n) node_done |-> $past(result_valid & ~result_prepass, DECISION_LATENCY));

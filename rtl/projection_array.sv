@@ -30,6 +30,7 @@ module projection_array #(
   localparam int A0_CYCLES = (16 + LANES - 1) / LANES;
   localparam int A123_CYCLES = (48 + LANES - 1) / LANES;
   localparam bit STRADDLE = (16 % LANES) != 0;
+  localparam bit CLIP = (8 % LANES) != 0;
   localparam int B_WIDTH = 27 + TAG_WIDTH;
 
   typedef enum logic [1:0] {
@@ -264,11 +265,23 @@ module projection_array #(
       SEGMENT_A123: command_length = 7'd48;
       default: command_length = b_prepass ? 7'd16 : 7'({b_depth, 3'b000});
     endcase
-    if (command_base + 7'(LANES) > command_length) begin
-      last_position = command_length - 7'd1;
-    end else begin
-      last_position = command_base + 7'(LANES) - 7'd1;
+  end
+
+  // every segment is a multiple of 8 products long, so only a lane count that does not divide 8
+  // leaves a partly filled last cycle
+  if (CLIP) begin : g_clip
+    always_comb begin
+      if (command_base + 7'(LANES) > command_length) begin
+        last_position = command_length - 7'd1;
+      end else begin
+        last_position = command_base + 7'(LANES) - 7'd1;
+      end
     end
+  end else begin : g_no_clip
+    assign last_position = command_base + 7'(LANES) - 7'd1;
+  end
+
+  always_comb begin
     command_newest = last_position[5:4];
     read_request = 1'b0;
     read_word = 2'd0;
@@ -342,18 +355,17 @@ module projection_array #(
   end
 
   // operand selection
-  logic                 x_valid;
-  logic                 x_b;
-  logic                 x_a0;
-  logic [6:0]           x_base;
-  logic [6:0]           x_length;
-  logic [1:0]           x_newest;
-  logic [3:0]           x_beam;
-  logic                 x_prepass;
-  logic [1:0]           x_phase_index;
-  logic [3:0]           x_own_beam;
-  logic [11:0]          x_layer_beams;
-  logic [511:0]         read_hold;
+  logic                 select_valid;
+  logic                 select_b;
+  logic                 select_a0;
+  logic [6:0]           select_base;
+  logic [6:0]           select_length;
+  logic [1:0]           select_newest;
+  logic [3:0]           select_beam;
+  logic                 select_prepass;
+  logic [1:0]           select_phase_index;
+  logic [3:0]           select_own_beam;
+  logic [11:0]          select_layer_beams;
   logic [6:0]           lane_position [LANES];
 
   // lane positions, one cycle early
@@ -363,21 +375,22 @@ module projection_array #(
     end
   end
 
-  assign x_valid = command_valid[2];
-  assign x_b = command_b[2];
-  assign x_a0 = command_a0[2];
-  assign x_base = command_base_pipe[2];
-  assign x_length = command_length_pipe[2];
-  assign x_newest = command_newest_pipe[2];
-  assign x_beam = command_beam_pipe[2];
-  assign x_prepass = command_b_pipe[2][0];
-  assign x_phase_index = command_b_pipe[2][4:3];
-  assign x_own_beam = command_b_pipe[2][8:5];
-  assign x_layer_beams = command_b_pipe[2][20:9];
+  assign select_valid = command_valid[2];
+  assign select_b = command_b[2];
+  assign select_a0 = command_a0[2];
+  assign select_base = command_base_pipe[2];
+  assign select_length = command_length_pipe[2];
+  assign select_newest = command_newest_pipe[2];
+  assign select_beam = command_beam_pipe[2];
+  assign select_prepass = command_b_pipe[2][0];
+  assign select_phase_index = command_b_pipe[2][4:3];
+  assign select_own_beam = command_b_pipe[2][8:5];
+  assign select_layer_beams = command_b_pipe[2][20:9];
 
   // a cycle can straddle two reads when LANES does not divide 16, so the previous read is kept
   if (STRADDLE) begin : g_hold
-    logic read_pipe;
+    logic         read_pipe;
+    logic [511:0] read_hold;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -392,8 +405,6 @@ module projection_array #(
         read_hold <= gram_read_data;
       end
     end
-  end else begin : g_no_hold
-    assign read_hold = gram_read_data;
   end
 
   logic signed [19:0]   store_re [2][8];
@@ -423,30 +434,25 @@ module projection_array #(
     logic signed [20:0] turned_im;
     logic [3:0]         index;
 
-    always_comb begin
-      position = lane_position[lane];
-      word = x_a0 ? 2'd0 : position[5:4] + 2'd1;
-      row = position[2:0];
-      parity = position[3];
-      if ((position[5:4] == x_newest) | x_a0) begin
-        element = gram_read_data[64*row + 32*parity +: 32];
-      end else begin
-        element = read_hold[64*row + 32*parity +: 32];
-      end
+    assign position = lane_position[lane];
+    assign word = select_a0 ? 2'd0 : position[5:4] + 2'd1;
+    assign row = position[2:0];
+    assign parity = position[3];
 
+    always_comb begin
       output_index = position[4:2];
-      if (x_prepass) begin
+      if (select_prepass) begin
         b_row = {output_index[1], position[1:0]};
-        b_coefficient_beam = x_own_beam;
+        b_coefficient_beam = select_own_beam;
       end else begin
         b_row = {output_index[0], position[1:0]};
-        b_coefficient_beam = x_layer_beams[4*output_index[2:1] +: 4];
+        b_coefficient_beam = select_layer_beams[4*output_index[2:1] +: 4];
       end
       a_re = store_re[0][b_row];
       a_im = store_im[0][b_row];
       b_re = store_re[1][b_row];
       b_im = store_im[1][b_row];
-      case (x_phase_index)
+      case (select_phase_index)
         2'd0: begin
           turned_re = 21'(b_re);
           turned_im = 21'(b_im);
@@ -465,11 +471,11 @@ module projection_array #(
         end
       endcase
 
-      if (x_b) begin
+      if (select_b) begin
         index = angle(b_coefficient_beam, position[1:0]);
         coefficient_re[lane] = cosine(index);
         coefficient_im[lane] = -cosine(index - 4'd4);
-        if (x_prepass) begin
+        if (select_prepass) begin
           operand_re[lane] = output_index[0] ? 21'(b_re) : 21'(a_re);
           operand_im[lane] = output_index[0] ? 21'(b_im) : 21'(a_im);
         end else begin
@@ -477,12 +483,18 @@ module projection_array #(
           operand_im[lane] = 21'(a_im) + turned_im;
         end
       end else begin
-        index = angle(x_beam, {word[0], parity});
+        index = angle(select_beam, {word[0], parity});
         coefficient_re[lane] = cosine(index);
         coefficient_im[lane] = cosine(index - 4'd4);
         operand_re[lane] = 21'($signed(element[15:0]));
         operand_im[lane] = 21'($signed(element[31:16]));
       end
+    end
+
+    if (STRADDLE) begin : g_element
+      assign element = ((position[5:4] == select_newest) | select_a0) ? gram_read_data[64*row + 32*parity +: 32] : g_hold.read_hold[64*row + 32*parity +: 32];
+    end else begin : g_element
+      assign element = gram_read_data[64*row + 32*parity +: 32];
     end
 
     projection_lane u_lane (
@@ -509,21 +521,21 @@ module projection_array #(
     if (!rst_n) begin
       product_valid <= 3'd0;
     end else begin
-      product_valid <= {product_valid[1:0], x_valid};
+      product_valid <= {product_valid[1:0], select_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    product_b <= {product_b[1:0], x_b};
-    product_a0 <= {product_a0[0], x_a0};
+    product_b <= {product_b[1:0], select_b};
+    product_a0 <= {product_a0[0], select_a0};
     product_b_last <= {product_b_last[1:0], command_b_last[2]};
-    product_base[0] <= x_base;
-    product_length[0] <= x_length;
+    product_base[0] <= select_base;
+    product_length[0] <= select_length;
     for (int stage = 1; stage < 3; stage++) begin
       product_base[stage] <= product_base[stage-1];
       product_length[stage] <= product_length[stage-1];
     end
-    if (command_b_first[2] & x_valid) begin
+    if (command_b_first[2] & select_valid) begin
       b_output <= command_b_pipe[2];
     end
   end
@@ -538,13 +550,10 @@ module projection_array #(
   // lane decode for the accumulate stage
   always_ff @(posedge clk) begin
     logic [6:0] position;
-    logic [6:0] last;
     logic [1:0] word;
-    last = (product_base[1] + 7'(LANES) > product_length[1]) ? product_length[1] - 7'd1 : product_base[1] + 7'(LANES) - 7'd1;
     for (int lane = 0; lane < LANES; lane++) begin
       position = product_base[1] + 7'(lane);
       word = product_a0[1] ? 2'd0 : position[5:4] + 2'd1;
-      lane_in_range[lane] <= position <= last;
       lane_low[lane] <= position[4:2] == product_base[1][4:2];
       lane_row[lane] <= position[2:0];
       lane_first[lane] <= ~word[0] & ~position[3];
@@ -553,17 +562,27 @@ module projection_array #(
     end
   end
 
-  logic       p_valid;
-  logic       p_b;
-  logic [6:0] p_base;
-  logic [6:0] p_length;
-  logic [6:0] p_last_position;
+  if (CLIP) begin : g_range
+    always_ff @(posedge clk) begin
+      logic [6:0] last;
+      last = (product_base[1] + 7'(LANES) > product_length[1]) ? product_length[1] - 7'd1 : product_base[1] + 7'(LANES) - 7'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_in_range[lane] <= product_base[1] + 7'(lane) <= last;
+      end
+    end
+  end else begin : g_range
+    assign lane_in_range = '1;
+  end
 
-  assign p_valid = product_valid[2];
-  assign p_b = product_b[2];
-  assign p_base = product_base[2];
-  assign p_length = product_length[2];
-  assign p_last_position = (p_base + 7'(LANES) > p_length) ? p_length - 7'd1 : p_base + 7'(LANES) - 7'd1;
+  logic       accumulate_valid;
+  logic       accumulate_b;
+  logic [6:0] accumulate_base;
+  logic [6:0] accumulate_length;
+
+  assign accumulate_valid = product_valid[2];
+  assign accumulate_b = product_b[2];
+  assign accumulate_base = product_base[2];
+  assign accumulate_length = product_length[2];
 
   // row accumulators and the a, b store
   logic signed [35:0] accumulator_re [8];
@@ -586,7 +605,7 @@ module projection_array #(
       addend_re = '0;
       addend_im = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (p_valid & ~p_b & lane_in_range[lane] & (lane_row[lane] == 3'(row))) begin
+        if (accumulate_valid & ~accumulate_b & lane_in_range[lane] & (lane_row[lane] == 3'(row))) begin
           hit = 1'b1;
           first = lane_first[lane];
           last = lane_last[lane];
@@ -625,92 +644,167 @@ module projection_array #(
     assign store_im[1][row] = b_im;
   end
 
-  // cross-term and gain outputs
-  // lanes that share an output are summed, and an output that runs into the next cycle is carried
-  logic signed [39:0] low_re;
-  logic signed [39:0] low_im;
-  logic signed [39:0] high_re;
-  logic signed [39:0] high_im;
-  logic [2:0]         low_index;
-  logic               low_started;
-  logic               low_ends;
-  logic               high_present;
-  logic               high_ends;
-
-  always_comb begin
-    low_re = '0;
-    low_im = '0;
-    high_re = '0;
-    high_im = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      low_re = low_re + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
-      low_im = low_im + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
-      high_re = high_re + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
-      high_im = high_im + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
-    end
-  end
-
+  // cross-term and gain outputs, four products each
   logic               sum_valid;
   logic               sum_last;
-  logic signed [39:0] sum_low_re;
-  logic signed [39:0] sum_low_im;
-  logic signed [39:0] sum_high_re;
-  logic signed [39:0] sum_high_im;
+  logic signed [23:0] out_re [6];
+  logic signed [23:0] out_im [6];
+  logic               finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
       sum_last <= 1'b0;
     end else begin
-      sum_valid <= p_valid & p_b;
-      sum_last <= p_valid & p_b & product_b_last[2];
+      sum_valid <= accumulate_valid & accumulate_b;
+      sum_last <= accumulate_valid & accumulate_b & product_b_last[2];
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum_low_re <= low_re;
-    sum_low_im <= low_im;
-    sum_high_re <= high_re;
-    sum_high_im <= high_im;
-    low_index <= p_base[4:2];
-    low_started <= p_base[1:0] != 2'd0;
-    low_ends <= {p_base[6:2], 2'b11} <= p_last_position;
-    high_present <= ({p_base[6:2], 2'b00} + 7'd4) <= p_last_position;
-    high_ends <= ({p_base[6:2], 2'b11} + 7'd4) <= p_last_position;
-  end
+  if ((LANES % 4) == 0) begin : g_reduce
+    // one output a cycle
+    logic signed [39:0] total_re;
+    logic signed [39:0] total_im;
+    logic signed [39:0] sum_re;
+    logic signed [39:0] sum_im;
+    logic [2:0]         index;
 
-  logic signed [39:0] carry_re;
-  logic signed [39:0] carry_im;
-  logic signed [39:0] full_re;
-  logic signed [39:0] full_im;
-  logic signed [23:0] out_re [6];
-  logic signed [23:0] out_im [6];
-  logic               finish;
+    always_comb begin
+      total_re = '0;
+      total_im = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total_re = total_re + 40'(product_re[lane]);
+        total_im = total_im + 40'(product_im[lane]);
+      end
+    end
 
-  assign full_re = (low_started ? carry_re : 40'sd0) + sum_low_re;
-  assign full_im = (low_started ? carry_im : 40'sd0) + sum_low_im;
+    always_ff @(posedge clk) begin
+      sum_re <= total_re;
+      sum_im <= total_im;
+      index <= accumulate_base[4:2];
+    end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      if (low_ends) begin
-        out_re[low_index] <= 24'(full_re >>> 14);
-        out_im[low_index] <= 24'(full_im >>> 14);
-      end else begin
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        out_re[index] <= 24'(sum_re >>> 14);
+        out_im[index] <= 24'(sum_im >>> 14);
+      end
+    end
+  end else if ((4 % LANES) == 0) begin : g_reduce
+    // an output spans several cycles
+    logic signed [39:0] total_re;
+    logic signed [39:0] total_im;
+    logic signed [39:0] sum_re;
+    logic signed [39:0] sum_im;
+    logic signed [39:0] carry_re;
+    logic signed [39:0] carry_im;
+    logic signed [39:0] full_re;
+    logic signed [39:0] full_im;
+    logic [2:0]         index;
+    logic               started;
+    logic               ends;
+
+    always_comb begin
+      total_re = '0;
+      total_im = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        total_re = total_re + 40'(product_re[lane]);
+        total_im = total_im + 40'(product_im[lane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sum_re <= total_re;
+      sum_im <= total_im;
+      index <= accumulate_base[4:2];
+      started <= accumulate_base[1:0] != 2'd0;
+      ends <= accumulate_base[1:0] == 2'(4 - LANES);
+    end
+
+    assign full_re = (started ? carry_re : 40'sd0) + sum_re;
+    assign full_im = (started ? carry_im : 40'sd0) + sum_im;
+
+    always_ff @(posedge clk) begin
+      if (sum_valid & ends) begin
+        out_re[index] <= 24'(full_re >>> 14);
+        out_im[index] <= 24'(full_im >>> 14);
+      end
+      if (sum_valid & ~ends) begin
         carry_re <= full_re;
         carry_im <= full_im;
       end
-      if (high_present) begin
-        if (high_ends) begin
-          out_re[low_index + 3'd1] <= 24'(sum_high_re >>> 14);
-          out_im[low_index + 3'd1] <= 24'(sum_high_im >>> 14);
+    end
+  end else begin : g_reduce
+    // lanes split between two outputs, and an output that runs into the next cycle is carried
+    logic signed [39:0] low_re;
+    logic signed [39:0] low_im;
+    logic signed [39:0] high_re;
+    logic signed [39:0] high_im;
+    logic signed [39:0] sum_low_re;
+    logic signed [39:0] sum_low_im;
+    logic signed [39:0] sum_high_re;
+    logic signed [39:0] sum_high_im;
+    logic signed [39:0] carry_re;
+    logic signed [39:0] carry_im;
+    logic signed [39:0] full_re;
+    logic signed [39:0] full_im;
+    logic [6:0]         cycle_last;
+    logic [2:0]         low_index;
+    logic               low_started;
+    logic               low_ends;
+    logic               high_present;
+    logic               high_ends;
+
+    always_comb begin
+      low_re = '0;
+      low_im = '0;
+      high_re = '0;
+      high_im = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        low_re = low_re + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
+        low_im = low_im + ((lane_in_range[lane] & lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
+        high_re = high_re + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_re[lane]) : 40'sd0);
+        high_im = high_im + ((lane_in_range[lane] & ~lane_low[lane]) ? 40'(product_im[lane]) : 40'sd0);
+      end
+      cycle_last = (accumulate_base + 7'(LANES) > accumulate_length) ? accumulate_length - 7'd1 : accumulate_base + 7'(LANES) - 7'd1;
+    end
+
+    always_ff @(posedge clk) begin
+      sum_low_re <= low_re;
+      sum_low_im <= low_im;
+      sum_high_re <= high_re;
+      sum_high_im <= high_im;
+      low_index <= accumulate_base[4:2];
+      low_started <= accumulate_base[1:0] != 2'd0;
+      low_ends <= {accumulate_base[6:2], 2'b11} <= cycle_last;
+      high_present <= ({accumulate_base[6:2], 2'b00} + 7'd4) <= cycle_last;
+      high_ends <= ({accumulate_base[6:2], 2'b11} + 7'd4) <= cycle_last;
+    end
+
+    assign full_re = (low_started ? carry_re : 40'sd0) + sum_low_re;
+    assign full_im = (low_started ? carry_im : 40'sd0) + sum_low_im;
+
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        if (low_ends) begin
+          out_re[low_index] <= 24'(full_re >>> 14);
+          out_im[low_index] <= 24'(full_im >>> 14);
         end else begin
-          carry_re <= sum_high_re;
-          carry_im <= sum_high_im;
+          carry_re <= full_re;
+          carry_im <= full_im;
+        end
+        if (high_present) begin
+          if (high_ends) begin
+            out_re[low_index + 3'd1] <= 24'(sum_high_re >>> 14);
+            out_im[low_index + 3'd1] <= 24'(sum_high_im >>> 14);
+          end else begin
+            carry_re <= sum_high_re;
+            carry_im <= sum_high_im;
+          end
         end
       end
     end
   end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish <= 1'b0;
@@ -778,10 +872,9 @@ module projection_array #(
         result_cross[50*j+25 +: 25] <= cross_im[j];
       end
       for (int c = 0; c < 4; c++) begin
+        // a gain stays below 2^23 for any 16-bit Gram matrix, so only the lower clamp can act
         if (gain_raw[c] < 26'sd0) begin
           result_gain[24*c +: 24] <= 24'd0;
-        end else if (gain_raw[c] > 26'sd16777215) begin
-          result_gain[24*c +: 24] <= 24'hFFFFFF;
         end else begin
           result_gain[24*c +: 24] <= gain_raw[c][23:0];
         end

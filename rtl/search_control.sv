@@ -71,14 +71,18 @@ module search_control #(
     IDLE,
     WAIT,
     PREPASS,
-    PREPASS_WAIT,
-    BOUNDS,
-    LEAVES,
-    ROOTS,
     BULK_WAIT,
     TREE,
     RESULT
   } state_t;
+
+  typedef enum logic [2:0] {
+    BULK_GROUP,
+    BULK_BOUNDS,
+    BULK_LEAVES,
+    BULK_ROOTS,
+    BULK_DONE
+  } bulk_state_t;
 
   typedef enum logic [2:0] {
     POP_IDLE,
@@ -93,8 +97,11 @@ module search_control #(
   logic [1:0]  rank_limit;
   logic [4:0]  prepass_count;
   logic [4:0]  prepass_seen;
-  logic [5:0]  item_count;
+  logic [3:0]  item_count;
   logic [1:0]  item_rank_next;
+  bulk_state_t bulk_state;
+  logic [1:0]  bulk_group;
+  logic [2:0]  groups_done;
   logic [7:0]  items_in_flight;
   logic [15:0] nodes;
   logic [4:0]  nodes_in_flight;
@@ -337,7 +344,10 @@ module search_control #(
   logic tree_issue;
   logic prepass_issue;
 
-  assign prepass_issue = (state == PREPASS) & (prepass_count != 5'd16) & ~(node_valid & ~node_ready);
+  // the pre-pass runs group by group (beams g, g+4, g+8, g+12) and each group's gains sit in one
+  // table, so the bulk items of a group read while the next group writes the other table, and a
+  // group's pre-pass waits until the bulk items of the group two before it have all been issued
+  assign prepass_issue = (state == PREPASS) & (prepass_count != 5'd16) & ~(node_valid & ~node_ready) & ({1'b0, prepass_count[3:2]} <= groups_done + 3'd1);
   assign tree_issue = (pop_state == POP_ISSUE) & ~(node_valid & ~node_ready) & ~(node_valid & node_ready & last_child);
 
   always_ff @(posedge clk) begin
@@ -355,11 +365,11 @@ module search_control #(
       node_prepass <= 1'b1;
       node_address <= {buffer, matrix};
       node_depth <= 2'd0;
-      node_beam <= prepass_count[3:0];
+      node_beam <= {prepass_count[1:0], prepass_count[3:2]};
       node_phase <= 2'd0;
       node_layer_beams <= '0;
       node_layer_phases <= '0;
-      node_tag <= TAG_WIDTH'({prepass_count[3:0], 2'd0});
+      node_tag <= TAG_WIDTH'({prepass_count[1:0], prepass_count[3:2], 2'd0});
     end else if (tree_issue) begin
       node_prepass <= 1'b0;
       node_address <= {buffer, matrix};
@@ -391,7 +401,6 @@ module search_control #(
       job_done <= 1'b0;
       result_valid <= 1'b0;
       matrix_start <= 1'b0;
-      item_valid <= 1'b0;
       prepass_count <= 5'd0;
       prepass_seen <= 5'd0;
       items_in_flight <= 8'd0;
@@ -401,12 +410,12 @@ module search_control #(
       job_done <= 1'b0;
       result_valid <= 1'b0;
       matrix_start <= 1'b0;
-      item_valid <= 1'b0;
 
       if (prepass_done) begin
         prepass_seen <= prepass_seen + 5'd1;
       end
-      if (node_valid & node_ready & (nodes != 16'hFFFF)) begin
+      // at most 624 nodes a matrix, so the count needs no saturation
+      if (node_valid & node_ready) begin
         nodes <= nodes + 16'd1;
       end
       case ({tree_node_taken, node_done})
@@ -443,54 +452,8 @@ module search_control #(
           if (prepass_issue) begin
             prepass_count <= prepass_count + 5'd1;
           end
-          if (prepass_count == 5'd16) begin
-            state <= PREPASS_WAIT;
-          end
-        end
-        PREPASS_WAIT: begin
-          if (prepass_seen == 5'd16) begin
-            item_count <= 6'd0;
-            state <= (rank_limit == 2'd0) ? LEAVES : BOUNDS;
-          end
-        end
-        BOUNDS: begin
-          item_valid <= 1'b1;
-          item_kind <= ITEM_BOUND;
-          item_rank <= item_count[5:4] + 2'd1;
-          item_beam <= {2'd0, item_count[3:2]};
-          item_phase <= item_count[1:0];
-          item_count <= item_count + 6'd1;
-          if (item_count == {rank_limit - 2'd1, 4'hF}) begin
-            item_count <= 6'd0;
-            state <= LEAVES;
-          end
-        end
-        LEAVES: begin
-          item_valid <= subset[item_count[5:2]];
-          item_kind <= ITEM_LEAF;
-          item_rank <= 2'd0;
-          item_beam <= item_count[5:2];
-          item_phase <= item_count[1:0];
-          item_count <= item_count + 6'd1;
-          if (item_count == 6'd63) begin
-            item_count <= 6'd0;
-            item_rank_next <= rank_limit;
-            state <= (rank_limit == 2'd0) ? BULK_WAIT : ROOTS;
-          end
-        end
-        ROOTS: begin
-          item_valid <= subset[~item_count[4:1]];
-          item_kind <= ITEM_ROOT;
-          item_rank <= item_rank_next;
-          item_beam <= ~item_count[4:1];
-          item_phase <= {1'b0, ~item_count[0]};
-          item_count <= item_count + 6'd1;
-          if (item_count == 6'd31) begin
-            item_count <= 6'd0;
-            item_rank_next <= item_rank_next - 2'd1;
-            if (item_rank_next == 2'd1) begin
-              state <= BULK_WAIT;
-            end
+          if (bulk_state == BULK_DONE) begin
+            state <= BULK_WAIT;
           end
         end
         BULK_WAIT: begin
@@ -510,6 +473,115 @@ module search_control #(
         end
       endcase
     end
+  end
+
+  // bulk items of a group once its four pre-pass beams are in: bound table entries, rank-1
+  // leaves, then level-1 candidates (rank RL down to 2, beams and co-phases downwards)
+  logic       bulk_issue;
+  logic [1:0] bulk_kind;
+  logic [1:0] bulk_rank;
+  logic [3:0] bulk_beam;
+  logic [1:0] bulk_phase;
+  logic       bulk_group_end;
+
+  always_comb begin
+    bulk_issue = 1'b0;
+    bulk_kind = ITEM_ROOT;
+    bulk_rank = item_rank_next;
+    bulk_beam = {~item_count[2:1], bulk_group};
+    bulk_phase = {1'b0, ~item_count[0]};
+    bulk_group_end = 1'b0;
+    case (bulk_state)
+      BULK_BOUNDS: begin
+        bulk_issue = 1'b1;
+        bulk_kind = ITEM_BOUND;
+        bulk_rank = item_count[3:2] + 2'd1;
+        bulk_beam = {2'd0, bulk_group};
+        bulk_phase = item_count[1:0];
+      end
+      BULK_LEAVES: begin
+        bulk_issue = subset[{item_count[3:2], bulk_group}];
+        bulk_kind = ITEM_LEAF;
+        bulk_rank = 2'd0;
+        bulk_beam = {item_count[3:2], bulk_group};
+        bulk_phase = item_count[1:0];
+        bulk_group_end = (item_count == 4'd15) & (rank_limit == 2'd0);
+      end
+      BULK_ROOTS: begin
+        bulk_issue = subset[{~item_count[2:1], bulk_group}];
+        bulk_group_end = (item_count[2:0] == 3'd7) & (item_rank_next == 2'd1);
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      bulk_state <= BULK_DONE;
+      bulk_group <= 2'd0;
+      groups_done <= 3'd0;
+      item_count <= 4'd0;
+      item_rank_next <= 2'd0;
+    end else begin
+      item_valid <= 1'b0;
+      if (matrix_begin) begin
+        bulk_state <= BULK_GROUP;
+        bulk_group <= 2'd0;
+        groups_done <= 3'd0;
+      end else if (state == PREPASS) begin
+        item_valid <= bulk_issue;
+        if (bulk_state != BULK_GROUP) begin
+          item_count <= item_count + 4'd1;
+        end
+        if (bulk_group_end) begin
+          bulk_group <= bulk_group + 2'd1;
+          groups_done <= groups_done + 3'd1;
+        end
+        case (bulk_state)
+          BULK_GROUP: begin
+            item_count <= 4'd0;
+            item_rank_next <= rank_limit;
+            if (prepass_seen >= {1'b0, bulk_group, 2'b00} + 5'd4) begin
+              bulk_state <= (rank_limit == 2'd0) ? BULK_LEAVES : BULK_BOUNDS;
+            end
+          end
+          BULK_BOUNDS: begin
+            if (item_count == {rank_limit - 2'd1, 2'b11}) begin
+              item_count <= 4'd0;
+              bulk_state <= BULK_LEAVES;
+            end
+          end
+          BULK_LEAVES: begin
+            if (item_count == 4'd15) begin
+              item_count <= 4'd0;
+              if (rank_limit != 2'd0) begin
+                bulk_state <= BULK_ROOTS;
+              end else begin
+                bulk_state <= (bulk_group == 2'd3) ? BULK_DONE : BULK_GROUP;
+              end
+            end
+          end
+          BULK_ROOTS: begin
+            if (item_count[2:0] == 3'd7) begin
+              item_count <= 4'd0;
+              item_rank_next <= item_rank_next - 2'd1;
+              if (item_rank_next == 2'd1) begin
+                bulk_state <= (bulk_group == 2'd3) ? BULK_DONE : BULK_GROUP;
+              end
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    item_kind <= bulk_kind;
+    item_rank <= bulk_rank;
+    item_beam <= bulk_beam;
+    item_phase <= bulk_phase;
   end
 
   assign tree_node_taken = node_valid & node_ready & ~node_prepass;
