@@ -1,6 +1,6 @@
 module qujing_tb;
 
-  localparam int SCAN_WIDTH = 8;
+  localparam int SCAN_WIDTH = 22;
 
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
@@ -25,7 +25,7 @@ module qujing_tb;
   localparam int REG_FIRST_EDGE = 3;
   localparam int DONE_LAG = 1;
   localparam int SNAPSHOT_REG_CYCLES = 8;
-  localparam int STATUS_REG_CYCLES = 10;
+  localparam int STATUS_REG_CYCLES = 12;
   localparam int REG_ACK_LIMIT = 16;
   localparam int INGEST_LIMIT = 16;
   localparam int READY_WAIT_LIMIT = 24;
@@ -33,6 +33,7 @@ module qujing_tb;
   localparam int STATUS_SWEEP = 12;
   localparam int CORE_SWEEP = 12;
   localparam real IDLE_NS = 4000.0;
+  localparam int HISTORY_REPORT = 4;
 
   // vector storage
   localparam int BEAT_SLOTS = 8192;
@@ -141,12 +142,18 @@ module qujing_tb;
   logic [63:0] expect_mem [WORD_SLOTS];
   logic [63:0] nodes_mem [REPORT_SLOTS];
   int report_count = 0;
+  int set_numbers [string];
+  int set_number = 0;
   int beat_base [REPORT_SLOTS];
   int word_base [REPORT_SLOTS];
 
   task automatic load_set(string name);
     int beats;
     int words;
+    if (!set_numbers.exists(name)) begin
+      set_numbers[name] = set_numbers.num();
+    end
+    set_number = set_numbers[name];
     foreach (report_mem[i]) begin
       report_mem[i] = '1;
       nodes_mem[i] = '0;
@@ -221,6 +228,7 @@ module qujing_tb;
     logic has_other;
     logic last;
     logic exact_nodes;
+    logic [31:0] key;
   } expect_t;
 
   function automatic expect_t make_expect(logic [63:0] word, logic last, logic exact_nodes);
@@ -230,6 +238,7 @@ module qujing_tb;
     e.has_other = 1'b0;
     e.last = last;
     e.exact_nodes = exact_nodes;
+    e.key = '1;
     return e;
   endfunction
 
@@ -245,6 +254,7 @@ module qujing_tb;
   int core_edges = 0;
   logic [128:0] gram_queue [$];
   expect_t expect_queue [$];
+  logic [15:0] node_memory [logic [31:0]];
   expect_t start_words [$];
   logic [128:0] start_beats [$];
   bit start_pending = 1'b0;
@@ -252,6 +262,11 @@ module qujing_tb;
   bit start_usable = 1'b0;
   longint fresh_start_cycle = -1;
   longint last_taken_cycle = 0;
+  longint last_activity_cycle = 0;
+  longint last_start_cycle = 0;
+  int rise_earliest = 4;
+  int rise_latest = 5;
+  bit head_word_seen = 1'b0;
   bit ingest_active = 1'b0;
   int ready_low_cycles = 0;
   bit rst_seen = 1'b0;
@@ -263,6 +278,7 @@ module qujing_tb;
   int ingest_reports = 0;
   bit gram_taken = 1'b0;
   bit last_taken = 1'b0;
+  int grace_beats = 0;
   int gram_stall_enter = 0;
   int gram_stall_leave = 100;
   bit gram_stalled = 1'b0;
@@ -329,6 +345,7 @@ module qujing_tb;
     start_pending = 1'b0;
     start_deciding = 1'b0;
     fresh_start_cycle = -1;
+    head_word_seen = 1'b0;
     ingest_active = 1'b0;
     ready_low_cycles = 0;
     open_reports = 0;
@@ -376,6 +393,16 @@ module qujing_tb;
     end
     words_checked++;
     seen_nodes = seen[49:34];
+
+    // the search order is fixed, so a matrix and configuration always cost the same nodes
+    if (e.key != '1 && !e.has_other) begin
+      if (!node_memory.exists(e.key)) begin
+        node_memory[e.key] = seen_nodes;
+      end else if (node_memory[e.key] != seen_nodes) begin
+        fail($sformatf("report word %0d: %0d nodes, %0d when the same matrix ran before", words_in_report,
+                       seen_nodes, node_memory[e.key]));
+      end
+    end
     nodes_in_report += seen_nodes;
     words_in_report++;
   endfunction
@@ -390,7 +417,7 @@ module qujing_tb;
   // core port driver and monitor
   always @(negedge clk_core) begin
     core_cycle++;
-    if (scan_out !== '0 && core_judge_edges >= 3) begin
+    if (scan_out !== '0 && core_judge_edges >= 3 && !test_mode) begin
       fail($sformatf("scan_out %b in mode func", scan_out));
     end
     if (!rst_core_n) begin
@@ -462,13 +489,15 @@ module qujing_tb;
       end
 
       // gram_ready: low with no report open (it may stay high for the cycle after the last
-      // beat), rises at the third or fourth edge after a start from idle, then stays high
+      // beat), rises at the third edge after a start with the ingest gate open and at the
+      // fourth after an idle gap, then stays high to the end of the report
       if (gram_ready === 1'b1) begin
         if (ingest_reports == 0 && !last_taken) begin
           fail("gram_ready high with no report open for ingest");
         end
-        if (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle < 4) begin
-          fail("gram_ready rose before the third edge after rpt_start");
+        if (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle < rise_earliest) begin
+          fail($sformatf("gram_ready rose at edge %0d after rpt_start, expected %0d", core_cycle - fresh_start_cycle - 1,
+                         rise_earliest - 1));
         end
         if (ingest_reports > 0 && !last_taken) begin
           ingest_active = 1'b1;
@@ -479,8 +508,8 @@ module qujing_tb;
           fail("gram_ready fell inside a report");
           ingest_active = 1'b0;
         end
-        if (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle >= 5) begin
-          fail("gram_ready not high at the fourth edge after rpt_start");
+        if (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle >= rise_latest) begin
+          fail($sformatf("gram_ready not high at edge %0d after rpt_start", rise_latest - 1));
         end
         if (ingest_reports > 0) begin
           ready_low_cycles++;
@@ -491,8 +520,14 @@ module qujing_tb;
       end else begin
         fail("gram_ready unknown");
       end
-      if (gram_ready === 1'b1 || (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle >= 5)) begin
+      if (gram_ready === 1'b1 || (fresh_start_cycle >= 0 && core_cycle - fresh_start_cycle >= rise_latest)) begin
         fresh_start_cycle = -1;
+      end
+      if (gram_ready === 1'b1 || rpt_valid === 1'b1 || rpt_done === 1'b1) begin
+        last_activity_cycle = core_cycle;
+      end
+      if (rpt_valid === 1'b1) begin
+        head_word_seen = 1'b1;
       end
 
       // report words
@@ -511,6 +546,7 @@ module qujing_tb;
           e = expect_queue.pop_front();
           check_word(e);
           if (rpt_last === 1'b1) begin
+            head_word_seen = 1'b0;
             done_countdown = DONE_LAG;
             if (open_reports > 0) begin
               open_reports--;
@@ -533,7 +569,16 @@ module qujing_tb;
         if (start_accepted) begin
           if (ingest_reports == 0 && core_cycle - last_taken_cycle > 16) begin
             fresh_start_cycle = core_cycle - 1;
+            rise_earliest = 4;
+            rise_latest = 5;
+            if (core_edges >= 16 && open_reports == 0 && core_cycle - last_activity_cycle >= 32) begin
+              rise_earliest = 5;
+            end
+            if (core_edges >= 16 && open_reports == 1 && !head_word_seen && core_cycle - last_start_cycle >= 100) begin
+              rise_latest = 4;
+            end
           end
+          last_start_cycle = core_cycle;
           open_reports++;
           ingest_reports++;
           reports_started++;
@@ -581,6 +626,9 @@ module qujing_tb;
         end
       end
       gram_taken = gram_valid && gram_ready;
+      if (gram_taken && last_taken && ingest_reports == 0) begin
+        grace_beats++;
+      end
       if (measure_ingest && gram_taken && beat_in_matrix == 0 && !matrix_timing) begin
         matrix_offer_cycle = core_cycle;
         matrix_timing = 1'b1;
@@ -626,6 +674,10 @@ module qujing_tb;
   int reg_phase_state = 0;
   int reg_wait = 0;
   bit reg_timed = 1'b0;
+  longint reg_ack_cycle = 0;
+  bit reg_read_done = 1'b0;
+  logic [31:0] last_read_data = '0;
+  longint reg_release_cycle = 0;
   logic reg_req_seen = 1'b0;
   logic reg_ack_seen = 1'b0;
 
@@ -648,6 +700,9 @@ module qujing_tb;
     if (!rst_reg_n) begin
       if (reg_judged && reg_ack !== 1'b0) begin
         fail("reg_ack high in register reset");
+      end
+      if (reg_read_done && reg_rdata !== last_read_data) begin
+        fail($sformatf("reg_rdata %08h in register reset, last value read %08h", reg_rdata, last_read_data));
       end
     end else begin
       if (reg_ack === 1'b1 && !reg_ack_seen && !reg_req_seen) begin
@@ -688,6 +743,11 @@ module qujing_tb;
           end
           reg_cmd_rdata = reg_rdata;
           reg_accesses++;
+          if (!reg_write) begin
+            reg_read_done = 1'b1;
+            last_read_data = reg_rdata;
+          end
+          reg_ack_cycle = reg_cycle;
           reg_req = 1'b0;
           reg_wait = 0;
           reg_phase_state = 2;
@@ -852,8 +912,10 @@ module qujing_tb;
         start_beats.push_back({1'b0, beat_mem[beat_base[r] + 16 * source + b]});
       end
       if (m < words) begin
-        start_words.push_back(make_expect(with_index(expect_mem[word_base[r] + source], m),
-                                          m == words - 1, prune_off_of(r)));
+        expect_t e;
+        e = make_expect(with_index(expect_mem[word_base[r] + source], m), m == words - 1, prune_off_of(r));
+        e.key = 32'(set_number * 4096 + r * 32 + source);
+        start_words.push_back(e);
       end
     end
     if (matrices > 0) begin
@@ -947,6 +1009,7 @@ module qujing_tb;
     repeat (cycles) @(negedge clk_reg);
     #(reg_period / 4.0);
     rst_reg_n = 1'b1;
+    reg_release_cycle = reg_cycle;
   endtask
 
   task automatic both_resets(int core_cycles, int reg_cycles);
@@ -966,6 +1029,26 @@ module qujing_tb;
   task automatic wait_reg_usable();
     while (reg_edges < REG_FIRST_EDGE - 1) begin
       @(negedge clk_reg);
+    end
+  endtask
+
+  // a SUBSET access raised during a reg reset; its acknowledge comes at edge ack_edge after the release
+  task automatic pending_over_reset(bit write, logic [31:0] value, int ack_edge);
+    fork
+      reg_reset(REG_RESET_CYCLES);
+      begin
+        @(negedge rst_reg_n);
+        repeat (2) @(negedge clk_reg);
+        if (write) begin
+          reg_write_word(REG_SUBSET, value);
+        end else begin
+          reg_expect(REG_SUBSET, 32'hFFFF);
+        end
+      end
+    join
+    if (reg_ack_cycle != reg_release_cycle + longint'(ack_edge)) begin
+      fail($sformatf("reg_ack of a request held over the reset at edge %0d after the release, expected %0d",
+                     reg_ack_cycle - reg_release_cycle, ack_edge));
     end
   endtask
 
@@ -1003,25 +1086,29 @@ module qujing_tb;
     check_status(32'(last_report_nodes), 32'(kept_of(last_r)));
   endtask
 
-  task automatic run_set(int pair_percent, int gap_percent);
-    int r;
-    r = 0;
-    while (r < report_count) begin
+  task automatic run_set(int pair_percent, int gap_percent, bit reverse = 1'b0);
+    int step;
+    step = 0;
+    while (step < report_count) begin
       bit pair;
+      int r;
+      int second;
       longint limit;
-      pair = r + 1 < report_count && random_percent(pair_percent);
+      r = reverse ? report_count - 1 - step : step;
+      second = reverse ? r - 1 : r + 1;
+      pair = step + 1 < report_count && random_percent(pair_percent);
       program_report(r);
       run_report(r);
       limit = budget_of(r);
       if (pair) begin
         wait_snapshot();
         wait_core($urandom_range(int'(cycles_of(r))));
-        program_report(r + 1);
-        run_report(r + 1);
-        limit += budget_of(r + 1);
+        program_report(second);
+        run_report(second);
+        limit += budget_of(second);
       end
-      finish_group(pair ? r + 1 : r, limit);
-      r += pair ? 2 : 1;
+      finish_group(pair ? second : r, limit);
+      step += pair ? 2 : 1;
       if (random_percent(gap_percent)) begin
         wait_core($urandom_range(400));
       end
@@ -1033,12 +1120,23 @@ module qujing_tb;
     register_sweep();
     set_stalls(10, 40, 15, 40);
     run_set(50, 50);
+    run_set(50, 50, 1'b1);
   endtask
 
+  // a pruned report before and after the saturated matrices must cost the same nodes,
+  // because the bound tables are rebuilt for every matrix
   task automatic test_extremes();
-    load_set("extremes");
     set_stalls(5, 60, 10, 60);
+    load_set("random");
+    program_report(HISTORY_REPORT);
+    run_report(HISTORY_REPORT);
+    finish_group(HISTORY_REPORT, budget_of(HISTORY_REPORT));
+    load_set("extremes");
     run_set(30, 30);
+    load_set("random");
+    program_report(HISTORY_REPORT);
+    run_report(HISTORY_REPORT);
+    finish_group(HISTORY_REPORT, budget_of(HISTORY_REPORT));
   endtask
 
   task automatic test_stalls();
@@ -1101,6 +1199,29 @@ module qujing_tb;
     program_report(b);
     run_report(b);
     finish_group(b, budget_of(b) + budget_of(c));
+
+    // a beat offered in the cycle after gram_last is held as beat 0 of the next report
+    wait_core(100);
+    program_report(c);
+    set_stalls(0, 100, 30, 30);
+    run_report(c);
+    stage_report(c);
+    while (start_beats.size() > 0) begin
+      gram_queue.push_back(start_beats.pop_front());
+    end
+    grace_beats = 0;
+    while (ingest_reports > 0) begin
+      @(negedge clk_core);
+    end
+    wait_core(30);
+    if (grace_beats != 1 || gram_queue.size() != 16 * matrices_of(c) - 1) begin
+      fail($sformatf("%0d beats taken after gram_last, expected exactly one", 16 * matrices_of(c) - gram_queue.size()));
+    end
+    if (count_of(c) != 32'(matrices_of(c))) begin
+      expect_flags[COUNT_MISMATCH] = 1'b1;
+    end
+    start_report(accepted);
+    finish_group(c, 2 * budget_of(c));
   endtask
 
   task automatic test_starts();
@@ -1245,8 +1366,28 @@ module qujing_tb;
     reg_expect(REG_SUBSET, 32'hFFFF);
     finish_group(r, budget_of(r));
 
-    // next report runs on the defaults
+    // accesses pending over the reset are done after it, acknowledged at R4
+    reg_write_word(REG_SUBSET, 32'h1234);
+    pending_over_reset(1'b1, 32'h00F0, 4);
+    reg_expect(REG_SUBSET, 32'h00F0);
+    pending_over_reset(1'b0, 32'h0, 4);
+
+    // a start during a reg reset waits for a snapshot of the reset values
     load_set("sweep");
+    program_report(0);
+    fork
+      reg_reset(REG_RESET_CYCLES);
+      begin
+        @(negedge rst_reg_n);
+        wait_core(30);
+        stage_report(1);
+        start_report(accepted);
+      end
+    join
+    expect_flags[COUNT_MISMATCH] = 1'b1;
+    finish_group(1, budget_of(1));
+
+    // next report runs on the defaults
     stage_report(1);
     expect_flags[COUNT_MISMATCH] = 1'b1;
     start_report(accepted);
@@ -1407,6 +1548,16 @@ module qujing_tb;
     expect_flags[COUNT_MISMATCH] = 1'b1;
     start_report(accepted);
     finish_group(1, budget_of(1));
+
+    // with test_mode set each synchronized reset follows its pin
+    test_mode = 1'b1;
+    pending_over_reset(1'b0, 32'h0, 2);
+    core_reset(CORE_RESET_CYCLES);
+    wait_core(20);
+    program_report(0);
+    run_report(0);
+    finish_group(0, budget_of(0));
+    test_mode = 1'b0;
   endtask
 
   task automatic test_framing();
@@ -1419,7 +1570,8 @@ module qujing_tb;
     run_report(1);
     finish_group(1, budget_of(1));
 
-    // gram_last inside the third matrix drops it
+    // gram_last inside the third matrix drops it; the partial matrix comes after the search
+    // of the second has ended
     program_report(0);
     stage_report(0, 0, 3);
     void'(start_words.pop_back());
@@ -1430,12 +1582,17 @@ module qujing_tb;
       start_words[1] = e;
     end
     repeat (16) void'(start_beats.pop_back());
-    for (int b = $urandom_range(1, 15); b > 0; b--) begin
-      start_beats.push_back({b == 1, beat_mem[beat_base[0] + 32 + b]});
-    end
+    start_beats[start_beats.size() - 1][128] = 1'b0;
     expect_flags[FRAMING] = 1'b1;
     expect_flags[COUNT_MISMATCH] = 1'b1;
     start_report(accepted);
+    while (gram_queue.size() > 0) begin
+      @(negedge clk_core);
+    end
+    wait_core(int'(cycles_of(0)));
+    for (int b = $urandom_range(1, 15); b > 0; b--) begin
+      gram_queue.push_back({b == 1, beat_mem[beat_base[0] + 32 + b]});
+    end
     wait_reports(budget_of(0));
     check_status(32'(last_report_nodes), 32'd2);
 
@@ -1497,6 +1654,9 @@ module qujing_tb;
     node_cycles = (last_done_time - first_start_time) / core_period / real'(nodes);
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE node_cycles %.3f", node_cycles);
+    if (node_cycles * real'(lanes) / real'(64 + 4 * lanes) > 1.10) begin
+      fail($sformatf("%.3f cycles a node at %0d lanes, above 1.10 (64 + 4 LANES) / LANES", node_cycles, lanes));
+    end
     $display("FIGURE busy_start_ns %.3f", first_start_time);
     $display("FIGURE busy_end_ns %.3f", last_done_time);
     finish_group(report_count - 1, budget_of(report_count - 1));
