@@ -159,10 +159,14 @@ module search_control #(
   logic [7:0]   stack_address;
   logic [511:0] stack_rdata;
   pop_state_t   pop_state;
+  logic [8:0]   stack_top;
+  logic         stack_empty;
+  logic [7:0]   push_address;
+  logic [7:0]   pop_address;
 
   assign stack_ce = push_valid | pop_request;
   assign stack_we = push_valid;
-  assign stack_address = push_valid ? stack_pointer[7:0] : 8'(stack_pointer - 9'd1);
+  assign stack_address = push_valid ? push_address : pop_address;
 
   for (genvar macro_index = 0; macro_index < 4; macro_index++) begin : g_stack
     sram_256x128 u_stack (
@@ -177,13 +181,37 @@ module search_control #(
 
   assign parent_entry = stack_rdata;
 
+  // pointer, pointer - 1 and an empty flag, so that a pop needs neither a subtraction nor a compare
+  // the flag follows a wrap of the pointer as well, which keeps it equal to pointer == 0 for any
+  // sequence of pushes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stack_pointer <= 9'd0;
+      stack_top <= 9'h1ff;
+      stack_empty <= 1'b1;
     end else if (push_valid) begin
       stack_pointer <= stack_pointer + 9'd1;
+      stack_top <= stack_pointer;
+      stack_empty <= (stack_pointer == 9'h1ff);
     end else if (pop_request) begin
-      stack_pointer <= stack_pointer - 9'd1;
+      stack_pointer <= stack_top;
+      stack_top <= stack_top - 9'd1;
+      stack_empty <= (stack_top == 9'd0);
+    end
+  end
+
+  // the macros take their address from a copy of the pointer pair, which is placed beside them,
+  // to keep the long wires to the four macros out of the pointer loop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_address <= 8'd0;
+      pop_address <= 8'hff;
+    end else if (push_valid) begin
+      push_address <= push_address + 8'd1;
+      pop_address <= push_address;
+    end else if (pop_request) begin
+      push_address <= pop_address;
+      pop_address <= pop_address - 8'd1;
     end
   end
 
@@ -238,8 +266,8 @@ module search_control #(
     end
   end
 
-  assign search_idle = (state == TREE) & (pop_state == POP_IDLE) & (stack_pointer == 9'd0) & (nodes_in_flight == 5'd0) & ~push_valid;
-  assign pop_request = (state == TREE) & (pop_state == POP_IDLE) & (stack_pointer != 9'd0) & ~push_valid & context_available;
+  assign search_idle = (state == TREE) & (pop_state == POP_IDLE) & stack_empty & (nodes_in_flight == 5'd0) & ~push_valid;
+  assign pop_request = (state == TREE) & (pop_state == POP_IDLE) & ~stack_empty & ~push_valid & context_available;
 
   // layers of the child
   logic [3:0] other_beam;
@@ -608,6 +636,9 @@ module search_control #(
 
   // stack depth
   assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (stack_pointer < 9'd256));
+
+  // pointer copies agree
+  assert property (@(posedge clk) disable iff (!rst_n) (stack_empty == (stack_pointer == 9'd0)) & (stack_top == stack_pointer - 9'd1) & (push_address == stack_pointer[7:0]) & (pop_address == stack_top[7:0]));
 
   // no child before its parent's bound
   assert property (@(posedge clk) disable iff (!rst_n) (node_valid & node_ready & ~node_prepass) |-> context_ready[node_tag[12:11]]);
