@@ -3,15 +3,20 @@ Design review
 =============
 
 The architecture plan was reviewed against the requirements before any
-design work, by working concrete cases through it. Each finding below
-gives the case that failed, its severity, the change made or the reason
-for none, and the testbench run or flow run that covers it. Testbench runs
-are named by their arguments, as the sign-off command names them. Rows C1
-to C3 are cases found later, while the interface was specified.
+design work, by working concrete cases through it. Rows R1 to R12 are its
+findings. Rows C1 to C3 are cases found later, while the interface was
+specified, and were reviewed the same way. Each row gives the case that
+failed, its severity, the change made or the reason for none, and the run
+that covers it.
+
+Testbench runs are named by their arguments, as the sign-off command runs
+them, and all 12 pass on the RTL of commit 66d7bbc. Own checks are named
+by their make target. A row says so where its covering run has not been
+made yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 27 8 27 33
 
    * - id
      - failing case
@@ -26,19 +31,22 @@ to C3 are cases found later, while the interface was specified.
      - The lanes form ``A_kj`` for the tied co-phase and ``A_kk`` comes
        from the beam-gain table. A level-k node costs
        ``(64 + 8(k - 1)) / LANES`` cycles, and an unpruned matrix is 624
-       nodes, 12,032 cycles at four lanes and 24,064 at two.
-     - Model self-test and the node and cycle tables of the specification.
-       ``test=workload`` (node-cost goal), ``test=random,seed=1``,
-       ``test=random,seed=11`` and ``test=ties,seed=12`` (ranks 2 to 4
-       against the exhaustive model).
+       nodes, 24,064 array cycles at two lanes.
+     - ``python3 model/qujing_model.py selftest`` (node and cycle counts).
+       ``+test=workload``: 38.82 cycles a node, goal ratio 1.078 against
+       at most 1.10. ``+test=random +seed=1``, ``+test=random +seed=11``,
+       ``+test=extremes +seed=2`` and ``+test=ties +seed=12`` check ranks
+       2 to 4 against the exhaustive model.
    * - R2
      - With ``rpt_ready`` sampled into a flop, a word shown as ready falls
        is lost and a word shown as it returns is taken twice.
      - serious
      - ``rpt_ready`` drives the load enable of the south output register
        directly, the one port without a flop (about 470 ps).
-     - ``test=stalls,seed=3`` with random ready stalls, every word checked
-       once and in order.
+     - ``+test=stalls +seed=3``: random ``rpt_ready`` stalls and
+       ``rpt_ready`` held low for 3,000 cycles, every word checked once and
+       in order. Every run checks that ``rpt_data`` and ``rpt_last`` hold
+       while ``rpt_valid`` is high and ``rpt_ready`` low.
    * - R3
      - After an idle gap the ingest clock gate was still closed while
        ``gram_ready`` was 1, so the first two beats of the next report were
@@ -46,8 +54,10 @@ to C3 are cases found later, while the interface was specified.
      - serious
      - ``gram_ready`` is 1 only while a report is open and the ingest gate
        is already open, and falls before the gate closes.
-     - ``test=stalls,seed=3``: a report after an idle gap and back-to-back
-       reports, each matrix compared whole.
+     - ``+test=stalls +seed=3``: beats offered 40 cycles before
+       ``rpt_start`` after an idle gap, and back-to-back reports, each
+       matrix compared whole. Every run checks that ``gram_ready`` is high
+       only while a report is open for ingest.
    * - R4
      - A ``reg_clk`` reset in the middle of a toggle handshake cleared the
        request on both sides, so the report never started or its snapshot
@@ -56,17 +66,23 @@ to C3 are cases found later, while the interface was specified.
      - Four-phase level handshake. Each reset clears only its own half,
        and a request still pending is answered after the reset with the
        defaults.
-     - ``test=snapshot_sweep,seed=7`` (reset at every ``reg_clk`` cycle of
-       the snapshot and of a status transfer), ``test=both_resets,seed=8``.
+     - ``+test=snapshot_sweep +seed=7``: ``rst_reg_n`` at each of 10
+       ``reg_clk`` cycles from ``rpt_start`` and from ``rpt_done``.
+       ``+test=reg_reset +seed=6`` and ``+test=both_resets +seed=8``.
    * - R5
      - The kit's only flop with a clear has no scan pins, so control flops
        with an asynchronous reset would stay out of the chains.
      - serious
      - Control logic takes the synchronized reset synchronously. Only the
-       reset synchronizers and the four port flops with asynchronous clear
-       are outside the chains.
-     - Scan shift simulation through every chain, with the non-scan flops
-       counted against the list in the specification.
+       four reset synchronizer flops and the four port flops with
+       asynchronous clear are outside the chains.
+     - ``make check-scan`` (shift through every chain) and
+       ``make check-floorplan`` (non-scan flops against the list in the
+       specification). Neither has been run on the 22-chain netlist yet.
+       On the first placed netlist the shift failed because 689 inferred
+       clock gates had their test enable tied low, and every clock gate
+       now takes ``scan_en``. The placed netlist of commit 66d7bbc holds
+       12,795 scan flops and the 8 listed flops.
    * - R6
      - The 56% ceiling of rev2 (about 8,100 um2 of cells) was mostly used
        up by scan swap, taps and macro hold buffers that the base figure
@@ -75,8 +91,10 @@ to C3 are cases found later, while the interface was specified.
      - The starting figure counts scan flops and taps. The macros are
        clocked about 50 ps early instead of taking hold buffers. Both
        outlines are reported at every stage.
-     - Utilization check on both outlines at placement in CI and on every
-       routed run.
+     - For commit 66d7bbc the flow reports 50.0% and 52.1% at the
+       floorplan and 50.6% and 52.8% after placement (base and rev2). ``make check-utilization``
+       has not been run on these layouts yet, and no routed layout of the
+       two-lane netlist exists yet.
    * - R7
      - A two-word buffer a bank cannot take one beat a cycle, because
        beats ``2r`` and ``2r + 1`` carry four words for bank ``r``, which
@@ -84,36 +102,44 @@ to C3 are cases found later, while the interface was specified.
      - minor
      - A four-word buffer a bank. The worst-case ingest rate with array
        reads is specified.
-     - ``test=stalls,seed=3`` with ``gram_valid`` held high through whole
-       matrices while the array reads, cycles counted.
+     - ``+test=stalls +seed=3``: ``gram_valid`` held high through whole
+       matrices while the array reads, cycles counted and bounded.
    * - R8
      - A ``rpt_start`` in the first cycle after a core reset, or a third
        start while two reports are open, was dropped without a sign.
      - minor
      - The first cycle at which a start is taken is specified, and a
        refused start sets the sticky flag START_REFUSED.
-     - ``test=starts,seed=4``, ``test=core_reset,seed=5``
+     - ``+test=starts +seed=4`` (start one edge before and at the first
+       usable edge, third start), ``+test=core_reset +seed=5``.
    * - R9
      - The setup budget assumed a fast flop. The scan flop's clock to
        output and setup take 133 to 158 ps at SS.
      - minor
      - A stage holds about 760 ps of logic and wire.
-     - Worst paths at SS of the first placed run, recorded in runs/.
+     - Placement at SS, before repair. Commit 66d7bbc missed by 301.8 ps
+       in the base outline at 14 endpoints on the stack pointer loop of
+       search control, against a limit of 51 ps. With the pointer split
+       and its macro address copied beside the stack macros, base meets
+       with 24.2 ps and rev2 with 26.0 ps. Clock tree and routing have not
+       been run on it yet.
    * - R10
      - Beams one group apart share parity, so the even and odd split of
        the beam-gain table never gives a parallel read for the bound.
      - minor
      - The largest gain a group and co-phase is kept in registers after
        the pre-pass.
-     - Model self-test (bound never below a descendant).
-       ``test=extremes,seed=2``, ``test=ties,seed=12`` and the random runs
-       (pruned results equal to the exhaustive model).
+     - ``python3 model/qujing_model.py selftest`` (pruned result equal to
+       the exhaustive one). ``+test=extremes +seed=2``,
+       ``+test=ties +seed=12``, ``+test=random +seed=1`` and
+       ``+test=random +seed=11`` with pruning on.
    * - R11
      - Port budgets were said to lose the clock insertion delay.
      - not taken
      - Port delays count from the mean clock arrival at the registers, so
        insertion delay does not come out of them.
-     - Port slack of the first clock-tree run in both modes.
+     - Port slack of the first clock-tree run in both modes. The clock
+       tree of the two-lane layout has not been built yet.
    * - R12
      - ``fakeram7_128x64`` was said to have a simulation model in the kit.
      - not taken
@@ -126,8 +152,10 @@ to C3 are cases found later, while the interface was specified.
      - serious
      - Every root gate is forced open while its synchronized reset is
        asserted and for 4 cycles after release.
-     - ``test=both_resets,seed=8`` from a random start state, and the
-       four-state reset simulation.
+     - ``+test=both_resets +seed=8``: both resets at minimum length at
+       time 0 and in mid-traffic. ``make check-reset-x`` (four-state
+       simulation, no control output unknown after reset) passes on the
+       RTL of commit 66d7bbc and has not been run on its netlist yet.
    * - C2
      - After a core reset the estimator still sends the rest of the
        abandoned Gram report, which the block takes as the start of the
@@ -136,7 +164,8 @@ to C3 are cases found later, while the interface was specified.
      - The interface specifies that the estimator discards its partial
        report, and the encoder its partial results, before the next
        ``rpt_start``. The testbench drivers follow that rule.
-     - ``test=core_reset,seed=5``
+     - ``+test=core_reset +seed=5``: core reset at minimum length during
+       ingest, search and the report stream.
    * - C3
      - The matrix count register and ``gram_last`` disagree, so ingest
        either waits for beats that never come or takes the next report's
@@ -145,4 +174,7 @@ to C3 are cases found later, while the interface was specified.
      - ``gram_last`` alone ends ingest. A count that differs from the
        matrices received sets the sticky flag COUNT_MISMATCH, and the
        MATRICES register reports how many were received.
-     - ``test=framing,seed=9``
+     - ``+test=framing +seed=9``: ``gram_last`` inside a matrix, before
+       the programmed count, after 21 matrices and on a lone beat.
+       ``+test=extremes +seed=2`` (a report of 2 matrices with a count
+       of 20).

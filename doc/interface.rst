@@ -171,15 +171,15 @@ in ``func`` and on the scan ports in ``shift``.
      - 1
      - 
      - north
-     - 1 in ``shift``, 0 in ``func``, also the test enable of every root
-       clock gate
+     - 1 in ``shift``, 0 in ``func``, also the test enable of every clock
+       gate
    * - ``test_mode``
      - in
      - 1
      - 
      - north
-     - 1 in ``shift`` and 0 in ``func``. While it is 1, each synchronized
-       reset follows its pin.
+     - 1 in ``shift`` and 0 in ``func``, bypasses the reset synchronizers
+       (see Test mode)
 
 The east edge carries no port.
 
@@ -292,12 +292,16 @@ The number of complete matrices received (M) is what is searched and
 reported, and the matrix index of a result is its position in the report.
 
 ``gram_ready`` is high only while a report is open for ingest and the
-ingest clock gate is open. It is registered, and it falls in the cycle
-after the ``gram_last`` beat transfers. A beat that transfers in that cycle
-is held and becomes the first beat of the next report. The estimator
-normally sends the beats of a report only after its ``rpt_start``. The
-ingest of the next report starts once that report has been opened and the
-last rows of the current one are written into their banks.
+ingest clock gate is open. It is registered, so it is still high in the
+cycle after the ``gram_last`` beat transfers and falls at the end of that
+cycle. A beat that transfers in that cycle is a normal transfer. It is
+held in the ingest until the next report is opened by ``rpt_start``, with
+``gram_ready`` low meanwhile, and it is then written as beat 0 of that
+report. It is never dropped and never counted in the report that ended,
+but a core reset before the next start discards it. The estimator may
+therefore send the first beat of the next report right after ``gram_last``.
+The ingest of the next report starts once that report has been opened and
+the last rows of the current one are written into their banks.
 
 Reports are ingested in the order they were started. Report ``n + 1`` can
 be ingested into the second Gram buffer while report ``n`` is searched.
@@ -313,17 +317,15 @@ and always has priority.
 
 A bank receives its four words once in every 16 beats, and it needs 4
 cycles without a read to write them. The array makes 4 reads in every node
-and runs its reads in segments of 1 and 3, so no 16 cycles hold more than 6
-reads at any ``LANES`` from 2 to 6. Every bank therefore has at least 10
-free cycles for its 4 writes, ingest takes one beat every cycle, and a
-matrix of 16 beats takes 16 cycles.
+and runs its reads in segments of 1 and 3, so no 16 cycles hold more than
+``LANES`` reads (6 at most). Every bank therefore has at least 10 free
+cycles for its 4 writes, ingest takes one beat every cycle, and a matrix of
+16 beats takes 16 cycles.
 
 Within a report ``gram_ready`` stays high from its rise until the cycle
-after the ``gram_last`` beat transfers. It would fall for a cycle or two
-only if a beat found the row buffer of its bank still full, which the read
-rate above excludes. Were the array to read 12 times in 16 cycles, ingest
-would lose 6 cycles over 8 matrices, and at 14 reads in 16 its rate would
-halve.
+after the ``gram_last`` beat transfers. It could fall earlier only if a
+beat found the row buffer of its bank still full, which the read rate above
+excludes.
 
 Report stream
 =============
@@ -377,13 +379,20 @@ Status
 ------
 
 Flags, NODE_COUNT and MATRICES travel from the core to the register domain
-the same way, with the core holding the data. Events that occur while a
-transfer is in flight are collected and sent in the next transfer. A flag
-event, or the close of a report, is visible to a register access whose
-request is sampled 12 ``reg_clk`` cycles or more after it (after
-``rpt_done`` for NODE_COUNT, MATRICES and COUNT_MISMATCH). STATUS bit 8
-follows the core through a two-stage synchronizer, so it can fall before
-NODE_COUNT and MATRICES show the report that closed.
+the same way, with the core holding the data. The register domain copies
+the held word into its own flops when it sees the request, and applies the
+copy to STATUS, NODE_COUNT and MATRICES one ``reg_clk`` cycle later. Events
+that occur while a transfer is in flight are collected and sent in the next
+transfer.
+
+A flag event, or the close of a report, is visible to a register access
+whose request is sampled 12 ``reg_clk`` cycles or more after it (after
+``rpt_done`` for NODE_COUNT, MATRICES and COUNT_MISMATCH). The worst case
+is an event one core cycle after the core launched another transfer. That
+transfer completes first, and the event then takes a transfer of its own,
+about 10.6 ``reg_clk`` cycles in all. STATUS bit 8 follows the core through
+a two-stage synchronizer, so it can fall before NODE_COUNT and MATRICES
+show the report that closed.
 
 Resets
 ======
@@ -410,12 +419,16 @@ Core reset alone
 
 A core reset abandons every open report. Ingest, search and the report
 stream stop, ``gram_ready``, ``rpt_valid`` and ``rpt_done`` fall at once,
-and no further word of those reports is sent. The registers keep their
-values, and NODE_COUNT and MATRICES keep the last closed report. Flag
-events still waiting in the core are lost, and a status transfer already
-under way may complete. A snapshot request in flight is dropped. The
-register domain completes its half of the handshake on its own, and the
-core raises no new request before it sees the old acknowledge low.
+and no further word of those reports is sent. Beats in the port flops and
+in the ingest, queued result words and a beat held after ``gram_last`` are
+discarded. The Gram banks and report buffers keep stale data that is never
+read. The registers keep their values, and NODE_COUNT and MATRICES keep
+the last closed report. STATUS bit 8 reads 0 within 3 ``reg_clk`` cycles.
+Flag events still waiting in the core are lost, and a status transfer that
+the register domain has already seen is applied whole. A snapshot request
+in flight is dropped. The register domain completes its half of the
+handshake on its own, and the core raises no new request before it sees
+the old acknowledge low.
 
 After a core reset the channel estimator must discard the rest of the Gram
 report it was sending, and the encoder must discard the words it received
@@ -432,18 +445,29 @@ and finish. A snapshot request that is pending when the register domain
 leaves reset is copied at R3 with the reset values, so a report whose start
 meets a register reset is searched either with the registers as programmed
 or with the reset values, never a mix. A status transfer in flight is
-applied at R3 to the reset registers, so flags and counters raised before
-the reset can appear after it. A register access whose acknowledge the
-master has not seen when ``rst_reg_n`` falls is performed again after the
-reset, on the reset values.
+copied at R3 and applied at R4 to the reset registers, so flags and
+counters raised before the reset can appear after it. A register access
+whose acknowledge the master has not seen when ``rst_reg_n`` falls is
+performed again after the reset, on the reset values.
 
 Both resets
 -----------
 
 Both resets together clear the whole block, whatever its state before. The
-two may be released in either order. A start taken while the register
-domain is still in reset waits for its snapshot, which then holds the reset
-values.
+two may be released in either order, because each side waits for the
+other's half of a handshake to be low before it starts a new one. A start
+taken while the register domain is still in reset waits for its snapshot,
+which then holds the reset values.
+
+Test mode
+---------
+
+While ``test_mode`` is 1, each synchronized reset follows its pin and
+bypasses the synchronizer, so that the scan tester controls both resets
+directly. An assertion acts as in mode ``func``. A release reaches the
+logic without the two synchronizer stages, so the logic leaves reset two
+edges earlier than in mode ``func``. ``test_mode`` must be 0 in mode
+``func``.
 
 Minimum lengths
 ---------------

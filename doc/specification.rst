@@ -5,11 +5,12 @@ Qujing-PMI specification
 Qujing-PMI selects the transmission rank and the Type I single-panel
 precoder (PMI) of every subband of a CSI report in the 5G NR modem. It is
 one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and
-about 50,000 placed cells. The channel estimator sends up to 20 Gram
-matrices a report (19 subbands and the wideband) on a 128-bit stream, and
-the block returns one 64-bit result word a matrix to the CSI report
-encoder. Ports, registers, protocols and resets are specified in the
-Qujing-PMI interface specification.
+two projection lanes, and it places about 59,600 cells (commit 66d7bbc).
+The channel estimator sends up to 20 Gram matrices a report (19 subbands
+and the wideband) on a 128-bit stream, and the block returns one 64-bit
+result word a matrix to the CSI report encoder. Ports, registers,
+protocols and resets are specified in the Qujing-PMI interface
+specification.
 
 The reference model ``model/qujing_model.py`` implements every formula of
 this document bit for bit. Its exhaustive search is the golden result
@@ -102,7 +103,8 @@ the beams of layers 1 and 2 with the co-phase ``n + 2``.
 
 A node is one use of the projection array. The pre-pass projects all 16
 beams of every matrix whose mask is not 0, and every tree candidate of
-level 2 or more is one node. A child whose beam is not permitted is never generated.
+level 2 or more is one node. A child whose beam is not permitted is never
+generated.
 
 .. list-table:: Candidates and nodes of one matrix, full mask, rank limit 4
    :header-rows: 1
@@ -190,35 +192,46 @@ Search order
 
 The result does not depend on the search order. The order below is the one
 that the search control implements, and the node counts with pruning on
-follow from it. A matrix is started once all of its beats are in the Gram
-store, and its search has three phases.
+follow from it. Matrix ``m`` of a report is started once all of its beats
+are in the Gram store, and its search has three phases.
 
-#. Pre-pass. Beams 0 to 15 are projected in order (16 nodes). The pre-pass
-   is skipped when the mask is 0.
-#. Bulk phase. One item a cycle goes through the factor unit, with no use
-   of the array: the bound tables ``TB_r[g][c]`` for ranks 2 to the rank
-   limit, then the rank-1 leaves (``l`` ascending over permitted beams,
-   ``n`` from 0 to 3), then the level-1 candidates for ranks from the rank
-   limit down to 2, ``l`` from 15 down to 0 and ``n`` from 1 down to 0.
-   Each level-1 candidate is scored, bounded and pruned against the running
-   best, and pushed onto the stack if it is kept.
-#. Tree. The top of the stack is popped whenever the pop engine is free.
-   Its bound is checked again, its children are generated (i13 ascending at
+#. Pre-pass. The 16 beams are projected group by group, in the order 0, 4,
+   8, 12, 1, 5, 9, 13, 2, 6, 10, 14, 3, 7, 11, 15 (group ``g`` holds beams
+   ``g``, ``g + 4``, ``g + 8`` and ``g + 12``). The pre-pass is skipped
+   when the mask is 0.
+#. Bulk items. Once the gains of a group are written, its bulk items go
+   through the factor unit at one a cycle, with no use of the array, while
+   the next group is projected. For group ``g`` they are, in this order:
+   the bound table entries ``TB_r[g][c]`` for ranks 2 to the rank limit and
+   ``c`` of 0 to 3, the rank-1 leaves of the permitted beams ``g``,
+   ``g + 4``, ``g + 8``, ``g + 12`` with ``n`` from 0 to 3, and the level-1
+   candidates for ranks from the rank limit down to 2, permitted beams
+   ``g + 12``, ``g + 8``, ``g + 4``, ``g`` and ``n`` of 1, then 0. Each
+   level-1 candidate is scored, bounded and pruned against the running
+   best, and pushed onto the stack if it is kept. The pre-pass of group
+   ``g + 2`` is not issued before every bulk item of group ``g`` has been
+   issued, because groups ``g`` and ``g + 2`` share a single-port
+   beam-gain table.
+#. Tree. The tree starts when every bulk item of the matrix has completed.
+   The top of the stack is popped whenever the pop engine is free. Its
+   bound is checked again, its children are generated (i13 ascending at
    level 1, over permitted child beams only, and the single child at levels
-   2 and 3), its context is loaded, and the children are issued to the array
-   back to back. A child below the leaves is pushed if its bound survives,
-   and a leaf updates the running best. Pushes have the stack port before
-   pops, and up to four parents can have children in flight.
+   2 and 3), the reciprocal of its newest ``d`` is formed and its context
+   loaded (10 cycles), and the children are issued to the array back to
+   back. A child below the leaves is pushed if its bound survives, and a
+   leaf updates the running best. Pushes have the stack port before pops,
+   and up to four parents can have children in flight.
 
-The first parent popped is therefore (rank 2, l = 0, n = 0). After it, the
-order depends on which pushes arrive before each pop. The matrix ends when
-the stack is empty and no node is in flight, and its result word is then
-written.
+The first parent popped is the last level-1 candidate pushed, which is
+(rank 2, l = 3, n = 0) when it is kept. After it, the order depends on
+which pushes arrive before each pop. The matrix ends when the stack is
+empty and no node is in flight, and its result word is then written.
 
-The array idles during the bulk phase (about 200 cycles), while the
-context of a parent is loaded when no other parent has children ready, and
-while the last nodes of a matrix drain (about 60 cycles). Together these
-add about 290 cycles to every matrix.
+The array is busy for all but a short stretch of each matrix. The bulk
+items of a group (52 at full mask and rank limit 4) take fewer cycles than
+the pre-pass of the next group (4 beams of ``ceil(80 / LANES)`` cycles),
+so only the bulk items of the last group, the gaps while a parent's
+context is loaded, and the drain of the last nodes leave the array idle.
 
 Arithmetic
 ==========
@@ -464,7 +477,7 @@ Each matrix gives one 64-bit word.
      - Q6.12
    * - 49:34
      - nodes
-     - nodes spent on this matrix, saturating at 65,535
+     - nodes spent on this matrix, at most 624
    * - 63:50
      - 
      - 0
@@ -474,99 +487,23 @@ A word that is not valid holds the matrix index and zeros elsewhere.
 Throughput
 ==========
 
-The projection array has ``LANES`` complex multiply-accumulate lanes, 2 to
-6. The default is 2, which is the count nearest 50,000 placed cells (the
-first synthesis gave 59,150 cells at 2 lanes and 72,996 at 4). A pre-pass
-beam takes 80 multiply-accumulates, and a node of level ``k`` takes
+The projection array has ``LANES`` complex multiply-accumulate lanes. The
+RTL accepts 2 to 6, and the block is built with 2. A pre-pass beam takes
+80 multiply-accumulates, and a node of level ``k`` takes
 ``64 + 8 (k - 1)``, which is 64 for the projection and 8 for each cross
-term. The ideal cost of a node is its multiply-accumulates over
-``LANES``, rounded up.
+term.
 
-.. list-table:: Ideal cycles of one node
-   :header-rows: 1
+The array runs each node in three segments, and each segment starts on
+lane 0: the first Gram read with its 16 multiply-accumulates, the cross
+terms or pre-pass gains of the previous node (``B``), and the other three
+reads with 48. A node therefore costs
+``ceil(16 / LANES) + ceil(48 / LANES) + ceil(B / LANES)`` cycles, with
+``B`` of 16 for a pre-pass beam and ``8 (k - 1)`` for a node of level
+``k``. The ``B`` segment of a node runs between the first and the later
+reads of the next node, which hides the latency of the accumulators. When
+no node follows, it runs alone after 3 cycles.
 
-   * - LANES
-     - pre-pass beam
-     - level 2
-     - level 3
-     - level 4
-   * - 2
-     - 40
-     - 36
-     - 40
-     - 44
-   * - 3
-     - 27
-     - 24
-     - 27
-     - 30
-   * - 4
-     - 20
-     - 18
-     - 20
-     - 22
-   * - 5
-     - 16
-     - 15
-     - 16
-     - 18
-   * - 6
-     - 14
-     - 12
-     - 14
-     - 15
-
-.. list-table:: Ideal cycles of one unpruned matrix, full mask, rank limit 4
-   :header-rows: 1
-
-   * - LANES
-     - cycles
-     - cycles a node
-     - 64 / LANES + 4
-     - report of 20 matrices
-   * - 2
-     - 24,064
-     - 38.6
-     - 36.0
-     - 489.6 us
-   * - 3
-     - 16,176
-     - 25.9
-     - 25.3
-     - 329.1 us
-   * - 4
-     - 12,032
-     - 19.3
-     - 20.0
-     - 244.8 us
-   * - 5
-     - 9,856
-     - 15.8
-     - 16.8
-     - 200.5 us
-   * - 6
-     - 8,192
-     - 13.1
-     - 14.7
-     - 166.7 us
-
-For a mask and rank limit the ideal count is
-``16 c_1 + P2 c_2 + P3 (c_2 + c_3) + P4 (c_2 + c_3 + c_4)``, with ``c_1`` the
-pre-pass beam cost and ``c_k`` the cost of a level-k node. At the
-unpruned workload the measured cycles a node, times ``LANES`` and divided
-by ``64 + 4 LANES``, must not exceed 1.10.
-
-The array runs each node in segments that each start on lane 0: the first
-Gram read with its 16 multiply-accumulates, the cross terms or pre-pass
-gains of the previous node (``B``), and the other three reads with 48. A
-node therefore costs ``ceil(16 / LANES) + ceil(48 / LANES) + ceil(B /
-LANES)`` cycles, with ``B`` of 16 for a pre-pass beam and ``8 (k - 1)`` for a
-node of level ``k``. The ``B`` segment of a node runs between the first and
-the later reads of the next node, which hides the latency of the
-accumulators. These costs equal the ideal ones at 2 and 4 lanes and exceed
-them by up to 2 cycles at 3, 5 and 6 lanes.
-
-.. list-table:: Array cycles of one node and of one unpruned matrix
+.. list-table:: Array cycles of one node and of one unpruned matrix (full mask, rank limit 4)
    :header-rows: 1
 
    * - LANES
@@ -575,11 +512,13 @@ them by up to 2 cycles at 3, 5 and 6 lanes.
      - level 3
      - level 4
      - unpruned matrix
+     - ideal
    * - 2
      - 40
      - 36
      - 40
      - 44
+     - 24,064
      - 24,064
    * - 3
      - 28
@@ -587,11 +526,13 @@ them by up to 2 cycles at 3, 5 and 6 lanes.
      - 28
      - 30
      - 16,704
+     - 16,176
    * - 4
      - 20
      - 18
      - 20
      - 22
+     - 12,032
      - 12,032
    * - 5
      - 18
@@ -599,39 +540,59 @@ them by up to 2 cycles at 3, 5 and 6 lanes.
      - 18
      - 19
      - 10,688
+     - 9,856
    * - 6
      - 14
      - 13
      - 14
      - 15
      - 8,512
+     - 8,192
 
-The whole search adds about 290 cycles a matrix to the array cycles (see
-Search order). With the unpruned workload of 40 matrices and 24,960 nodes,
-the RTL took the following cycles a node, measured from the first pre-pass
-to the last result.
+The ideal count rounds up the multiply-accumulates of a whole node instead
+of each segment, so it is a lower bound. The two agree at 2 and 4 lanes. For a mask and rank limit
+the unpruned array cycles of a matrix are
+``16 c_1 + P2 c_2 + P3 (c_2 + c_3) + P4 (c_2 + c_3 + c_4)``, with ``c_1``
+the cost of a pre-pass beam and ``c_k`` that of a level-k node. The model
+gives both counts (``qujing_model.py counts``).
 
-.. list-table:: Measured cost a node, unpruned
+The throughput goal is measured on the unpruned workload (two reports of
+four matrices, 4,992 nodes) as the cycles from the first accepted
+``rpt_start`` to the last ``rpt_done``, divided by the nodes. The measured
+cycles a node, times ``LANES`` and divided by ``64 + 4 LANES``, must not
+exceed 1.10.
+
+.. list-table:: Throughput at two lanes, testbench run ``+test=workload`` at commit 66d7bbc
    :header-rows: 1
 
-   * - LANES
-     - cycles a node
-     - ratio to 64 / LANES + 4
-   * - 2
-     - 39.03
-     - 1.084
-   * - 3
-     - 27.23
-     - 1.075
-   * - 4
-     - 19.75
-     - 0.988
-   * - 5
-     - 17.71
-     - 1.054
-   * - 6
-     - 15.29
-     - 1.043
+   * - figure
+     - value
+   * - cycles a node (``node_cycles``)
+     - 38.82
+   * - array cycles a node (4,992 nodes, 192,512 cycles)
+     - 38.56
+   * - goal ratio, ``node_cycles * 2 / 72``
+     - 1.078 (at most 1.10)
+   * - cycles outside the array a matrix
+     - about 160
+   * - report of 20 unpruned matrices, derived
+     - about 493 us
+
+The 160 cycles a matrix cover the bulk items of the last group, the loads
+of parent contexts that no other parent hides, the drain of the last
+nodes, and the start, first ingest and report stream of the measurement.
+
+Lane count
+----------
+
+``LANES`` is 2 because it comes nearest the 50,000 placed cells that the
+block was planned at. The first synthesis (commit c14f089) put every lane
+count above that figure, from 59,150 cells at two lanes to 81,257 at six,
+because the Cholesky unit, the projection pipeline and the Gram write
+buffers hold more state than the plan assumed. The run record *First
+synthesis and the lane count* gives the table. At commit 66d7bbc the
+two-lane design synthesizes to 56,149 cells with 12,803 flops and places
+59,616 cells (base outline, taps and macros not counted).
 
 Units
 =====
@@ -771,10 +732,10 @@ entry uses only the fields of macro 0.
 
 The entry keeps ``d`` of its newest row rather than its reciprocal. The
 reciprocal is formed (by an exact restoring division) once a popped parent
-survives its bound check, because the bulk phase pushes up to 96 entries
+survives its bound check, because the bulk items push up to 96 entries
 at one a cycle and a divider at that rate would cost more than it saves.
 
-The stack never holds more than 104 entries. The bulk phase pushes at most
+The stack never holds more than 104 entries. The bulk items push at most
 96 level-1 candidates (32 for each of ranks 2 to 4), and every deeper entry
 is pushed later and so lies above all of them. A level-1 entry is therefore
 popped only when no deeper entry is on the stack, and at most four parents
@@ -813,98 +774,195 @@ Floorplan
 Outline
 -------
 
-The core is a rectangle 1.5 times as wide as high, sized for 50% starting
-utilization, counted as standard cells and macros over the core area with
-scan flops swapped and taps placed, before any repair.
+The core is a rectangle 1.5 times as wide as high, sized for 50%
+utilization at the floorplan. Utilization is the area of standard cells
+and macros over the core area, as the flow counts it from the LEF views,
+with scan flops swapped and taps placed and before any repair. The sizes
+below are derived from the two-lane netlist of commit 66d7bbc.
 
-.. list-table:: Sizes (first cut, fixed at RTL freeze)
+.. list-table:: Outline, commit 66d7bbc
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 40 24 36
 
    * - quantity
      - value
      - derivation
    * - macro area
      - 14,767 um2
-     - 8 x 702.24 + 6 x 1404.48 + 2 x 361.15
-   * - standard-cell area
-     - about 6,500 um2
-     - first synthesis estimate
-   * - core area, base
-     - 42,534 um2
-     - (14,767 + 6,500) / 0.50
-   * - core outline, base
-     - 252.6 x 168.4 um
-     - 1.5 : 1
+     - 8 x 702.24 + 6 x 1,404.48 + 2 x 361.15
+   * - standard-cell area at the floorplan
+     - 9,944 um2
+     - after the scan swap (12,795 flops), with 3,876 taps in the base
+   * - core, base
+     - 272.16 x 181.44 um
+     - 49,381 um2 for 50%, 1.5 : 1, 5,040 sites by 672 rows
+   * - die, base
+     - 276.48 x 185.76 um
+     - core set 2.16 um inside the die on every side
    * - east strip given up in rev2
-     - about 10 um
+     - 11.06 um
      - 4% of the base die width
-   * - core area, rev2
-     - 40,833 um2
-     - 242.5 x 168.4 um, taking the strip from the core
-   * - starting utilization, rev2
-     - 52.1%
-     - 21,267 / 40,833
-   * - cell area allowed at 56%, rev2
-     - 8,099 um2
-     - 0.56 x 40,833 - 14,767
-   * - room for tree, hold and setup repair
-     - about 1,600 um2
-     - about 24% of the cell area
+   * - die and core width, rev2
+     - 265.42 um and 261.10 um
+     - core 47,374 um2
+   * - utilization at the floorplan
+     - 50.0% base, 52.1% rev2
+     - measured by the flow
+   * - utilization after placement
+     - 50.6% base, 52.8% rev2
+     - measured by the flow
+   * - cell area still allowed in rev2
+     - about 1,500 um2
+     - 56% of 47,374 um2 less the placed area, for the tree and repair
 
-The macros are 16.72 um wide: ``fakeram_256x64`` is 42.0 um high,
+The margin of 2.16 um is a whole number of rows (8) and of M4 tracks (45),
+and so is the core height. Macros flush with the north and south core edges
+therefore have their M4 pins on track. Rev2 keeps the netlist, every macro
+and every west, north and south pin of the base, and its utilization must
+stay at or below 56% at every stage, routed included. Both outlines are
+reported from the floorplan on.
+
+Macros
+------
+
+The data flows west to east and then south. Macros stand in pairs along
+the north and south core edges, flush with the edge. The left macro of a
+pair is mirrored (MY) and the right one is not (R0), so both pin edges
+(M4) face the 12 um channel between them. The channels hold no rows,
+because a row narrower than 14 um beside a macro gets no tap. The macros
+are 16.72 um wide, and ``fakeram_256x64`` is 42.0 um high,
 ``fakeram_256x128`` 84.0 um and ``fakeram7_128x64`` 21.6 um.
 
-Placement
----------
-
-The data flows west to east and then south. The eight Gram banks stand in
-two rows of four (66.9 um of width each) on the north and south core edges
-at the west end. Gram ingest sits at the west edge between the rows, and
-the projection lanes at the centre of the eight banks, so that the 512-bit
-read bus is short and even. The factor and bound unit sits east of the
-lanes. The six ``fakeram_256x128`` macros (100.3 um of width) stand in a
-row on the north edge east of the Gram banks, the beam-gain tables next to
-the factor unit and then the candidate stack, with search control below
-them. Report assembly and the two report buffers sit on the south edge near
-the report pins. The register port, the reset synchronizers and the
-crossings sit at the north edge in the gap between the macro rows, beside
-the register pins.
-
-Macros are placed R0 or MY, flush with the core edge, with their pins (all
-on one vertical edge, on M4) facing a channel and with halos for taps. No
-macro and no pin lies in the east 4% of the die width, so that rev2 can
-move the east edge without touching them.
-
-.. list-table:: Pin edges
+.. list-table:: Macro pairs, lower left corner in um from the core's lower left corner
    :header-rows: 1
+   :widths: 30 12 12 14 14
+
+   * - pair
+     - edge
+     - y
+     - x of the MY macro
+     - x of the R0 macro
+   * - Gram banks 0 and 1
+     - north
+     - 139.44
+     - 0.00
+     - 28.72
+   * - Gram banks 2 and 3
+     - north
+     - 139.44
+     - 45.44
+     - 74.16
+   * - beam-gain tables 0 and 1
+     - north
+     - 97.44
+     - 114.88
+     - 143.60
+   * - stack macros 0 and 1
+     - north
+     - 97.44
+     - 160.32
+     - 189.04
+   * - stack macros 2 and 3
+     - north
+     - 97.44
+     - 205.76
+     - 234.48
+   * - Gram banks 4 and 5
+     - south
+     - 0.00
+     - 0.00
+     - 28.72
+   * - Gram banks 6 and 7
+     - south
+     - 0.00
+     - 45.44
+     - 74.16
+   * - report buffers 0 and 1
+     - south
+     - 0.00
+     - 150.00
+     - 178.72
+
+The eight Gram banks form two rows of four at the west end. The band of
+97.44 um between the rows holds Gram ingest at the west edge and the
+projection lanes at the centre of the eight banks, so that the 512-bit
+read bus is short and even. The factor and bound unit sits east of the
+lanes. East of the north Gram row a gap of 24 um holds the register port,
+the reset synchronizers and the crossings, under the register pins. The
+six ``fakeram_256x128`` macros follow on the north edge, the beam-gain
+tables beside the factor unit and then the stack, with search control below
+them. The report buffers stand on the south edge east of the report pins,
+with report assembly around them. The last macro ends 251.20 um from the
+core's west edge, 9.90 um inside the rev2 core, and nothing lies in the
+east strip.
+
+Pins
+----
+
+The east edge carries no pins. The other pins are spread evenly over the
+stretches below, which depend only on the macro rows, so rev2 keeps them.
+
+.. list-table:: Pins, in um from the core's west or south edge
+   :header-rows: 1
+   :widths: 10 58 8 24
 
    * - edge
      - pins
+     - layer
+     - stretch
    * - west
-     - ``gram_*``
-   * - south
-     - ``rpt_*``
+     - ``gram_valid``, ``gram_last``, ``gram_ready``, ``gram_data``
+     - M4
+     - 56.72 to 124.72, middle of the Gram band
    * - north
-     - ``reg_*``, ``scan_*``, ``test_mode``, clocks and resets
-   * - east
-     - none (the LDPC decoder)
-
-Revision rev2 moves the east edge in by 4% of the base width and keeps the
-netlist, the macros and every west, north and south pin at its base
-position. Its utilization must stay at or below 56% at every stage, routed
-included, so both outlines are reported from the first placement on.
+     - ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``, ``clk_reg``, ``rst_reg_n``
+     - M5
+     - 92.38 to 113.38, over the register gap
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - 63.66 to 72.66, over the second Gram channel
+   * - north
+     - ``clk_core``, ``rst_core_n``
+     - M5
+     - 136.60 to 138.60, over the first channel of the wide row
+   * - south
+     - ``rpt_start``, ``rpt_ready``, ``rpt_valid``, ``rpt_last``,
+       ``rpt_done``, ``rpt_data``
+     - M5
+     - 108.00 to 146.00, west of the report buffers
 
 Power
 -----
 
-The grid has M1 rails, M2 follow pins, M5 and M6 straps (M5 also over the
-macros, whose M4 supply pins it reaches) and M8 and M9 straps carrying the
-supply pins of the block. Signals use M1 to M7. The static drop must stay
-within 2% a rail at the workload, with the macros at 1.5 mW
-(``fakeram_256x64``), 2.5 mW (``fakeram_256x128``) and 1.0 mW
-(``fakeram7_128x64``). Full load is about 25 mW of cells and 29 mW of
-macros (8 x 1.5 + 6 x 2.5 + 2 x 1.0).
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - layer
+     - width
+     - placement
+   * - M1, M2
+     - 0.018 um
+     - rails on every row
+   * - M5, M6
+     - 0.12 um, 0.288 um
+     - one VDD and VSS pair every 10.8 um, M5 also over the macros, where
+       it meets their M4 supply pins
+   * - M7
+     - 0.544 um
+     - one pair every 21.6 um, joining M6 to M8, which both run east to
+       west
+   * - M8, M9
+     - 1.6 um
+     - one pair every 21.6 um, the M9 straps are the supply pins
+
+Signals route on M2 to M7. The static drop must stay within 2% a rail at
+the workload, with the macros at 1.5 mW (``fakeram_256x64``), 2.5 mW
+(``fakeram_256x128``) and 1.0 mW (``fakeram7_128x64``). Full load is
+estimated at about 25 mW of cells and 29 mW of macros (8 x 1.5 + 6 x 2.5 +
+2 x 1.0). The drop has not been computed on the two-lane layout yet.
 
 Clock tree
 ----------
@@ -916,7 +974,8 @@ come straight from a flop, computed a cycle ahead and placed beside the
 gate. The macros are clocked about 50 ps before the registers around them,
 which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Port flops sit on the ordinary tree, near the mean
-clock arrival.
+clock arrival. The clock tree of the two-lane layout has not been built
+yet, so none of these figures is measured.
 
 Timing budget
 -------------
@@ -951,18 +1010,52 @@ the RTL at the first placed run, with scan, gates, OCV and uncertainty in,
 until the worst slow-corner path is within 5% of the period. Figures on
 macro paths rest on typical-only timing views and are estimates.
 
+The first placement of commit 66d7bbc (ideal clocks, placement parasitics,
+before repair) missed setup at SS by 301.8 ps in the base outline (TNS
+-1,622 ps). All 14 failing endpoints were the stack pointer of search
+control and the enable and address pins of the four stack macros, about
+110 um away. Search control therefore keeps the pointer, the pointer minus
+one and a registered empty flag, so that a push or pop is a plain select,
+and the macros take their address from a second copy of the pointer pair
+placed beside them. With that change (commit 684da95) the placement meets setup at SS with
+24.2 ps to spare in the base outline and 26.0 ps in rev2. The worst paths
+are then the lane multipliers and the correction products of the factor
+unit, which are limited by logic depth rather than wire.
+
 Test
 ====
 
-The design is full scan. Flops are swapped to ``SDFH*`` cells before the
-utilization is measured and stitched by location after global placement
-into 22 chains: one on ``reg_clk`` (about 375 flops) and 21 on
-``core_clk`` (about 600 flops each). No chain ends on the first stage of a
-synchronizer. The kit's scan flop has only an
-inverting output, so the chains invert. The flops outside the chains are
-the two-stage reset synchronizers of both domains and the four port flops
+The design is full scan. Every flop but eight is swapped to an ``SDFH*``
+cell after the floorplan, before the utilization is measured, and every
+clock gate takes ``scan_en`` on its test enable. After global placement the
+flops are chained by location, as a snake over 8 um bands of rows, into 22
+chains of one clock each. The kit's scan flop has only an inverting output,
+so each chain inverts at every link. The last flop of a chain reaches
+``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is 0 in
+mode ``func``. No chain ends on the first stage of a synchronizer.
+
+.. list-table:: Scan chains, placement of commit 66d7bbc
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``reg_clk``
+     - 305
+   * - 1 to 20
+     - ``core_clk``
+     - 595 each
+   * - 21
+     - ``core_clk``
+     - 590
+
+The eight flops outside the chains are the two flops of each reset
+synchronizer (``u_core_reset``, ``u_reg_reset``) and the four port flops
 with asynchronous clear: ``gram_ready``, ``rpt_valid``, ``rpt_done`` and
-``reg_ack``.
+``reg_ack``. In ``test_mode`` each synchronized reset follows its pin, so
+the tester controls the resets directly.
 
 Refinements of the architecture plan
 ====================================
@@ -980,10 +1073,14 @@ Refinements of the architecture plan
        formed after the prune decision, off that latency.
    * - The reciprocal is formed when a parent is popped, not before it is
        pushed
-     - The bulk phase pushes up to 96 entries at one a cycle.
-   * - Level-1 candidates, rank-1 leaves and bound tables are evaluated in
-       a bulk phase, one a cycle
+     - The bulk items push up to 96 entries at one a cycle.
+   * - Level-1 candidates, rank-1 leaves and bound tables are evaluated as
+       bulk items, one a cycle
      - They need no projection, so the array is not used for them.
+   * - The pre-pass runs group by group, and the bulk items of a group are
+       evaluated while the next group is projected
+     - The array would otherwise idle while the bulk items of a matrix are
+       evaluated, 208 cycles at full mask and rank limit 4.
    * - The prune decision of a node comes exactly 21 cycles after the
        array's last result
      - A fixed schedule of the factor row meets the 24-cycle limit with
