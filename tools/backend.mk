@@ -1,0 +1,69 @@
+# Clock tree, routing, finish and ECO on the placement of flow.mk, run by
+# laypnr in the OpenROAD flow scripts. Each stage runs again only when the
+# content of its inputs changes: its stamp keeps the checksum of the inputs of
+# its last good run.
+
+BACKEND_DIR ?= build/backend
+STAMPS = $(BACKEND_DIR)/stamps/$(VARIANT)
+STAGE_LOGS = $(BACKEND_DIR)/logs/$(VARIANT)
+STAGE_SETTINGS := flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/stage_report.tcl \
+	flow/utilization.tcl constraints/func.sdc
+
+# The tree builder spends skew on data paths unless -max_skew bounds it, and
+# CTS_ARGS replaces all the flow's tree options, so they are repeated here.
+TREE_OPTIONS = CTS_ARGS='-repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
+	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
+	-max_skew $$(CTS_MAX_SKEW)'
+
+# $(call stage,NAME,INPUTS,OUTPUT,FLOW TARGETS[,COMMAND BEFORE])
+define stage
+	@mkdir -p $(STAMPS) $(STAGE_LOGS)
+	@sum=$$(cat $(2) | md5sum | cut -c1-32); \
+	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1) $(VARIANT): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  echo "$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log"; \
+	  $(if $(5),$(5);) \
+	  $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 \
+	    || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; \
+	  echo $$sum > $(STAMPS)/$(1); \
+	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null || true; \
+	fi
+endef
+
+.PHONY: cts grt route finish eco picture-routed
+
+cts: $(RESULTS)/3_place.odb
+	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(STAGE_SETTINGS) \
+	  flow/cts_prepare.tcl flow/cts_done.tcl flow/modes.tcl constraints/shift.sdc,$(RESULTS)/4_cts.odb,do-cts)
+
+grt: cts
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAGE_SETTINGS) \
+	  flow/global_route_prepare.tcl flow/global_routed.tcl flow/modes.tcl constraints/shift.sdc,$(RESULTS)/5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(STAGE_SETTINGS) \
+	  flow/routed.tcl,$(RESULTS)/5_2_route.odb,do-5_2_route)
+
+finish: route
+	$(call stage,finish,$(RESULTS)/5_2_route.odb $(STAGE_SETTINGS) flow/final_done.tcl flow/modes.tcl constraints/shift.sdc,$(RESULTS)/6_final.gds, \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+
+# The ECO works on a copy of the finished layout in a variant of its own
+# (base_eco, rev2_eco), so the signed-off layout stays as it is. ECO_SPEF_DIR
+# can name the parasitics folder of a sign-off run of that layout.
+ECO_RESULTS = $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)_eco
+ECO_SPEF_DIR ?=
+
+eco: finish
+	$(call stage,eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(STAGE_SETTINGS) flow/eco.tcl flow/modes.tcl constraints/shift.sdc \
+	  $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_RESULTS)/6_final.gds, \
+	  FLOW_VARIANT=$(VARIANT)_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) run do-6_report do-gds, \
+	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_0_eco_in.$$ext; done)
+
+picture-routed:
+	@mkdir -p $(BACKEND_DIR) $(STAGE_LOGS)
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(BACKEND_DIR)/$(VARIANT)_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/routed_picture.tcl > $(STAGE_LOGS)/picture.log 2>&1

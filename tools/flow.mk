@@ -1,0 +1,112 @@
+# Synthesis by gatesyn, layout by laypnr in the OpenROAD flow scripts. Each
+# stage runs again only when the content of its inputs changes (tools/stage.sh).
+
+FLOW_DIR ?= build/flow
+VARIANT ?= base
+LANES ?= 2
+THREADS ?= 8
+CPUS ?= 0-7
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+STAMPS := $(FLOW_DIR)/stamps
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LAYPNR := $(shell command -v laypnr)
+PIN := taskset -c $(CPUS)
+
+ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) \
+	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/qujing.v \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/utilization.tcl
+PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/scan_stitch.tcl flow/placed.tcl
+
+.PHONY: synth floorplan place eqcheck picture
+
+# The sources are copied beside the netlist, so that the equivalence check reads
+# exactly what was synthesized while the RTL moves on. A failed run leaves the
+# last netlist in place.
+synth:
+	@mkdir -p $(STAMPS)
+	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(STAMPS)/synth.settings
+	@tools/stage.sh $(STAMPS)/synth $(SYNTH_DIR)/qujing.v \
+	  $(STAMPS)/synth.settings $(RTL) tools/synth.tcl constraints/func.sdc -- "\
+	  rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new/rtl && cp $(RTL) $(SYNTH_DIR).new/rtl/ && \
+	  echo 'synth: log in $(SYNTH_DIR)/synth.log' && \
+	  { PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR).new $(LANES) \
+	    $(addprefix $(SYNTH_DIR).new/rtl/,$(notdir $(RTL))) > $(SYNTH_DIR).new/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR).new/synth.log; exit 1; }; } && \
+	  echo $(LANES) > $(SYNTH_DIR).new/lanes && \
+	  rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).new $(SYNTH_DIR) && \
+	  grep -h FLOW-040 $(SYNTH_DIR)/synth.log"
+
+# The netlist and constraints stand in for the flow's own synthesis step. The
+# flow is told to take both as made, so each stage here clears the later ones.
+floorplan: synth
+	@tools/stage.sh $(STAMPS)/$(VARIANT)/floorplan $(RESULTS)/2_floorplan.odb \
+	  $(STAMPS)/synth $(FLOORPLAN_INPUTS) -- "\
+	  mkdir -p $(RESULTS) && rm -f $(RESULTS)/[1-6]_* && \
+	  cp $(SYNTH_DIR)/qujing.v $(RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  mkdir -p $(FLOW_DIR)/logs/$(VARIANT) && echo 'floorplan $(VARIANT): log in $(FLOW_DIR)/logs/$(VARIANT)/floorplan.log' && \
+	  { $(PIN) $(ORFS) floorplan > $(FLOW_DIR)/logs/$(VARIANT)/floorplan.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/$(VARIANT)/floorplan.log; exit 1; }; } && \
+	  grep -h 'utilization in the' $(FLOW_DIR)/logs/$(VARIANT)/floorplan.log"
+
+place: floorplan
+	@tools/stage.sh $(STAMPS)/$(VARIANT)/place $(RESULTS)/3_place.odb \
+	  $(STAMPS)/$(VARIANT)/floorplan $(PLACE_INPUTS) -- "\
+	  rm -f $(RESULTS)/[3-6]_* && echo 'place $(VARIANT): log in $(FLOW_DIR)/logs/$(VARIANT)/place.log' && \
+	  { $(PIN) $(ORFS) place > $(FLOW_DIR)/logs/$(VARIANT)/place.log 2>&1 \
+	    || { grep -h '^FAULT' $(FLOW_DIR)/logs/$(VARIANT)/place.log; tail -30 $(FLOW_DIR)/logs/$(VARIANT)/place.log; exit 1; }; } && \
+	  grep -h '^placed \|^scan chain 0\|placed design' $(FLOW_DIR)/logs/$(VARIANT)/place.log"
+
+$(RESULTS)/3_place.odb: place
+	@:
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+EQ_DIR := $(shell readlink -f $(FLOW_DIR))/eqcheck
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach group,AO_RVT INVBUF_RVT OA_RVT SEQ_RVT SIMPLE_RVT AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT, \
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_2*.lib*)) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
+comma := ,
+space := $(subst ,, )
+
+eqcheck: synth
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(SYNTH_DIR)/qujing.v $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	gatesyn ref --top qujing $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$$(cat $(SYNTH_DIR)/lanes) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings \
+	  $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))) > $(EQ_DIR)/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/qujing.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'qujing'"; \
+	  echo "verilog_design2_top: 'qujing'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_reg]"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "reset: {rst_core_n: 0, rst_reg_n: 0}"; \
+	  echo "reset_cycles: 8"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(PIN) eqcheck --config job.yaml
+
+picture:
+	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PNG=$(FLOW_DIR)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(FLOW_DIR)/$(VARIANT)_picture.log 2>&1

@@ -1,0 +1,26 @@
+#!/bin/sh
+# stage.sh STAMP OUTPUT INPUT.. -- COMMAND..
+# Runs COMMAND unless OUTPUT exists and the inputs' content matches STAMP, and
+# writes STAMP after a good run. A fresh checkout has new file dates, so dates
+# cannot tell a stage that must run again.
+stamp=$1
+output=$2
+shift 2
+inputs=""
+while [ "$1" != "--" ]; do
+  inputs="$inputs $1"
+  shift
+done
+shift
+# a second make of the same stage waits here, then finds it done
+mkdir -p "$(dirname "$stamp")"
+exec 9>"$stamp.lock"
+flock 9
+sum=$(cat $inputs | md5sum | cut -c1-32) || exit 1
+if [ -f "$output" ] && [ "$sum" = "$(cat "$stamp" 2>/dev/null)" ]; then
+  echo "$(basename "$stamp"): inputs unchanged"
+  exit 0
+fi
+rm -f "$stamp"
+sh -c "$*" || exit 1
+echo "$sum" > "$stamp"
