@@ -1,0 +1,50 @@
+# make synth | floorplan | place [VARIANT=base|rev2] [LANES=N] | equivalence | early
+include tools/flow.mk
+
+.PHONY: early
+early: place
+	signoff run signoff/qujing.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.def --out $(FLOW_DIR)/early/$(VARIANT)
+
+include tools/sim.mk
+include tools/ci.mk
+include scripts/checks.mk
+
+# continuous integration: the test command of the README
+CI_DIR := build/ci
+CI_STEPS := tools-present ci-model ci-bench ci-synth ci-place ci-checks ci-equivalence ci-early
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/qujing_model.py selftest
+	python3 model/gen_vectors.py --out $(CI_DIR)/vectors
+	for file in $(CI_DIR)/vectors/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+
+ci-bench:
+	signoff run signoff/qujing.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+
+ci-synth: synth
+
+ci-place:
+	$(MAKE) --no-print-directory place VARIANT=base CPUS=0-6 THREADS=7 & base=$$!; \
+	$(MAKE) --no-print-directory place VARIANT=rev2 CPUS=7-13 THREADS=7 & rev2=$$!; \
+	wait $$base && wait $$rev2
+
+ci-checks:
+	$(MAKE) --no-print-directory check-floorplan check-utilization check-rev2 STAGE=3_place
+	$(MAKE) --no-print-directory check-scripts-selftest
+
+ci-equivalence: equivalence
+
+ci-early:
+	signoff run signoff/qujing.toml -D variant=base --early $(RESULTS)/3_place.def --out $(CI_DIR)/early

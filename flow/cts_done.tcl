@@ -1,0 +1,141 @@
+source $::env(FLOW_ROOT)/flow/stage_report.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# the nets of a tree below one net, through its buffers and inverters but not
+# through the macro clock buffers
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} continue
+    if {[string match *_clkbuf [$inst getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc arrival {iterm kind} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_${kind}_rise]
+}
+
+# macro clock pins on the register tree
+# A macro clock pin loads like 30 registers and sits at the far end of its
+# channel, so each macro gets one buffer of the tree's size at the channel
+# mouth, on the core side of the macro. The buffer is hung on the branch of the macro's own gated clock that
+# brings the pin closest to CTS_MACRO_LEAD ahead of the mean of the registers
+# on that clock, at both corners. The branches are tried by timing them.
+set lead $::env(CTS_MACRO_LEAD)
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set hung {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst clock_net]
+  if {$property eq "NULL"} continue
+  set root [$block findNet [$property getValue]]
+  odb::dbProperty_destroy $property
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clkbuf]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set box [$inst getBBox]
+  if {[$core yMax] - [$box yMax] < [$box yMin] - [$core yMin]} {
+    set y [expr {[$box yMin] - 2 * $row_height}]
+  } else {
+    set y [expr {[$box yMax] + $row_height}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend hung [list $inst $buffer $root]
+}
+global_connect
+detailed_placement
+
+set candidates 6
+foreach entry $hung {
+  lassign $entry inst buffer root
+  set nets [tree_nets $root]
+  set late {}
+  set early {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      lappend late [arrival $iterm max]
+      lappend early [arrival $iterm min]
+    }
+  }
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / double([llength $early])}]
+
+  # the nearest branches that arrive early enough for the buffer and wire
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set near {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver_arrival [arrival $iterm max]
+      if {$driver_arrival > $late_mean - $lead - 10 || $driver_arrival < $late_mean - $lead - 150} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend near [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $net]
+    }
+  }
+  if {[llength $near] == 0} {
+    foreach net $nets { lappend near [list 0 $net] }
+  }
+  set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
+
+  set clock_pin [$inst findITerm clk]
+  set input [$buffer findITerm A]
+  set best ""
+  foreach candidate $near {
+    set net [lindex $candidate 1]
+    $input connect $net
+    estimate_parasitics -placement
+    set late_lead [expr {$late_mean - [arrival $clock_pin max]}]
+    set early_lead [expr {$early_mean - [arrival $clock_pin min]}]
+    set score [expr {abs($late_lead - $lead) + abs($early_lead - $lead)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $late_lead $early_lead]
+    }
+    $input disconnect
+  }
+  lassign $best score net late_lead early_lead
+  $input connect $net
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "macro %s on %s: %.1f ps (slow) and %.1f ps (fast) ahead of its registers" \
+    [$inst getName] [$net getName] $late_lead $early_lead]
+}
+
+# The macro clock wires run up to 84 um along the channels into a pin of
+# 25 fF, so they are routed at double width and spacing to keep the slew.
+create_ndr -name macro_clock -width {M4:M6 *2} -spacing {M4:M6 *2}
+foreach entry $hung {
+  assign_ndr -ndr macro_clock -net [[[[lindex $entry 1] findITerm Y] getNet] getName]
+}
+estimate_parasitics -placement
+
+# port budgets from the mean arrival of the built tree, in both modes
+source $::env(FLOW_ROOT)/flow/modes.tcl
+time_both_modes
+estimate_parasitics -placement
+stage_figures cts_tree
+
+# repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+stage_figures cts

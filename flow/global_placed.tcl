@@ -1,0 +1,2 @@
+source $::env(FLOW_ROOT)/flow/scan_stitch.tcl
+write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -1,0 +1,3 @@
+source $::env(FLOW_ROOT)/flow/stage_report.tcl
+estimate_parasitics -global_routing
+stage_figures route

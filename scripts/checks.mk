@@ -1,0 +1,116 @@
+# own checks, beside signoff
+
+CHECKS_DIR ?= build/checks
+FLOW_RESULTS ?= build/flow/orfs/results/asap7/qujing
+STAGE ?= 3_place
+VARIANT ?= base
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+EXPECT := scripts/expect.sh
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/models/asap7_seq_cells.v
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: checks check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
+	check-scan check-reset-x check-idle-power check-scripts-selftest
+
+checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x
+
+# the kit models only its RVT cells, so the LVT and SLVT names are copied from
+# them; its sequential cells give way to tests/models/asap7_seq_cells.v
+$(CHECKS_DIR)/cells/asap7_%.v:
+	mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(foreach group,AO INVBUF OA SIMPLE,$(KIT_CELLS)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+	  $(KIT_CELLS)/empty.v > $@
+
+# placed layouts, for CI after placement
+check-floorplan:
+	DEF=$(FLOW_RESULTS)/base/$(STAGE).def OUTLINE=base $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def OUTLINE=rev2 $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+
+check-utilization:
+	BASE_DEF=$(FLOW_RESULTS)/base/$(STAGE).def REV2_DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def \
+	  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+check-slvt:
+	DEF=$(FLOW_RESULTS)/base/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
+
+check-gated:
+	NETLIST=$(FLOW_RESULTS)/base/1_2_yosys.v $(CHECK_OPENROAD) scripts/gated_flops.tcl
+
+# the netlists match only up to repair and stitching, so after the floorplan
+# the pins alone are compared
+check-rev2:
+	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base/2_floorplan.def $(FLOW_RESULTS)/rev2/2_floorplan.def
+	python3 scripts/rev2_pins.py --pins-only $(FLOW_RESULTS)/base/$(STAGE).def $(FLOW_RESULTS)/rev2/$(STAGE).def
+
+check-clock-tree:
+	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def SDC=constraints/func.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
+
+# the shift runs even where the chain rules fail, since it shows what they cost
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/$(VARIANT)
+	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_netlist.log
+	status=0; \
+	NETLIST=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v CHAIN_FILE=$(CHECKS_DIR)/$(VARIANT)/chains.txt \
+	  $(CHECK_OPENROAD) scripts/scan_chains.tcl || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(CHECKS_DIR)/$(VARIANT)/chains.txt || status=1; \
+	exit $$status
+
+check-reset-x: $(CELL_MODELS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)"
+
+# the workload runs on the layout's netlist, and each window of its activity
+# is timed with the layout
+check-idle-power: $(CELL_MODELS)
+	mkdir -p $(CHECKS_DIR)/$(VARIANT)
+	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_netlist.log
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-workload-vcd SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	  SIM_CELLS="$(CELL_MODELS)" WORKLOAD_VCD=$(CHECKS_DIR)/$(VARIANT)/workload.vcd \
+	  WORKLOAD_LOG=$(CHECKS_DIR)/$(VARIANT)/workload.log
+	python3 scripts/idle_power.py --log $(CHECKS_DIR)/$(VARIANT)/workload.log \
+	  --vcd $(CHECKS_DIR)/$(VARIANT)/workload.vcd --design $(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def
+
+# every check on its own good and bad cases
+CASES := tests/cases
+SELFTEST := $(CHECKS_DIR)/selftest
+check-scripts-selftest: $(CELL_MODELS)
+	mkdir -p $(SELFTEST)
+	$(EXPECT) pass env DEF=$(CASES)/floorplan_base.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) pass env DEF=$(CASES)/floorplan_rev2.def OUTLINE=rev2 BASE_DIE_WIDTH=60 FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_pins.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_macros.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_scan.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_base.def FLOW_CONFIG=$(CASES)/flow_config_bad.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_rev2_full.def OUTLINE=rev2 BASE_DIE_WIDTH=60 FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) error env DEF=$(CASES)/missing.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) pass env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2.def $(CHECK_OPENROAD) scripts/utilization.tcl
+	$(EXPECT) fail env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2_full.def $(CHECK_OPENROAD) scripts/utilization.tcl
+	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	$(EXPECT) fail env NETLIST=$(CASES)/slvt_bad.v $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	$(EXPECT) pass env NETLIST=$(CASES)/gated_good.v $(CHECK_OPENROAD) scripts/gated_flops.tcl
+	$(EXPECT) fail env NETLIST=$(CASES)/gated_bad.v $(CHECK_OPENROAD) scripts/gated_flops.tcl
+	$(EXPECT) pass python3 scripts/rev2_pins.py $(CASES)/floorplan_base.def $(CASES)/floorplan_rev2.def
+	$(EXPECT) fail python3 scripts/rev2_pins.py $(CASES)/floorplan_base.def $(CASES)/rev2_moved.def
+	$(EXPECT) fail python3 scripts/rev2_pins.py $(CASES)/scan_good.v $(CASES)/scan_bad.v
+	$(EXPECT) pass env DEF=$(CASES)/clock_tree.def SDC=$(CASES)/clocks.sdc PROPAGATED=1 MAX_SKEW_PS=30 $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	$(EXPECT) fail env DEF=$(CASES)/clock_tree_skewed.def SDC=$(CASES)/clocks.sdc PROPAGATED=1 MAX_SKEW_PS=30 $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	$(EXPECT) fail env DEF=$(CASES)/clock_tree.def SDC=$(CASES)/clocks_core_only.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	$(EXPECT) pass python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_gated.rpt
+	$(EXPECT) fail python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_open.rpt
+	$(EXPECT) pass python3 scripts/idle_power.py --log $(CASES)/workload_gated.log --vcd $(CASES)/workload.vcd \
+	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
+	$(EXPECT) fail python3 scripts/idle_power.py --log $(CASES)/workload_open.log --vcd $(CASES)/workload.vcd \
+	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
+	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v CHAIN_FILE=$(SELFTEST)/chains_good.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_good.v \
+	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_good.txt
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_scan.def $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(EXPECT) pass env NETLIST=$(CASES)/scan_bad.v CHAIN_FILE=$(SELFTEST)/chains_bad.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
+	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_bad.v \
+	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_bad.txt
+	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS=
+	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS=

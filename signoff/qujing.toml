@@ -1,0 +1,69 @@
+include = "signoff/qujing.limits.toml"
+name = "qujing-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/synth/qujing.v"
+def = "build/flow/orfs/results/asap7/qujing/$variant/6_final.def"
+gds = "build/flow/orfs/results/asap7/qujing/$variant/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; scan_out is gated by scan_en"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.snapshot_req", "u_register_port.status_req", "u_register_port.snapshot_ack", "u_register_port.status_ack", "u_report_sequencer.report_open"]
+reason = "four-phase snapshot and status handshakes and the report-open level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.snapshot_data", "u_register_port.held_flags", "u_register_port.held_close", "u_register_port.held_matrices", "u_register_port.held_nodes"]
+reason = "held stable from acknowledge until the request falls; captured only behind the synchronized handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode each synchronized reset follows its pin, so the tester controls reset directly"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[31:16]"]
+reason = "every register field is 16 bits or narrower, so the upper half of a write word is ignored"
