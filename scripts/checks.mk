@@ -101,9 +101,9 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) fail env DEF=$(CASES)/clock_tree.def SDC=$(CASES)/clocks_core_only.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
 	$(EXPECT) pass python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_gated.rpt
 	$(EXPECT) fail python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_open.rpt
-	$(EXPECT) pass python3 scripts/idle_power.py --log $(CASES)/workload_gated.log --vcd $(CASES)/workload.vcd \
+	$(EXPECT) pass python3 scripts/idle_power.py --log $(CASES)/workload_gated.txt --vcd $(CASES)/workload_trace.vcd \
 	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
-	$(EXPECT) fail python3 scripts/idle_power.py --log $(CASES)/workload_open.log --vcd $(CASES)/workload.vcd \
+	$(EXPECT) fail python3 scripts/idle_power.py --log $(CASES)/workload_open.txt --vcd $(CASES)/workload_trace.vcd \
 	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v CHAIN_FILE=$(SELFTEST)/chains_good.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_good.v \
