@@ -60,7 +60,7 @@
       "+test=core_reset +seed=5",
       "+test=reg_reset +seed=6",
       "+test=snapshot_sweep +seed=7",
-      "+test=both_resets +seed=8",
+      "+test=both_resets +seed=8 +verilator+rand+reset+2",
       "+test=framing +seed=9",
       "+test=workload",
       "+test=ties +seed=12",
