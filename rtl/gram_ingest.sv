@@ -277,11 +277,13 @@ module gram_ingest (
   end
 
   // projection reads take every bank and have priority over writes
+  // the address selects on the bank's own drain enable, so that read_enable, which spans all eight
+  // banks, drives two gates a bank instead of the whole address mux
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       bank_ce[bank] = read_enable | drain_enable[bank];
       bank_we[bank] = drain_enable[bank];
-      bank_address[bank] = read_enable ? read_address : {row_base[bank], drain_word[bank]};
+      bank_address[bank] = drain_enable[bank] ? {row_base[bank], drain_word[bank]} : read_address;
       bank_wdata[bank] = row_word[bank][drain_word[bank]];
     end
   end
