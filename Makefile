@@ -1,5 +1,6 @@
 # make synth | floorplan | place [VARIANT=base|rev2] [LANES=N] | equivalence | early
 include tools/flow.mk
+include tools/backend.mk
 
 .PHONY: early
 early: place
@@ -48,3 +49,15 @@ ci-equivalence: equivalence
 
 ci-early:
 	signoff run signoff/qujing.toml -D variant=base --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+
+# every level from a clean checkout to GDS, then the sign-off command and the own checks
+SIGNOFF_DIR := build/signoff
+
+.PHONY: signoff signoff-base signoff-rev2
+
+signoff: signoff-base signoff-rev2
+	$(MAKE) --no-print-directory checks STAGE=6_final
+
+signoff-base signoff-rev2: signoff-%:
+	$(MAKE) --no-print-directory finish VARIANT=$*
+	signoff run signoff/qujing.toml -D variant=$* --out $(SIGNOFF_DIR)/$*

@@ -1,2 +1,7 @@
 run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,record
 001,c14f089,-,synthesis L=2,-288,-98519,,,,8881,,001_first_synthesis.rst
+002,66d7bbc,base,placement,-301.8,-1622,,,,,50.6,002_placement_timing.rst
+003,684da95,base,placement,-74.8,,,,,,,002_placement_timing.rst
+004,684da95,rev2,placement,16.6,0,,,,,,002_placement_timing.rst
+005,30f5914,base,placement,40.4,0,,,,,,002_placement_timing.rst
+006,30f5914,rev2,placement,20.4,0,,,,,,002_placement_timing.rst
