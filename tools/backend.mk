@@ -1,7 +1,6 @@
 # Clock tree, routing, finish and ECO on the placement of flow.mk, run by
 # laypnr in the OpenROAD flow scripts. Each stage runs again only when the
-# content of its inputs changes: its stamp keeps the checksum of the inputs of
-# its last good run.
+# content of its inputs changes (tools/stage.sh).
 
 BACKEND_DIR ?= build/backend
 STAMPS = $(BACKEND_DIR)/stamps/$(VARIANT)
@@ -11,25 +10,18 @@ STAGE_SETTINGS := flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/stage_rep
 
 # The tree builder spends skew on data paths unless -max_skew bounds it, and
 # CTS_ARGS replaces all the flow's tree options, so they are repeated here.
-TREE_OPTIONS = CTS_ARGS='-repair_clock_nets -buf_list {$$(CTS_BUF_LIST)} \
-	-sink_clustering_size $$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) \
-	-max_skew $$(CTS_MAX_SKEW)'
+TREE_OPTIONS = CTS_ARGS='-repair_clock_nets -buf_list {\$$(CTS_BUF_LIST)} \
+	-sink_clustering_size \$$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter \$$(CTS_CLUSTER_DIAMETER) \
+	-max_skew \$$(CTS_MAX_SKEW)'
 
 # $(call stage,NAME,INPUTS,OUTPUT,FLOW TARGETS[,COMMAND BEFORE])
 define stage
-	@mkdir -p $(STAMPS) $(STAGE_LOGS)
-	@sum=$$(cat $(2) | md5sum | cut -c1-32); \
-	if [ -f $(3) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
-	  echo "$(1) $(VARIANT): inputs unchanged"; \
-	else \
-	  rm -f $(STAMPS)/$(1); \
-	  echo "$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log"; \
-	  $(if $(5),$(5);) \
-	  $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 \
-	    || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; \
-	  echo $$sum > $(STAMPS)/$(1); \
-	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null || true; \
-	fi
+	@mkdir -p $(STAGE_LOGS)
+	@tools/stage.sh $(STAMPS)/$(1) $(3) $(2) -- \
+	  "echo '$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log' && $(if $(5),$(5) &&) \
+	  { $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; } && \
+	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt \
+	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null; true"
 endef
 
 .PHONY: cts grt route finish eco picture-routed
@@ -61,7 +53,7 @@ eco: finish
 	  $(wildcard $(ECO_SPEF_DIR)/*.spef),$(ECO_RESULTS)/6_final.gds, \
 	  FLOW_VARIANT=$(VARIANT)_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) run do-6_report do-gds, \
-	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.$$ext $(ECO_RESULTS)/6_0_eco_in.$$ext; done)
+	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.\$$ext $(ECO_RESULTS)/6_0_eco_in.\$$ext; done)
 
 picture-routed:
 	@mkdir -p $(BACKEND_DIR) $(STAGE_LOGS)

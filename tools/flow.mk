@@ -1,6 +1,3 @@
-# Synthesis by gatesyn, layout by laypnr in the OpenROAD flow scripts. Each
-# stage runs again only when the content of its inputs changes (tools/stage.sh).
-
 FLOW_DIR ?= build/flow
 VARIANT ?= base
 LANES ?= 2
@@ -26,11 +23,11 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wir
 	flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/utilization.tcl
 PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/scan_stitch.tcl flow/placed.tcl
 
-.PHONY: synth floorplan place eqcheck picture
+.PHONY: synth floorplan place equivalence equivalence-placed picture
 
-# The sources are copied beside the netlist, so that the equivalence check reads
-# exactly what was synthesized while the RTL moves on. A failed run leaves the
-# last netlist in place.
+# Each stage runs again only when the content of its inputs changes. The
+# sources are copied beside the netlist, so that the equivalence check reads
+# exactly what was synthesized while the RTL moves on.
 synth:
 	@mkdir -p $(STAMPS)
 	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(STAMPS)/synth.settings
@@ -49,7 +46,7 @@ synth:
 # flow is told to take both as made, so each stage here clears the later ones.
 floorplan: synth
 	@tools/stage.sh $(STAMPS)/$(VARIANT)/floorplan $(RESULTS)/2_floorplan.odb \
-	  $(STAMPS)/synth $(FLOORPLAN_INPUTS) -- "\
+	  $(SYNTH_DIR)/qujing.v $(FLOORPLAN_INPUTS) -- "\
 	  mkdir -p $(RESULTS) && rm -f $(RESULTS)/[1-6]_* && \
 	  cp $(SYNTH_DIR)/qujing.v $(RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && \
 	  mkdir -p $(FLOW_DIR)/logs/$(VARIANT) && echo 'floorplan $(VARIANT): log in $(FLOW_DIR)/logs/$(VARIANT)/floorplan.log' && \
@@ -69,23 +66,26 @@ $(RESULTS)/3_place.odb: place
 	@:
 
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real build folder with its inputs one level down.
+# runs in the real build folder with its inputs one level down. The reference
+# holds x where a read can pass the end of an array (ref.findings), and the
+# netlist may give any value there, so an x of the reference is a don't-care.
 EQ_DIR := $(shell readlink -f $(FLOW_DIR))/eqcheck
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS := $(foreach group,AO_RVT INVBUF_RVT OA_RVT SEQ_RVT SIMPLE_RVT AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT, \
+SLOW_LIBS := $(foreach group,AO_RVT INVBUF_RVT OA_RVT SEQ_RVT SIMPLE_RVT AO_LVT INVBUF_LVT OA_LVT SEQ_LVT SIMPLE_LVT, \
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_2*.lib*)) \
 	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_128x64.lib
 comma := ,
 space := $(subst ,, )
 
-eqcheck: synth
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_DIR)/qujing.v $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+# $(call prove,FOLDER,NETLIST,EXTRA JOB LINES)
+define prove
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/qujing.v
+	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
 	gatesyn ref --top qujing $(addprefix --lib ,$(SLOW_LIBS)) -G LANES=$$(cat $(SYNTH_DIR)/lanes) \
-	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings \
-	  $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))) > $(EQ_DIR)/ref.log 2>&1
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings \
+	  $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL))) > $(1)/ref.log 2>&1
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/qujing.v', 'in/ref.v.boxes']"; \
@@ -93,7 +93,7 @@ eqcheck: synth
 	  echo "verilog_design2_top: 'qujing'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk_core, clk_reg]"; \
 	  echo "control_rule: off"; \
@@ -104,8 +104,18 @@ eqcheck: synth
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(PIN) eqcheck --config job.yaml
+	  echo "log_file: eqcheck.log"; \
+	  $(3) } > $(1)/job.yaml
+	cd $(1) && $(PIN) eqcheck --config job.yaml > run.log 2>&1 || { tail -5 $(1)/run.log; exit 1; }
+	grep -o "Verdict: [A-Z]* (exit [0-9])" $(1)/eqcheck.log
+endef
+
+equivalence: synth
+	$(call prove,$(EQ_DIR),$(SYNTH_DIR)/qujing.v)
+
+# The placed netlist also holds the scan chains, which are still while scan_en is low.
+equivalence-placed: place
+	$(call prove,$(EQ_DIR)-$(VARIANT),$(RESULTS)/3_place.v,echo "constants: {scan_en: 0}";)
 
 picture:
 	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PNG=$(FLOW_DIR)/$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \

@@ -1,8 +1,7 @@
 #!/bin/sh
-# stage.sh STAMP OUTPUT INPUT.. -- COMMAND..
-# Runs COMMAND unless OUTPUT exists and the inputs' content matches STAMP, and
-# writes STAMP after a good run. A fresh checkout has new file dates, so dates
-# cannot tell a stage that must run again.
+# stage.sh STAMP OUTPUT INPUT.. -- COMMAND
+# A fresh checkout gives every file a new date, so a stage is judged by the
+# checksum of its inputs against the one of its last good run.
 stamp=$1
 output=$2
 shift 2

@@ -1,4 +1,3 @@
-# gatesyn script.tcl OUT LANES RTL..
 set out [lindex $argv 0]
 set lanes [lindex $argv 1]
 set sources [lrange $argv 2 end]
@@ -37,8 +36,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 read_rtl -top qujing -parameter LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-# Port budgets count from the mean clock arrival at the registers, so no tree
-# delay comes off the port paths.
+# port budgets count from the mean clock arrival at the registers, so no tree
+# delay comes off the port paths
 set_propagated_clock [all_clocks]
 
 synthesize -stages $out/stages
