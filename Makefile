@@ -46,9 +46,12 @@ ci-checks:
 	$(MAKE) --no-print-directory check-scripts-selftest
 
 ci-equivalence: equivalence
+	$(MAKE) --no-print-directory equivalence-placed VARIANT=base
+	$(MAKE) --no-print-directory equivalence-placed VARIANT=rev2
 
 ci-early:
-	signoff run signoff/qujing.toml -D variant=base --early $(RESULTS)/3_place.def --out $(CI_DIR)/early
+	signoff run signoff/qujing.toml -D variant=base --early $(FLOW_RESULTS)/base/3_place.def --out $(CI_DIR)/early_base
+	signoff run signoff/qujing.toml -D variant=rev2 --early $(FLOW_RESULTS)/rev2/3_place.def --out $(CI_DIR)/early_rev2
 
 # every level from a clean checkout to GDS, then the sign-off command and the own checks
 SIGNOFF_DIR := build/signoff

@@ -2,9 +2,9 @@
 export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/wire_rc.tcl
 
 # clock tree
-# Trunks run from the north clock pin down the macro channel and across the
-# full 250 um width, so the tree takes large buffers only. The skew bound is
-# the port-register spread that sign-off allows at this period.
+# LVT buffers keep the insertion delay, and with it the derated part of the
+# clock paths, short. The skew bound leaves room for routing under the 5% of
+# the period that sign-off allows between port registers.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40

@@ -21,11 +21,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # floorplan
-# The outline is fixed in um. rev2 gives up the east 4% of the base die and
-# keeps every other edge, so its pins and macros stay where the base has them.
-# The core corner and the core height are multiples of 2.16 um, which is both
-# a whole number of rows and of M4 tracks, so macros flush with the north and
-# south core edges have their pins on track.
+# rev2 gives up the east 4% of the base die and keeps every other edge, so its
+# pins and macros stay where the base has them. The core corner and height are
+# multiples of 2.16 um, a whole number of both rows and M4 tracks, so macros
+# flush with the north and south core edges have their pins on track.
 export BASE_DIE_WIDTH = 276.48
 export DIE_HEIGHT = 185.76
 export CORE_MARGIN = 2.16
@@ -44,7 +43,6 @@ export REPORT_BUFFER_X = 150
 export FOOTPRINT_TCL = $(FLOW_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/macros.tcl
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(FLOW_ROOT)/flow/taps.tcl

@@ -1,6 +1,5 @@
 source $::env(FLOW_ROOT)/flow/stage_report.tcl
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 # the nets of a tree below one net, through its buffers and inverters but not
@@ -30,9 +29,10 @@ proc arrival {iterm kind} {
 # macro clock pins on the register tree
 # A macro clock pin loads like 30 registers and sits at the far end of its
 # channel, so each macro gets one buffer of the tree's size at the channel
-# mouth, on the core side of the macro. The buffer is hung on the branch of the macro's own gated clock that
-# brings the pin closest to CTS_MACRO_LEAD ahead of the mean of the registers
-# on that clock, at both corners. The branches are tried by timing them.
+# mouth, on the core side of the macro. The buffer is hung on the branch of
+# the macro's own gated clock that brings the pin closest to CTS_MACRO_LEAD
+# ahead of the mean of the registers on that clock, at both corners. The
+# branches are tried by timing them.
 set lead $::env(CTS_MACRO_LEAD)
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set core [$block getCoreArea]
@@ -119,12 +119,6 @@ foreach entry $hung {
     [$inst getName] [$net getName] $late_lead $early_lead]
 }
 
-# The macro clock wires run up to 84 um along the channels into a pin of
-# 25 fF, so they are routed at double width and spacing to keep the slew.
-create_ndr -name macro_clock -width {M4:M6 *2} -spacing {M4:M6 *2}
-foreach entry $hung {
-  assign_ndr -ndr macro_clock -net [[[[lindex $entry 1] findITerm Y] getNet] getName]
-}
 estimate_parasitics -placement
 
 # port budgets from the mean arrival of the built tree, in both modes

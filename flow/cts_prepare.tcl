@@ -1,18 +1,20 @@
 set block [ord::get_db_block]
 
 # clock entry
-# The clock port sits over the channel between two north macros, which holds
-# no rows, so the tree starts on the highest row below those macros.
+# The clock port sits on the north edge over the channel between two macros,
+# which holds no rows, so the tree starts on the highest row below those macros.
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
 set entry_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set reach [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set ceiling [[$block getCoreArea] yMax]
+set core_top [[$block getCoreArea] yMax]
+set ceiling $core_top
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   if {[$box xMax] < $entry_x - $reach || [$box xMin] > $entry_x + $reach} continue
+  if {[$box yMax] < $core_top - $reach} continue
   set ceiling [expr {min($ceiling, [$box yMin])}]
 }
 set entry_row ""

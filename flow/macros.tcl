@@ -1,7 +1,3 @@
-# Macros stand in pairs, the left one mirrored, so that both pin edges face the
-# channel between them. Rows under 14 um get no taps, so the channels hold no rows.
-set channel $::env(MACRO_CHANNEL)
-
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -19,7 +15,8 @@ proc macros_of {master pattern} {
   return [lsort -dictionary $names]
 }
 
-# places a row of pairs from x on, lower edge at y; returns the x after the row
+# A pair is a mirrored macro, a channel and a plain one, so both pin edges face
+# the channel. The channels get no rows (taps.tcl). Returns the x after the row.
 proc place_pairs {names x y channel} {
   set index 0
   foreach name $names {
@@ -38,6 +35,8 @@ proc place_pairs {names x y channel} {
   }
   return $x
 }
+
+set channel $::env(MACRO_CHANNEL)
 
 # gram banks 0 to 3 on the north edge and 4 to 7 on the south edge, at the west end
 set banks [macros_of fakeram_256x64 *]

@@ -4,7 +4,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, straps over the cells and macros, and the supply pins on M9
-# M6 and M8 both run east to west, so narrow M7 straps join them.
+# M6 and M8 both run east to west, so narrow M7 straps join them
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,4 +1,3 @@
-# openroad -exit flow/picture.tcl, with LAYOUT_DEF and LAYOUT_PNG set
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef

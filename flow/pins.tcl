@@ -1,6 +1,3 @@
-# Pins are placed by offset from the core's lower left corner, in the gaps that
-# the macro rows leave (flow/macros.tcl). Nothing here depends on the die width,
-# so rev2 keeps every pin of the base.
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -11,12 +8,13 @@ proc master_size {name} {
   set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   return [list [expr {[$master getWidth] / $dbu}] [expr {[$master getHeight] / $dbu}]]
 }
-lassign [master_size fakeram_256x64] bank_width bank_height
-lassign [master_size fakeram_256x128] wide_width wide_height
+lassign [master_size fakeram_256x64] bank_width
+lassign [master_size fakeram_256x128] wide_width
 set gram_row [expr {4 * $bank_width + 2 * $channel}]
 set wide_row [expr {$gram_row + $::env(REGISTER_GAP)}]
 
-# spreads ports evenly over a stretch of one edge, from and to in um from the core corner
+# Offsets count from the core's lower left corner, never from the die width,
+# so rev2 keeps every pin of the base.
 proc spread_pins {ports side layer from to} {
   set block [ord::get_db_block]
   set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]

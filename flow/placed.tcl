@@ -1,5 +1,6 @@
 write_db $::env(RESULTS_DIR)/3_5_place_dp.odb
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(RESULTS_DIR)/3_place.v
 set reports $::env(REPORTS_DIR)
 set faults {}
 

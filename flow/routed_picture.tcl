@@ -12,4 +12,4 @@ set options {}
 foreach layer {M8 M9 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -width 1000 $::env(LAYOUT_PNG)
+save_image {*}$options -width 800 $::env(LAYOUT_PNG)

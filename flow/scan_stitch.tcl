@@ -1,7 +1,3 @@
-# Scan flops are chained by place: chain 0 takes the reg_clk flops and the
-# other chains share the clk_core flops. Each chain is a snake over bands of
-# rows, so a link runs to a near neighbour. The chain inverts at every link,
-# since the scan flop has only QN.
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set band [expr {8.0 * $dbu}]
@@ -65,6 +61,7 @@ proc ends_on_synchronizer {inst} {
   return [string match *.u_sync_*.stage* [$inst getName]]
 }
 
+# chain 0 takes the reg_clk flops, the other chains share the clk_core flops
 set chain_count [llength [get_ports {scan_in[*]}]]
 set chains [list [snake [dict get $flops clk_reg] $band]]
 set core_flops [snake [dict get $flops clk_core] $band]
@@ -82,7 +79,7 @@ foreach chain $chains {
     set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
   }
 
-  # scan input port to the first flop
+  # scan input port to the first flop; each link inverts, as the scan flop has only QN
   set port [$block findBTerm "scan_in\[$index\]"]
   set net [$port getNet]
   if {$net eq "NULL"} {

@@ -1,7 +1,8 @@
-# Every plain flop becomes the scan flop of its size and threshold, keeping its
-# name. The asynchronously cleared flops have no scan twin and stay as they are.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# scan flops of the same size and threshold, names kept; the asynchronously
+# cleared flops have no scan twin and stay as they are
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} continue
@@ -21,9 +22,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops"
 
-# Synthesis ties the test enable of the clock gates it adds low. Every gate must
-# pass the clock in shift, so all of them take scan_en, and the ties left
-# without a load go.
+# synthesis ties the test enable of the clock gates it adds low, but every gate
+# must pass the clock in shift; the ties left without a load go
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }

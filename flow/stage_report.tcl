@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/flow/utilization.tcl
 
-# Worst paths and the figures of a stage, into the reports folder and the log.
+# worst paths and figures of a stage
 proc stage_figures {stage} {
   set reports $::env(REPORTS_DIR)
   report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

@@ -1,5 +1,5 @@
-# Utilization as the flow's CORE_UTILIZATION counts it: cells, taps and macros
-# over the core. The other outline's figure takes the same cells over its core.
+# cells, taps and macros over the core, as CORE_UTILIZATION counts them; the
+# other outline's figure takes the same cells over its own core
 proc outline_utilization {stage} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
