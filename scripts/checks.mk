@@ -84,6 +84,7 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_pins.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_macros.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_scan.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) fail env DEF=$(CASES)/floorplan_bad_sync_end.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_base.def FLOW_CONFIG=$(CASES)/flow_config_bad.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_rev2_full.def OUTLINE=rev2 BASE_DIE_WIDTH=60 FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) error env DEF=$(CASES)/missing.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl

@@ -390,7 +390,52 @@ proc trace_chains {block} {
   return [list $chains $problems]
 }
 
-# first synchronizer stage: D straight from a flop of another clock
+# loads behind buffers and inverters, scan inputs and the scan output gates left out
+proc functional_loads {net} {
+  set loads {}
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || [drives_scan_out $inst]} continue
+    set kind [cell_kind [$inst getMaster]]
+    if {$kind eq "buffer" || $kind eq "inverter"} {
+      set output [net_of_output $inst]
+      set loads [concat $loads [functional_loads $output]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc drives_scan_out {inst} {
+  set net [net_of_output $inst]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_of_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# first synchronizer stage: D straight from a flop of another clock, and its output read only by
+# the D pin of a flop of its own clock; a data capture of a handshake is read by logic, so is not one
 proc first_sync_stage {inst} {
   lassign [trace_source [[iterm_of $inst D] getNet]] kind source
   if {$kind ne "pin"} {
@@ -402,7 +447,23 @@ proc first_sync_stage {inst} {
   }
   set own [lindex [trace_clock [iterm_of $inst CLK]] 0]
   set other [lindex [trace_clock [iterm_of $from CLK]] 0]
-  return [expr {$own ne $other}]
+  if {$own eq $other} {
+    return 0
+  }
+  set loads [functional_loads [net_of_output $inst]]
+  if {[llength $loads] == 0} {
+    return 1
+  }
+  foreach load $loads {
+    set next [$load getInst]
+    if {[[$load getMTerm] getName] ne "D" || ![is_register [cell_kind [$next getMaster]]]} {
+      return 0
+    }
+    if {[lindex [trace_clock [iterm_of $next CLK]] 0] ne $own} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # flops left out of scan: {total scan allowed rejected latches}
