@@ -65,5 +65,5 @@ reason = "in test mode each synchronized reset follows its pin, so the tester co
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[31:16]"]
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every register field is 16 bits or narrower, so the upper half of a write word is ignored"
