@@ -59,8 +59,9 @@ SIGNOFF_DIR := build/signoff
 .PHONY: signoff signoff-base signoff-rev2
 
 signoff: signoff-base signoff-rev2
-	$(MAKE) --no-print-directory checks STAGE=6_final
+	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco
 
+# the ECO stage writes the delivered layout as the variant <outline>_eco
 signoff-base signoff-rev2: signoff-%:
-	$(MAKE) --no-print-directory finish VARIANT=$*
-	signoff run signoff/qujing.toml -D variant=$* --out $(SIGNOFF_DIR)/$*
+	$(MAKE) --no-print-directory eco VARIANT=$*
+	signoff run signoff/qujing.toml -D variant=$*_eco --out $(SIGNOFF_DIR)/$*

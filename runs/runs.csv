@@ -5,3 +5,7 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 004,684da95,rev2,placement,16.6,0,,,,,,002_placement_timing.rst
 005,30f5914,base,placement,40.4,0,,,,,,002_placement_timing.rst
 006,30f5914,rev2,placement,20.4,0,,,,,,002_placement_timing.rst
+007,30f5914,base,clock tree,26.7,0,20.0,,,,52.5,003_first_routed_base.rst
+008,30f5914,base,global route,21.2,0,20.0,0,,,52.7,003_first_routed_base.rst
+009,30f5914,base,detailed route,20.4,0,19.8,0,0,,52.7,003_first_routed_base.rst
+010,30f5914,base_eco,sign-off,30.5,0,5.5,0,0,11162,52.7,003_first_routed_base.rst

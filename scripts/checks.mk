@@ -2,6 +2,8 @@
 
 CHECKS_DIR ?= build/checks
 FLOW_RESULTS ?= build/flow/orfs/results/asap7/qujing
+# _eco picks the layouts that the ECO stage delivers
+RESULTS_SUFFIX ?=
 STAGE ?= 3_place
 VARIANT ?= base
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
@@ -24,33 +26,33 @@ $(CHECKS_DIR)/cells/asap7_%.v:
 
 # placed layouts, for CI after placement
 check-floorplan:
-	DEF=$(FLOW_RESULTS)/base/$(STAGE).def OUTLINE=base $(CHECK_OPENROAD) scripts/floorplan_check.tcl
-	DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def OUTLINE=rev2 $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def OUTLINE=base $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	DEF=$(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def OUTLINE=rev2 $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 
 check-utilization:
-	BASE_DEF=$(FLOW_RESULTS)/base/$(STAGE).def REV2_DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def \
+	BASE_DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def REV2_DEF=$(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
 check-slvt:
-	DEF=$(FLOW_RESULTS)/base/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
-	DEF=$(FLOW_RESULTS)/rev2/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
+	DEF=$(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl
 
 check-gated:
-	NETLIST=$(FLOW_RESULTS)/base/1_2_yosys.v $(CHECK_OPENROAD) scripts/gated_flops.tcl
+	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/gated_flops.tcl
 
 # the netlists match only up to repair and stitching, so after the floorplan
 # the pins alone are compared
 check-rev2:
-	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base/2_floorplan.def $(FLOW_RESULTS)/rev2/2_floorplan.def
-	python3 scripts/rev2_pins.py --pins-only $(FLOW_RESULTS)/base/$(STAGE).def $(FLOW_RESULTS)/rev2/$(STAGE).def
+	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/2_floorplan.def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/2_floorplan.def
+	python3 scripts/rev2_pins.py --pins-only $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
 
 check-clock-tree:
-	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def SDC=constraints/func.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def SDC=constraints/func.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 # the shift runs even where the chain rules fail, since it shows what they cost
 check-scan: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/$(VARIANT)
-	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
 	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_netlist.log
 	status=0; \
 	NETLIST=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v CHAIN_FILE=$(CHECKS_DIR)/$(VARIANT)/chains.txt \
@@ -66,13 +68,13 @@ check-reset-x: $(CELL_MODELS)
 # is timed with the layout
 check-idle-power: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/$(VARIANT)
-	DEF=$(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
 	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_netlist.log
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-workload-vcd SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
 	  SIM_CELLS="$(CELL_MODELS)" WORKLOAD_VCD=$(CHECKS_DIR)/$(VARIANT)/workload.vcd \
 	  WORKLOAD_LOG=$(CHECKS_DIR)/$(VARIANT)/workload.log
 	python3 scripts/idle_power.py --log $(CHECKS_DIR)/$(VARIANT)/workload.log \
-	  --vcd $(CHECKS_DIR)/$(VARIANT)/workload.vcd --design $(FLOW_RESULTS)/$(VARIANT)/$(STAGE).def
+	  --vcd $(CHECKS_DIR)/$(VARIANT)/workload.vcd --design $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def
 
 # every check on its own good and bad cases
 CASES := tests/cases
