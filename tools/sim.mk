@@ -2,7 +2,7 @@
 
 SIM_THREADS ?= 2
 SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
-SCAN_WIDTH ?= 8
+SCAN_WIDTH ?= 22
 
 .PHONY: sim-scan-shift sim-reset-x sim-workload-vcd
 
