@@ -32,7 +32,7 @@ ci-model:
 	for file in $(CI_DIR)/vectors/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
 ci-bench:
-	signoff run signoff/qujing.toml --only lock,design,bench,mutants --out $(CI_DIR)/bench
+	signoff run signoff/qujing.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
 ci-synth: synth
 

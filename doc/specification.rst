@@ -1055,7 +1055,17 @@ The eight flops outside the chains are the two flops of each reset
 synchronizer (``u_core_reset``, ``u_reg_reset``) and the four port flops
 with asynchronous clear: ``gram_ready``, ``rpt_valid``, ``rpt_done`` and
 ``reg_ack``. In ``test_mode`` each synchronized reset follows its pin, so
-the tester controls the resets directly.
+the tester controls the resets directly. The select is an inverter and an
+``AO22x1`` instantiated from the kit, because synthesis otherwise merges it
+into a gate whose consensus term case analysis cannot cut, and the raw
+reset would then reach every control flop in mode ``func``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 11c14a8. Both outlines are built from the
+netlist of that RTL. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 Refinements of the architecture plan
 ====================================

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module reset_x_tb #(
-  parameter int SCAN_WIDTH = 8,
+  parameter int SCAN_WIDTH = 22,
   parameter int CORE_RESET_CYCLES = 64,
   parameter int REG_RESET_CYCLES = 8,
   parameter int CHECK_CYCLES = 400
