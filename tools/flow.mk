@@ -30,7 +30,9 @@ PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/scan_stitch.tc
 # exactly what was synthesized while the RTL moves on.
 synth:
 	@mkdir -p $(STAMPS)
-	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(STAMPS)/synth.settings
+	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(STAMPS)/synth.settings.$$$$ && \
+	  { cmp -s $(STAMPS)/synth.settings.$$$$ $(STAMPS)/synth.settings && rm $(STAMPS)/synth.settings.$$$$ || \
+	    mv $(STAMPS)/synth.settings.$$$$ $(STAMPS)/synth.settings; }
 	@tools/stage.sh $(STAMPS)/synth $(SYNTH_DIR)/qujing.v \
 	  $(STAMPS)/synth.settings $(RTL) tools/synth.tcl constraints/func.sdc -- "\
 	  rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new/rtl && cp $(RTL) $(SYNTH_DIR).new/rtl/ && \
