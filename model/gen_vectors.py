@@ -13,8 +13,9 @@ DEFAULT_SNR = [0x0100] * 4
 
 class Report:
     def __init__(self, grams, snr, mask=0xFFFF, rank_limit=4, prune_disable=0,
-                 matrix_count=None):
+                 matrix_count=None, bulk_bound=False):
         self.grams = grams
+        self.bulk_bound = bulk_bound
         self.snr = list(snr)
         self.mask = mask
         self.rank_limit = rank_limit
@@ -231,6 +232,111 @@ def sweep_set(rng):
             Report([gram], DEFAULT_SNR, matrix_count=model.MAX_MATRICES)]
 
 
+# node bound of the search order: every check in the subtree of a level-1 candidate of group g
+# is made against a best at least that of the rank-1 leaves of groups 0 to g, which the bulk phase
+# scores before the candidate, so checking the whole subtree against that best bounds the nodes.
+# The bound is the node count when the best rank-1 leaf lies in group 0 and wins.
+
+def child_beams(rank, l, mask):
+    if rank == 2:
+        beams = [(l + 4 * i13) % 16 for i13 in range(4)]
+    else:
+        beams = [(l + 4 * (i13 + 1)) % 16 for i13 in range(3)]
+    return [(i13, b) for i13, b in enumerate(beams) if (mask >> b) & 1]
+
+
+def subtree_nodes(mat, rank, cand, layers, best):
+    level = len(cand["layers"])
+    if level == rank:
+        return 0
+    beam, cophase = layers[level]
+    child = mat.extend(rank, cand, beam, cophase)
+    nodes = 1
+    if level + 1 < rank and mat.bound(rank, child, layers) >= best:
+        nodes += subtree_nodes(mat, rank, child, layers, best)
+    return nodes
+
+
+def bulk_node_bound(gram, snr, mask, rank_limit, gmax_floor=None, subtrees=True):
+    if mask == 0:
+        return 0
+    mat = model.Matrix(gram, snr, mask)
+    if gmax_floor is not None:
+        for g in range(4):
+            for c in range(4):
+                mat.gmax[g][c] = max(mat.gmax[g][c], gmax_floor[g][c])
+        for r in range(1, 5):
+            mat.tb[r] = [[model.log2q(model.scale_gain(snr[r - 1], mat.gmax[g][c]))
+                          for c in range(4)] for g in range(4)]
+    nodes = model.BEAMS
+    best = None
+    for g in range(4):
+        beams = [g, g + 4, g + 8, g + 12]
+        for l in beams:
+            if (mask >> l) & 1:
+                for n in range(4):
+                    capacity = model.log2q(model.scale_gain(snr[0], mat.gain[l][n]))
+                    x = (capacity, 1, model.precoder_key(l, 0, n), (l, 0, n))
+                    if model.better(x, best):
+                        best = x
+        for rank in range(rank_limit, 1, -1):
+            for l in reversed(beams):
+                if not (mask >> l) & 1:
+                    continue
+                for n in (1, 0):
+                    cand = mat.root(rank, l, n)
+                    if mat.bound(rank, cand, model.layers_of(rank, l, 0, n)) < best[0]:
+                        continue
+                    for i13, _ in child_beams(rank, l, mask):
+                        if subtrees:
+                            layers = model.layers_of(rank, l, i13, n)
+                            nodes += subtree_nodes(mat, rank, cand, layers, best[0])
+                        else:
+                            nodes += rank - 1
+    return nodes
+
+
+def tight_case(rng, phase):
+    """A rank-1 winner in group 0 and the other groups' beams on one co-phase, so that the
+    bound is the node count and a Gmax held above its true value in the given phase exceeds it.
+    Co-phases 0 and 1 enter the bound from rank 3 on, 2 and 3 from rank 2."""
+    floor = [[1024 if c == phase else 0 for c in range(4)] for _ in range(4)]
+    rank_limit = 3 if phase < 2 else 2
+    while True:
+        comps = [(rng.choice([0, 4, 8, 12]), rng.randint(0, 3), 1.0)]
+        for _ in range(rng.randint(1, 3)):
+            comps.append((rng.choice([x for x in range(16) if x % 4]), (phase + 2) % 4,
+                          rng.uniform(0.05, 1.0)))
+        gram = beam_gram(comps, rng.choice([300, 1000, 3000, 10000, 30000]))
+        gains = model.Matrix(gram, [0] * 4, 0xFFFF).gain
+        top = max((gains[l][n], -l, -n) for l in range(16) for n in range(4))
+        if -top[1] % 4 != 0:
+            continue
+        for _ in range(10):
+            snr = [int(2 ** rng.uniform(8, 16)) for _ in range(4)]
+            if (bulk_node_bound(gram, snr, 0xFFFF, rank_limit, floor, subtrees=False)
+                    <= bulk_node_bound(gram, snr, 0xFFFF, rank_limit, subtrees=False)):
+                continue
+            if (bulk_node_bound(gram, snr, 0xFFFF, rank_limit, floor)
+                    <= bulk_node_bound(gram, snr, 0xFFFF, rank_limit)):
+                continue
+            best = model.exhaustive(gram, snr, 0xFFFF, rank_limit)
+            if best is not None and best[1] == 1 and best[3][0] % 4 == 0:
+                return gram, snr, rank_limit
+
+
+def bounds_set(rng):
+    reports = []
+    for phase in range(4):
+        gram, snr, rank_limit = tight_case(rng, phase)
+        reports.append(Report([gram], snr, rank_limit=rank_limit, bulk_bound=True))
+    for phase in (1, 2):
+        gram, snr, rank_limit = tight_case(rng, phase)
+        strong = channel_gram(rng, rng.randint(2, 8), 32000)
+        reports.append(Report([strong, gram], snr, rank_limit=rank_limit, bulk_bound=True))
+    return reports
+
+
 def framing_set(rng):
     grams = [channel_gram(rng, rng.randint(1, 4), 20000) for _ in range(21)]
     return [Report(grams[:3], [0x4000] * 4, rank_limit=1),
@@ -246,6 +352,7 @@ SETS = {
     "workload": workload_set,
     "sweep": sweep_set,
     "framing": framing_set,
+    "bounds": bounds_set,
 }
 
 
@@ -276,7 +383,10 @@ def build(name, reports, directory):
             best = model.exhaustive(gram, report.snr, report.mask, report.rank_limit)
             nodes = model.unpruned_nodes(report.mask, report.rank_limit)
             cycles = model.ideal_cycles(report.mask, report.rank_limit, 4)
-            words.append(model.result_word(index, best, nodes))
+            field = nodes
+            if report.bulk_bound and not report.prune_disable:
+                field = bulk_node_bound(gram, report.snr, report.mask, report.rank_limit)
+            words.append(model.result_word(index, best, field))
             node_total += nodes
             cycle_total += cycles
             summary["unpruned"] += model.ideal_cycles(report.mask, report.rank_limit, lanes)

@@ -1589,7 +1589,7 @@ module qujing_tb;
     while (gram_queue.size() > 0) begin
       @(negedge clk_core);
     end
-    wait_core(int'(cycles_of(0)));
+    wait_core(4 * int'(cycles_of(0)));
     for (int b = $urandom_range(1, 15); b > 0; b--) begin
       gram_queue.push_back({b == 1, beat_mem[beat_base[0] + 32 + b]});
     end
@@ -1627,6 +1627,9 @@ module qujing_tb;
     run_set(40, 20);
     load_set("ranks");
     run_set(40, 20);
+    load_set("bounds");
+    run_set(40, 20);
+    run_set(40, 20, 1'b1);
   endtask
 
   task automatic test_workload();
