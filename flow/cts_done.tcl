@@ -125,6 +125,68 @@ estimate_parasitics -placement
 source $::env(FLOW_ROOT)/flow/modes.tcl
 time_both_modes
 estimate_parasitics -placement
+
+# port registers near the mean arrival
+# Sign-off holds the registers on port paths to 5% of the period around the
+# mean arrival of their clock, while the tree builder balances them only as
+# part of the whole tree. A port register that comes late is moved up to the
+# input of its leaf buffer, and moved back if that does not bring it nearer.
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+set sums {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+  set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+  dict incr counts $clock
+  dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + [clock_arrival $inst] : [clock_arrival $inst]}]
+}
+
+set ports {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || [string match rst_* $name] || $name in {test_mode clk_core clk_reg}} continue
+  lappend ports $port
+}
+set port_flops {}
+foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to $ports -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} continue
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    dict set port_flops [$inst getName] $inst
+  }
+}
+
+set port_limit 35.0
+set moved 0
+dict for {name inst} $port_flops {
+  set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+  set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  set before [expr {[clock_arrival $inst] - $mean}]
+  if {$before <= $port_limit} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm A] getNet]
+  estimate_parasitics -placement
+  set after [expr {[clock_arrival $inst] - $mean}]
+  if {abs($after) >= abs($before)} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    estimate_parasitics -placement
+    set after $before
+  } else {
+    incr moved
+  }
+  puts [format "port register %s: %.1f ps from the mean, now %.1f ps" $name $before $after]
+}
+puts "port registers: [dict size $port_flops], $moved moved up their branch"
 stage_figures cts_tree
 
 # repair at both corners
