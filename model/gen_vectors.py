@@ -60,13 +60,17 @@ def channel_gram(rng, receivers, peak, spread=1.0):
     return hermitian(full, peak)
 
 
+def column(l, c):
+    v = [complex(*x) / 16384 for x in model.beam_coefficients(l)]
+    phase = 1j ** c
+    return v + [phase * x for x in v]
+
+
 def beam_gram(beams, peak):
     """Gram matrix of a channel made of exact codebook columns."""
     full = [[0j] * 8 for _ in range(8)]
     for l, c, power in beams:
-        v = [complex(*x) / 16384 for x in model.beam_coefficients(l)]
-        phase = 1j ** c
-        w = v + [phase * x for x in v]
+        w = column(l, c)
         for i in range(8):
             for j in range(8):
                 full[i][j] += power * w[i] * w[j].conjugate()
@@ -75,6 +79,17 @@ def beam_gram(beams, peak):
 
 def pattern_gram(function):
     return [[function(i, j) for j in range(8)] for i in range(8)]
+
+
+def form_gram(forms, columns):
+    """Raw words with w_j^H G w_k set for pairs of orthogonal columns, the rest near 0."""
+    full = [[0j] * 8 for _ in range(8)]
+    for (j, k), value in forms.items():
+        for i in range(8):
+            for c in range(8):
+                full[i][c] += value * columns[j][i] * columns[k][c].conjugate() / 64
+    return [[(max(-32768, min(32767, round(x.real))), max(-32768, min(32767, round(x.imag))))
+             for x in row] for row in full]
 
 
 def random_snr(rng):
@@ -344,6 +359,50 @@ def framing_set(rng):
             Report(grams, [0x4000] * 4, rank_limit=1, matrix_count=model.MAX_MATRICES)]
 
 
+# factor rows at the bounds of sat_24: the first gain of rank-3 precoder (0, 0, 0) is below 0,
+# so d_1 is 1.0 and l_21 = 16 u_21. An s_21 of 524295 along turn scales to u_21 = 524287 at
+# R_3 = 0xFFFF, which puts l_21 16 LSB inside one bound. With u_31 = 2.0 those last bits move u_32
+# by 2, and a small d_3 carries that into the capacity.
+
+EDGE_SNR = [0, 0, 0xFFFF, 0]
+EDGE_MASK = 0x0011
+EDGE = (1 << 23) - 16
+
+
+def edge_gram(turn):
+    columns = [column(0, 0), column(4, 0), column(0, 2)]
+    cross = -524295 * turn
+    first = 8192
+    second = 8192 * turn
+
+    # w_3^H G w_1 is not used by the precoder. Its imaginary part pushes the first gain of
+    # co-phase 1 below 0, which leaves the other rank-3 precoders of the mask at capacity 0.
+    forms = {(0, 0): -2000, (0, 1): cross, (0, 2): first,
+             (1, 2): second + first * cross.conjugate() / 4096,
+             (2, 2): 2 * first * first // 4096 + 7000, (2, 0): 60000j}
+    base = form_gram(forms, columns)
+
+    part = 0 if turn.imag == 0 else 1
+    want = -EDGE * round(turn.real if part == 0 else turn.imag)
+    for step in range(200):
+        delta = (step + 1) // 2 * (1 if step % 2 else -1)
+        gram = [row[:] for row in base]
+        re, im = gram[0][0]
+        gram[0][0] = (re + delta * round(turn.real), im + delta * round(turn.imag))
+        mat = model.Matrix(gram, EDGE_SNR, EDGE_MASK)
+        record = {}
+        mat.extend(3, mat.root(3, 0, 0), 4, 0, record)
+        if record["l"][0][part] == want:
+            return gram
+    raise RuntimeError(f"no Gram word puts l_21 at the bound for turn {turn}")
+
+
+def saturation_set(rng):
+    grams = [edge_gram(turn) for turn in (1, -1, 1j, -1j)]
+    return [Report(grams, EDGE_SNR, EDGE_MASK, rank_limit=3, prune_disable=1),
+            Report(grams, EDGE_SNR, EDGE_MASK, rank_limit=3)]
+
+
 SETS = {
     "random": random_set,
     "ranks": ranks_set,
@@ -353,6 +412,7 @@ SETS = {
     "sweep": sweep_set,
     "framing": framing_set,
     "bounds": bounds_set,
+    "saturation": saturation_set,
 }
 
 

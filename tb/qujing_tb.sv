@@ -1133,6 +1133,8 @@ module qujing_tb;
     finish_group(HISTORY_REPORT, budget_of(HISTORY_REPORT));
     load_set("extremes");
     run_set(30, 30);
+    load_set("saturation");
+    run_set(30, 30);
     load_set("random");
     program_report(HISTORY_REPORT);
     run_report(HISTORY_REPORT);
