@@ -59,3 +59,23 @@ picture-routed:
 	@mkdir -p $(BACKEND_DIR) $(STAGE_LOGS)
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(BACKEND_DIR)/$(VARIANT)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/routed_picture.tcl > $(STAGE_LOGS)/picture.log 2>&1
+
+# Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
+# SPEF as routed, LEF abstract, Liberty for each corner, SDC for each mode.
+HANDOFF_DIR ?= build/handoff
+HANDOFF = $(HANDOFF_DIR)/$(VARIANT)
+HANDOFF_RUN = FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb \
+	$(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl
+
+.PHONY: handoff
+handoff: eco
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/qujing.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/qujing.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/qujing.spef
+	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/views.sdc
+	for mode in func shift; do CORNER=TT MODE=$$mode $(HANDOFF_RUN) > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; done
+	for corner in SS TT FF; do CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF)/view_$$corner.log 2>&1 || exit 1; done
+	@for file in qujing.gds qujing.v qujing.spef qujing.lef qujing_func.sdc qujing_shift.sdc \
+	  qujing_ss.lib qujing_tt.lib qujing_ff.lib; do test -s $(HANDOFF)/$$file || { echo "handoff: no $$file"; exit 1; }; done
+	@echo "handoff $(VARIANT): views in $(HANDOFF)"

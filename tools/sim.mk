@@ -4,7 +4,7 @@ SIM_THREADS ?= 2
 SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
 SCAN_WIDTH ?= 22
 
-.PHONY: sim-scan-shift sim-reset-x sim-workload-vcd
+.PHONY: sim-scan-shift sim-reset-x sim-workload-windows
 
 sim-scan-shift:
 	poppy sim tests/scan_shift_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top scan_shift_tb \
@@ -14,6 +14,16 @@ sim-reset-x:
 	poppy sim tests/reset_x_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top reset_x_tb \
 	  -nospecify --threads $(SIM_THREADS) -G SCAN_WIDTH=$(SCAN_WIDTH)
 
-sim-workload-vcd:
-	poppy sim tb/qujing_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_tb \
-	  -nospecify --threads $(SIM_THREADS) -vcd $(WORKLOAD_VCD) +test=workload +period_ns=1.01725 > $(WORKLOAD_LOG)
+# the netlist runs compiled: the event-driven run had not reached the first
+# window after ten minutes. Cell names from synthesis begin with an
+# underscore, and are traced only on request.
+sim-workload-windows:
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
+	poppy verilate --binary --timing --trace --trace-underscore -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module power_windows_tb -Mdir $(WINDOW_DIR)/obj \
+	  tests/power_windows_tb.sv tb/qujing_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(WINDOW_DIR)/build.log 2>&1 \
+	  || { tail -20 $(WINDOW_DIR)/build.log; exit 1; }
+	for window in busy:$(BUSY_WINDOW_NS) idle:$(IDLE_WINDOW_NS); do \
+	  $(WINDOW_DIR)/obj/Vpower_windows_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
+	    +window_from_ns=$${window#*:} +dump=$(WINDOW_DIR)/$${window%%:*}.vcd > $(WINDOW_DIR)/$${window%%:*}.log 2>&1 & \
+	done; wait
