@@ -948,21 +948,27 @@ Power
      - rails on every row
    * - M5, M6
      - 0.12 um, 0.288 um
-     - one VDD and VSS pair every 10.8 um, M5 also over the macros, where
-       it meets their M4 supply pins
+     - one VDD and VSS pair every 10.8 um
+   * - M5 over the macros
+     - 0.12 um
+     - one pair every 2.16 um, joined to the macros' M4 supply pins and
+       to M6
    * - M7
      - 0.544 um
-     - one pair every 21.6 um, joining M6 to M8, which both run east to
+     - one pair every 10.8 um, joining M6 to M8, which both run east to
        west
    * - M8, M9
      - 1.6 um
-     - one pair every 21.6 um, the M9 straps are the supply pins
+     - one pair every 10.8 um, the M9 straps are the supply pins
 
 Signals route on M2 to M7. The static drop must stay within 2% a rail at
-the workload, with the macros at 1.5 mW (``fakeram_256x64``), 2.5 mW
-(``fakeram_256x128``) and 1.0 mW (``fakeram7_128x64``). Full load is
-estimated at about 25 mW of cells and 29 mW of macros (8 x 1.5 + 6 x 2.5 +
-2 x 1.0). The drop has not been computed on the two-lane layout yet.
+the workload, with 1.5 mW (``fakeram_256x64``), 2.5 mW
+(``fakeram_256x128``) and 1.0 mW (``fakeram7_128x64``) added to each
+macro's own power. A macro is 16.72 um wide and draws most of the block's
+current through its M4 pins, which run east to west every 0.768 um. The M5
+straps over it cross every pin about eight times, and M7 straps every
+10.8 um keep the current's path along the thin M6 straps under 5.4 um.
+The drop is given for each routed outline in the README.
 
 Clock tree
 ----------

@@ -41,13 +41,15 @@ check-gated:
 	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/gated_flops.tcl
 
 # the netlists match only up to repair and stitching, so after the floorplan
-# the pins alone are compared
+# the pins alone are compared (an ECO layout keeps its outline's floorplan)
 check-rev2:
-	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/2_floorplan.def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/2_floorplan.def
+	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base/2_floorplan.def $(FLOW_RESULTS)/rev2/2_floorplan.def
 	python3 scripts/rev2_pins.py --pins-only $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
 
+# with the layout's own extraction where the stage has one
 check-clock-tree:
-	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def SDC=constraints/func.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def SDC=constraints/func.sdc \
+	  SPEF=$(wildcard $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).spef) $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 # the shift runs even where the chain rules fail, since it shows what they cost
 check-scan: $(CELL_MODELS)
@@ -64,17 +66,20 @@ check-scan: $(CELL_MODELS)
 check-reset-x: $(CELL_MODELS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)"
 
-# the workload runs on the layout's netlist, and each window of its activity
-# is timed with the layout
+# The workload runs on the layout's netlist, once for each window, since a
+# dump of the whole run would not fit. The windows lie inside the bench's own
+# full-load and idle phases (822 to 197,950 ns and 198,380 to 202,380 ns).
+BUSY_WINDOW_NS ?= 100000
+IDLE_WINDOW_NS ?= 199000
 check-idle-power: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/$(VARIANT)
 	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
 	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_netlist.log
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-workload-vcd SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
-	  SIM_CELLS="$(CELL_MODELS)" WORKLOAD_VCD=$(CHECKS_DIR)/$(VARIANT)/workload.vcd \
-	  WORKLOAD_LOG=$(CHECKS_DIR)/$(VARIANT)/workload.log
-	python3 scripts/idle_power.py --log $(CHECKS_DIR)/$(VARIANT)/workload.log \
-	  --vcd $(CHECKS_DIR)/$(VARIANT)/workload.vcd --design $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-workload-windows SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
+	  SIM_CELLS="$(CELL_MODELS)" WINDOW_DIR=$(CHECKS_DIR)/$(VARIANT)/windows
+	python3 scripts/idle_power.py --scope power_windows_tb/bench/dut --design $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def \
+	  --windows $(CHECKS_DIR)/$(VARIANT)/windows/busy.log $(CHECKS_DIR)/$(VARIANT)/windows/busy.vcd \
+	  $(CHECKS_DIR)/$(VARIANT)/windows/idle.log $(CHECKS_DIR)/$(VARIANT)/windows/idle.vcd $(if $(SPEF),--spef $(SPEF))
 
 # every check on its own good and bad cases
 CASES := tests/cases
@@ -105,9 +110,17 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) pass python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_gated.rpt
 	$(EXPECT) fail python3 scripts/idle_power.py --busy $(CASES)/power_busy.rpt --idle $(CASES)/power_idle_open.rpt
 	$(EXPECT) pass python3 scripts/idle_power.py --log $(CASES)/workload_gated.txt --vcd $(CASES)/workload_trace.vcd \
-	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
+	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) fail python3 scripts/idle_power.py --log $(CASES)/workload_open.txt --vcd $(CASES)/workload_trace.vcd \
-	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
+	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) pass python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) fail python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/window_idle_open.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/workload_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v CHAIN_FILE=$(SELFTEST)/chains_good.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_good.v \
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_good.txt
@@ -115,5 +128,5 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_bad.v CHAIN_FILE=$(SELFTEST)/chains_bad.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_bad.v \
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_bad.txt
-	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS=
-	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS=
+	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS= SCAN_WIDTH=8
+	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS= SCAN_WIDTH=8

@@ -16,6 +16,19 @@ class PowerError(Exception):
     pass
 
 
+def annotated_share(path):
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"(\w+)\s+(\d+)\s*$", line)
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+    if "unannotated" not in counts:
+        raise PowerError(f"{path}: no activity annotation counts")
+    total = sum(counts.values())
+    return (total - counts["unannotated"]) / total if total else 0.0
+
+
 def cell_power(path):
     with open(path) as handle:
         text = handle.read()
@@ -41,14 +54,13 @@ def cell_power(path):
     return total
 
 
-def figures(log):
+def figures(log, needed=("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")):
     values = {}
     with open(log) as handle:
         for line in handle:
             match = re.match(r"\s*FIGURE\s+(\w+)\s+(\S+)", line)
             if match:
                 values[match.group(1)] = float(match.group(2))
-    needed = ("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns")
     missing = [name for name in needed if name not in values]
     if missing:
         raise PowerError(f"{log} prints no FIGURE {', '.join(missing)}")
@@ -123,6 +135,10 @@ def window_power(options, vcd, name, scratch):
     if result.returncode != 0 or not os.path.exists(report):
         lines = (result.stdout + result.stderr).strip().splitlines()
         raise PowerError(f"power of the {name} window: {lines[-1] if lines else 'no output'}")
+    share = annotated_share(report)
+    if share < options.min_annotated:
+        raise PowerError(f"the {name} window gives the activity of {100 * share:.1f}% of the pins, "
+                         f"below {100 * options.min_annotated:g}%")
     return cell_power(report)
 
 
@@ -132,12 +148,16 @@ def main():
     parser.add_argument("--idle", help="report_power output of the idle window")
     parser.add_argument("--log", help="workload log with the FIGURE lines of both windows")
     parser.add_argument("--vcd", help="activity of the workload run")
+    parser.add_argument("--windows", nargs=4, metavar=("BUSY_LOG", "BUSY_VCD", "IDLE_LOG", "IDLE_VCD"),
+                        help="one run for each window, whose log gives window_start_ns and window_end_ns")
     parser.add_argument("--design", help="DEF of the layout")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--spef")
     parser.add_argument("--scope", default="qujing_tb/dut")
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--limit", type=float, default=15.0, help="percent")
+    parser.add_argument("--min-annotated", type=float, default=0.95,
+                        help="share of pins whose activity the dump must give")
     options = parser.parse_args()
 
     try:
@@ -148,23 +168,35 @@ def main():
             busy = cell_power(options.busy)
             idle = cell_power(options.idle)
             source = "reports"
-        elif options.log and options.vcd and options.design:
-            for path in (options.log, options.vcd, options.design, options.sdc):
+        elif (options.windows or (options.log and options.vcd)) and options.design:
+            if options.windows:
+                busy_log, busy_vcd, idle_log, idle_vcd = options.windows
+                runs = {"busy": (busy_log, busy_vcd), "idle": (idle_log, idle_vcd)}
+            else:
+                runs = {"busy": (options.log, options.vcd), "idle": (options.log, options.vcd)}
+            for path in [options.design, options.sdc] + [path for run in runs.values() for path in run]:
                 if not os.path.isfile(path):
                     raise PowerError(f"missing file {path}")
-            times = figures(options.log)
+            times = {}
+            for name, (log, _) in runs.items():
+                if options.windows:
+                    window = figures(log, ("window_start_ns", "window_end_ns"))
+                    times[f"{name}_start_ns"] = window["window_start_ns"]
+                    times[f"{name}_end_ns"] = window["window_end_ns"]
+                else:
+                    times.update(figures(log))
             with tempfile.TemporaryDirectory() as scratch:
                 powers = {}
                 for name in ("busy", "idle"):
                     window = os.path.join(scratch, f"{name}.vcd")
-                    slice_vcd(options.vcd, window, times[f"{name}_start_ns"], times[f"{name}_end_ns"])
+                    slice_vcd(runs[name][1], window, times[f"{name}_start_ns"], times[f"{name}_end_ns"])
                     powers[name] = window_power(options, window, name, scratch)
             busy = powers["busy"]
             idle = powers["idle"]
             source = "busy {:g} to {:g} ns, idle {:g} to {:g} ns".format(
                 times["busy_start_ns"], times["busy_end_ns"], times["idle_start_ns"], times["idle_end_ns"])
         else:
-            raise PowerError("give --busy and --idle reports, or --log, --vcd and --design")
+            raise PowerError("give --busy and --idle reports, or --design with --log and --vcd or with --windows")
         if busy <= 0:
             raise PowerError("no cell power at full load")
     except (PowerError, OSError, ValueError) as error:

@@ -12,3 +12,4 @@ if {$::env(SPEF) ne ""} {
 }
 read_vcd -scope $::env(SCOPE) $::env(VCD)
 report_power > $::env(REPORT)
+report_activity_annotation >> $::env(REPORT)

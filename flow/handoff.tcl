@@ -1,0 +1,27 @@
+# One corner a session: with several corners loaded, the fast view took the
+# slow corner's clock-to-output and would hide hold misses at the top.
+source $::env(FLOW_ROOT)/scripts/design.tcl
+
+set corner $::env(CORNER)
+set name qujing_[string tolower $corner]
+set out $::env(HANDOFF_DIR)
+set ::clock_tree_built 1
+read_db $::env(HANDOFF_ODB)
+read_kit_liberty $corner
+read_spef $out/qujing.spef
+
+# constraints as signed off, with the port budgets written out as numbers
+if {[info exists ::env(MODE)]} {
+  read_sdc $::env(FLOW_ROOT)/constraints/$::env(MODE).sdc
+  write_sdc -no_timestamp $out/qujing_$::env(MODE).sdc
+  exit
+}
+
+# timing view, without the driving cell, which the top sets at its own ports
+read_sdc $out/views.sdc
+write_timing_model -library_name $name $out/$name.lib
+report_checks -path_delay min_max -format end -group_path_count 5 > $out/$name.timing.txt
+
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $out/qujing.lef
+}
