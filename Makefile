@@ -59,9 +59,16 @@ SIGNOFF_DIR := build/signoff
 .PHONY: signoff signoff-base signoff-rev2
 
 signoff: signoff-base signoff-rev2
-	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco
+	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=base
+	$(MAKE) --no-print-directory checks-outline STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=rev2
 
 # the ECO stage writes the delivered layout as the variant <outline>_eco
 signoff-base signoff-rev2: signoff-%:
 	$(MAKE) --no-print-directory eco VARIANT=$*
 	signoff run signoff/qujing.toml -D variant=$*_eco --out $(SIGNOFF_DIR)/$*
+
+# the README's picture: the delivered base layout, cut to 128 colours
+.PHONY: layout-picture
+layout-picture:
+	$(MAKE) --no-print-directory picture-routed VARIANT=base_eco
+	convert build/backend/base_eco_routed.png -resize 720x -colors 128 PNG8:runs/layout.png

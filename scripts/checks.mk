@@ -12,10 +12,14 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/models/asap7_seq_cells.v
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: checks check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
+.PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
 	check-scan check-reset-x check-idle-power check-scripts-selftest
 
-checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x
+checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
+	check-idle-power
+
+# the checks that read one outline at a time, for the second
+checks-outline: check-clock-tree check-scan check-idle-power
 
 # the kit models only its RVT cells, so the LVT and SLVT names are copied from
 # them; its sequential cells give way to tests/models/asap7_seq_cells.v
@@ -79,7 +83,8 @@ check-idle-power: $(CELL_MODELS)
 	  SIM_CELLS="$(CELL_MODELS)" WINDOW_DIR=$(CHECKS_DIR)/$(VARIANT)/windows
 	python3 scripts/idle_power.py --scope power_windows_tb/bench/dut --design $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def \
 	  --windows $(CHECKS_DIR)/$(VARIANT)/windows/busy.log $(CHECKS_DIR)/$(VARIANT)/windows/busy.vcd \
-	  $(CHECKS_DIR)/$(VARIANT)/windows/idle.log $(CHECKS_DIR)/$(VARIANT)/windows/idle.vcd $(if $(SPEF),--spef $(SPEF))
+	  $(CHECKS_DIR)/$(VARIANT)/windows/idle.log $(CHECKS_DIR)/$(VARIANT)/windows/idle.vcd \
+	  $(addprefix --spef ,$(or $(SPEF),$(wildcard $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).spef)))
 
 # every check on its own good and bad cases
 CASES := tests/cases
