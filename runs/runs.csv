@@ -9,3 +9,13 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 008,30f5914,base,global route,21.2,0,20.0,0,,,52.7,003_first_routed_base.rst
 009,30f5914,base,detailed route,20.4,0,19.8,0,0,,52.7,003_first_routed_base.rst
 010,30f5914,base_eco,sign-off,30.5,0,5.5,0,0,11162,52.7,003_first_routed_base.rst
+012,18c19e3,base,placement,10.1,0,-4.6,,,,50.8,005_routed_outlines.rst
+013,18c19e3,rev2,placement,5.5,0,-5.1,,,,52.9,005_routed_outlines.rst
+014,18c19e3,base,clock tree,19.5,0,20.0,,,,52.4,005_routed_outlines.rst
+015,18c19e3,rev2,clock tree,28.8,0,20.0,,,,54.6,005_routed_outlines.rst
+016,18c19e3,base,global route,30.8,0,20.0,0,,,52.6,005_routed_outlines.rst
+017,18c19e3,rev2,global route,23.7,0,20.0,0,,,54.8,005_routed_outlines.rst
+018,18c19e3,base,detailed route,27.8,0,19.9,0,0,,52.6,005_routed_outlines.rst
+019,18c19e3,rev2,detailed route,18.5,0,19.9,0,0,,54.8,005_routed_outlines.rst
+020,18c19e3,base_eco,sign-off,47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
+021,18c19e3,rev2_eco,sign-off,36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
