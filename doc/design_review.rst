@@ -10,9 +10,10 @@ failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
 Testbench runs are named by their arguments, as the sign-off command runs
-them, and all 12 pass on the RTL of commit 66d7bbc. Own checks are named
-by their make target. A row says so where its covering run has not been
-made yet.
+them, and all 12 pass on the frozen RTL (commit 11c14a8) and on the
+netlists of both routed outlines. Own checks are named by their make
+target, and layout runs by their row in ``runs/runs.csv``. A row says so
+where its covering run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +79,11 @@ made yet.
        asynchronous clear are outside the chains.
      - ``make check-scan`` (shift through every chain) and
        ``make check-floorplan`` (non-scan flops against the list in the
-       specification). Neither has been run on the 22-chain netlist yet.
-       On the first placed netlist the shift failed because 689 inferred
-       clock gates had their test enable tied low, and every clock gate
-       now takes ``scan_en``. The placed netlist of commit 66d7bbc holds
-       12,795 scan flops and the 8 listed flops.
+       specification) pass on both routed outlines (record 005): 22
+       chains of 305 to 596 flops, 12,821 scan flops and the 8 listed
+       flops. On the first placed netlist the shift failed because 689
+       inferred clock gates had their test enable tied low, and every
+       clock gate now takes ``scan_en``.
    * - R6
      - The 56% ceiling of rev2 (about 8,100 um2 of cells) was mostly used
        up by scan swap, taps and macro hold buffers that the base figure
@@ -91,10 +92,10 @@ made yet.
      - The starting figure counts scan flops and taps. The macros are
        clocked about 50 ps early instead of taking hold buffers. Both
        outlines are reported at every stage.
-     - For commit 66d7bbc the flow reports 50.0% and 52.1% at the
-       floorplan and 50.6% and 52.8% after placement (base and rev2). ``make check-utilization``
-       has not been run on these layouts yet, and no routed layout of the
-       two-lane netlist exists yet.
+     - Runs 012 to 021: rev2 is at 52.3% at the floorplan, 52.9% placed,
+       54.6% after the tree and 54.8% routed, against at most 56%.
+       ``make check-utilization`` passes on the routed outlines (base
+       52.6%, rev2 54.8%).
    * - R7
      - A two-word buffer a bank cannot take one beat a cycle, because
        beats ``2r`` and ``2r + 1`` carry four words for bank ``r``, which
@@ -121,8 +122,9 @@ made yet.
        in the base outline at 14 endpoints on the stack pointer loop of
        search control, against a limit of 51 ps. With the pointer split
        and its macro address copied beside the stack macros, base meets
-       with 24.2 ps and rev2 with 26.0 ps. Clock tree and routing have not
-       been run on it yet.
+       with 24.2 ps and rev2 with 26.0 ps. Routed and signed off, setup
+       slack at SS is +47.3 ps (base) and +36.6 ps (rev2), runs 020 and
+       021.
    * - R10
      - Beams one group apart share parity, so the even and odd split of
        the beam-gain table never gives a parallel read for the bound.
@@ -138,8 +140,9 @@ made yet.
      - not taken
      - Port delays count from the mean clock arrival at the registers, so
        insertion delay does not come out of them.
-     - Port slack of the first clock-tree run in both modes. The clock
-       tree of the two-lane layout has not been built yet.
+     - Port budgets from the mean arrival pass sign-off's slack and
+       clocks checks in both modes on both routed outlines (runs 020 and
+       021), with port skew 48.7 ps (base) and 37.7 ps (rev2).
    * - R12
      - ``fakeram7_128x64`` was said to have a simulation model in the kit.
      - not taken
@@ -153,9 +156,10 @@ made yet.
      - Every root gate is forced open while its synchronized reset is
        asserted and for 4 cycles after release.
      - ``+test=both_resets +seed=8``: both resets at minimum length at
-       time 0 and in mid-traffic. ``make check-reset-x`` (four-state
-       simulation, no control output unknown after reset) passes on the
-       RTL of commit 66d7bbc and has not been run on its netlist yet.
+       time 0 and in mid-traffic, on the RTL and on the netlists of both
+       routed outlines. ``make check-reset-x`` (four-state simulation, no
+       control output unknown after reset) passes on the frozen RTL. It
+       has not been run on a netlist.
    * - C2
      - After a core reset the estimator still sends the rest of the
        abandoned Gram report, which the block takes as the start of the
