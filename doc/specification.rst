@@ -980,8 +980,14 @@ come straight from a flop, computed a cycle ahead and placed beside the
 gate. The macros are clocked about 50 ps before the registers around them,
 which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Port flops sit on the ordinary tree, near the mean
-clock arrival. The clock tree of the two-lane layout has not been built
-yet, so none of these figures is measured.
+clock arrival. After the tree, a port flop that is clocked more than
+35 ps after its clock's mean arrival is moved to the input of its leaf
+buffer.
+
+In the routed base at SS, ``core_clk`` reaches the registers 247 to
+389 ps after its port and the macros 184 to 283 ps after it, and
+``reg_clk`` reaches its registers at 154 to 186 ps. Sign-off reads 86.6 ps
+of skew and 48.7 ps of port skew (record 005 in ``runs/``).
 
 Timing budget
 -------------

@@ -168,3 +168,22 @@ Not run
 
 The hand-off views of both outlines were written (``make handoff``) and
 have not been read by a top level.
+
+Whole sign-off, signed off
+--------------------------
+
+With the pending list empty, a third whole run of each outline on commit
+4505f6d (runs 022 and 023) passed every check that applies, the record
+check included::
+
+    PASS  slack        48 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS qujing-base_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-rev2_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of runs 020 and 021. Not applicable: no frozen
+configuration, no antenna rules in the kit, no committed views, no
+hardened sub-block and no planted faults.
