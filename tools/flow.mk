@@ -5,6 +5,8 @@ THREADS ?= 8
 CPUS ?= 0-7
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 STAMPS := $(FLOW_DIR)/stamps
+# one synthesis serves both outlines, so its stamp and lock are shared
+SYNTH_STAMPS := $(FLOW_DIR)/stamps
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -29,12 +31,12 @@ PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/scan_stitch.tc
 # sources are copied beside the netlist, so that the equivalence check reads
 # exactly what was synthesized while the RTL moves on.
 synth:
-	@mkdir -p $(STAMPS)
-	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(STAMPS)/synth.settings.$$$$ && \
-	  { cmp -s $(STAMPS)/synth.settings.$$$$ $(STAMPS)/synth.settings && rm $(STAMPS)/synth.settings.$$$$ || \
-	    mv $(STAMPS)/synth.settings.$$$$ $(STAMPS)/synth.settings; }
-	@tools/stage.sh $(STAMPS)/synth $(SYNTH_DIR)/qujing.v \
-	  $(STAMPS)/synth.settings $(RTL) tools/synth.tcl constraints/func.sdc -- "\
+	@mkdir -p $(SYNTH_STAMPS)
+	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(SYNTH_STAMPS)/synth.settings.$$$$ && \
+	  { cmp -s $(SYNTH_STAMPS)/synth.settings.$$$$ $(SYNTH_STAMPS)/synth.settings && rm $(SYNTH_STAMPS)/synth.settings.$$$$ || \
+	    mv $(SYNTH_STAMPS)/synth.settings.$$$$ $(SYNTH_STAMPS)/synth.settings; }
+	@tools/stage.sh $(SYNTH_STAMPS)/synth $(SYNTH_DIR)/qujing.v \
+	  $(SYNTH_STAMPS)/synth.settings $(RTL) tools/synth.tcl constraints/func.sdc -- "\
 	  rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new/rtl && cp $(RTL) $(SYNTH_DIR).new/rtl/ && \
 	  echo 'synth: log in $(SYNTH_DIR)/synth.log' && \
 	  { PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR).new $(LANES) \
