@@ -15,7 +15,9 @@ PIN := taskset -c $(CPUS)
 
 ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's own make runs its steps one at a time: under make -j2 it stopped
+# after its first step without a message
+ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) \
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/qujing.v \
