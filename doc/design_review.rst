@@ -158,8 +158,8 @@ where its covering run has not been made.
      - ``+test=both_resets +seed=8``: both resets at minimum length at
        time 0 and in mid-traffic, on the RTL and on the netlists of both
        routed outlines. ``make check-reset-x`` (four-state simulation, no
-       control output unknown after reset) passes on the frozen RTL. It
-       has not been run on a netlist.
+       control output unknown after reset) passes on the frozen RTL and on
+       the netlists of both routed outlines.
    * - C2
      - After a core reset the estimator still sends the rest of the
        abandoned Gram report, which the block takes as the start of the

@@ -141,9 +141,9 @@ On the ECO layouts (``make checks STAGE=6_final RESULTS_SUFFIX=_eco``):
    * - scan shift through every chain
      - pass, 22 chains, 305 to 596 flops
      - pass
-   * - four-state reset (RTL)
-     - pass
-     -
+   * - four-state reset, RTL and layout netlist
+     - pass, pass
+     - pass, pass
    * - idle cell power (at most 15%)
      - 3.3% (0.629 of 18.99 mW)
      - 3.4% (0.668 of 19.72 mW)

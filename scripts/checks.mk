@@ -19,7 +19,7 @@ checks: check-floorplan check-utilization check-slvt check-gated check-rev2 chec
 	check-idle-power
 
 # the checks that read one outline at a time, for the second
-checks-outline: check-clock-tree check-scan check-idle-power
+checks-outline: check-clock-tree check-scan check-reset-x check-idle-power
 
 # the kit models only its RVT cells, so the LVT and SLVT names are copied from
 # them; its sequential cells give way to tests/models/asap7_seq_cells.v
@@ -67,8 +67,14 @@ check-scan: $(CELL_MODELS)
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(CHECKS_DIR)/$(VARIANT)/chains.txt || status=1; \
 	exit $$status
 
+# on the RTL, and on the layout's netlist with the kit's cell models
 check-reset-x: $(CELL_MODELS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)"
+	mkdir -p $(CHECKS_DIR)/$(VARIANT)
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/reset_$(STAGE).v \
+	  $(CHECK_OPENROAD) scripts/write_design.tcl > $(CHECKS_DIR)/$(VARIANT)/write_reset_netlist.log
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x \
+	  SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/reset_$(STAGE).v SIM_CELLS="$(CELL_MODELS)"
 
 # The workload runs on the layout's netlist, once for each window, since a
 # dump of the whole run would not fit. The windows lie inside the bench's own
