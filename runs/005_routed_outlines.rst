@@ -187,3 +187,22 @@ check included::
 Its figures equal those of runs 020 and 021. Not applicable: no frozen
 configuration, no antenna rules in the kit, no committed views, no
 hardened sub-block and no planted faults.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=14 CPUS=0-14`` in a fresh clone of commit 59edb03,
+with an empty build folder, rebuilt both outlines from synthesis to the
+ECO layouts, ran the whole sign-off on each and then the own checks (runs
+024 and 025). Every stage figure equalled the ones above, and both runs
+ended::
+
+    SIGNOFF PASS qujing-base_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-rev2_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had no locked copy to compare against in that folder; it
+passes in the project's checkout. The record check found every figure
+within 2% of ``runs/signoff.csv``. The own checks passed on both outlines
+with the figures of the table above. That commit's reset check ran on the
+RTL only, and make ran without ``-j``, since the flow's make under
+``-j2`` stopped after its first step until commit 0d6dbc1.

@@ -21,3 +21,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 021,18c19e3,rev2_eco,sign-off,36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
 022,4505f6d,base_eco,sign-off (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
 023,4505f6d,rev2_eco,sign-off (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
+024,59edb03,base_eco,make signoff from a clean checkout (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
+025,59edb03,rev2_eco,make signoff from a clean checkout (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
