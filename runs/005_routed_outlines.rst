@@ -167,7 +167,10 @@ Not run
 -------
 
 The hand-off views of both outlines were written (``make handoff``) and
-have not been read by a top level.
+have not been read by a top level. Read by hand, the base views written on
+commit 83bad20 give ``rpt_valid`` a clock-to-output of 422, 302 and 234 ps
+(first table entry) at SS, TT and FF, so the fast view does not carry the
+slow corner's delays.
 
 Whole sign-off, signed off
 --------------------------
@@ -206,3 +209,29 @@ within 2% of ``runs/signoff.csv``. The own checks passed on both outlines
 with the figures of the table above. That commit's reset check ran on the
 RTL only, and make ran without ``-j``, since the flow's make under
 ``-j2`` stopped after its first step until commit 0d6dbc1.
+
+On a new machine
+----------------
+
+``make signoff`` in a fresh clone of commit 83bad20, on a new machine with
+an empty build folder, rebuilt both outlines in 80 minutes (runs 026 and
+027). Every figure equalled those of runs 024 and 025, the record check
+passed, and the own checks passed on both outlines, the four-state reset
+simulation on the RTL and both layout netlists included.
+
+Release runs
+------------
+
+``signoff run --release`` on the same layouts, from a checkout beside the
+locked limits so that the lock check compared them, passed on both
+outlines (runs 028 and 029)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS qujing-base_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-rev2_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants check drew the same survivors as before (27 of 30, 18 of 20).
+The first attempt ran both outlines at once, and the base run was ended by
+the kernel's out-of-memory killer on this 47 GB machine. Release runs are
+now made one outline at a time.

@@ -23,3 +23,7 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 023,4505f6d,rev2_eco,sign-off (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
 024,59edb03,base_eco,make signoff from a clean checkout (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
 025,59edb03,rev2_eco,make signoff from a clean checkout (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
+026,83bad20,base_eco,make signoff from a clean checkout on a new machine (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
+027,83bad20,rev2_eco,make signoff from a clean checkout on a new machine (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
+028,83bad20,base_eco,release run (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
+029,83bad20,rev2_eco,release run (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
