@@ -74,3 +74,8 @@ macro_mw = { fakeram_256x64 = 1.5, fakeram_256x128 = 2.5, fakeram7_128x64 = 1.0 
 figure = "node_cost_ratio"
 value = "bench_node_cycles * bench_lanes / (64 + 4 * bench_lanes)"
 max = 1.10
+
+# the base outline: a 1.5:1 core at 50% floorplan utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 51400
