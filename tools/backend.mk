@@ -28,7 +28,8 @@ endef
 
 cts: $(RESULTS)/3_place.odb
 	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(STAGE_SETTINGS) \
-	  flow/cts_prepare.tcl flow/cts_done.tcl flow/modes.tcl constraints/shift.sdc,$(RESULTS)/4_cts.odb,do-cts)
+	  flow/cts_prepare.tcl flow/cts_done.tcl flow/modes.tcl flow/hold_classes.tcl flow/scan_restitch.tcl flow/scan_links.tcl \
+	  constraints/shift.sdc,$(RESULTS)/4_cts.odb,do-cts)
 
 grt: cts
 	$(call stage,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAGE_SETTINGS) \

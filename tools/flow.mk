@@ -25,7 +25,8 @@ ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/utilization.tcl
-PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/scan_stitch.tcl flow/placed.tcl
+PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/reset_placement.tcl flow/spares.tcl \
+	flow/scan_stitch.tcl flow/scan_links.tcl flow/placed.tcl
 
 .PHONY: synth floorplan place equivalence equivalence-placed picture
 
