@@ -10,6 +10,11 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
 export CTS_MACRO_LEAD = 50
+# the chains are stitched again along the tree; a shift link may capture this
+# much later than it launches (slow corner, placement wires)
+export SCAN_ARRIVAL_WINDOW = 5
+# registers that take an input port are clocked this far ahead of the mean
+export PORT_INPUT_LEAD = 15
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -17,7 +22,11 @@ export QUJING_SHIFT_SDC = $(FLOW_ROOT)/constraints/shift.sdc
 
 # repair, slow corner for setup, both corners for hold
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers the placement estimate's optimism: on the routed base
+# layout, 99.9% of the endpoints within 60 ps of the limit had a hold slack at
+# most 16 ps better on the estimate than on sign-off's parasitics
+# (doc/specification.rst, hold margin). Global route and the ECO mend the rest.
+export HOLD_SLACK_MARGIN = 16
 export TNS_END_PERCENT = 100
 
 # routing

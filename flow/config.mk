@@ -58,6 +58,8 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/global_placed.tcl
+# spare cell groups, one a square of this side (doc/specification.rst, spare cells)
+export SPARE_PITCH = 45
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/placed.tcl
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk

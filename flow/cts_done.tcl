@@ -138,7 +138,9 @@ proc clock_arrival {inst} {
 set sums {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
-  set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  if {[llength $clocks] == 0} continue
+  set clock [get_name [lindex $clocks 0]]
   dict incr counts $clock
   dict set sums $clock [expr {[dict exists $sums $clock] ? [dict get $sums $clock] + [clock_arrival $inst] : [clock_arrival $inst]}]
 }
@@ -187,6 +189,60 @@ dict for {name inst} $port_flops {
   puts [format "port register %s: %.1f ps from the mean, now %.1f ps" $name $before $after]
 }
 puts "port registers: [dict size $port_flops], $moved moved up their branch"
+
+# input registers ahead of the mean
+# The input budgets leave no hold time (minimum input delay 0 at the mean
+# arrival), so a register that only takes a port is moved up its branch until
+# it is clocked at least PORT_INPUT_LEAD ahead of the mean, where its hold needs
+# no delay cells, but no further than the port limit.
+set input_flops {}
+foreach pin [get_fanout -from [all_inputs] -endpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {$inst ne "NULL" && [dict exists $port_flops [$inst getName]]} { dict set input_flops [$inst getName] $inst }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {$inst ne "NULL"} { dict unset input_flops [$inst getName] }
+}
+set lead $::env(PORT_INPUT_LEAD)
+set raised 0
+dict for {name inst} $input_flops {
+  set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+  set mean [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
+  set before [expr {[clock_arrival $inst] - $mean}]
+  set now $before
+  set clock_pin [$inst findITerm CLK]
+  while {$now > -$lead} {
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set above [expr {[get_property [get_pins [$driver getName]/A] arrival_max_rise] - $mean}]
+    if {$above < -$port_limit} break
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    set now $above
+  }
+  if {$now != $before} { incr raised }
+}
+estimate_parasitics -placement
+set offsets {}
+dict for {name inst} $input_flops {
+  set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
+  lappend offsets [expr {[clock_arrival $inst] - [dict get $sums $clock] / [dict get $counts $clock]}]
+}
+puts [format "input registers: %d, %d moved up their branch, now %.1f to %.1f ps from the mean" \
+  [dict size $input_flops] $raised [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# hold misses by cause, on the chains of placement and on chains along the tree
+source $::env(FLOW_ROOT)/flow/hold_classes.tcl
+hold_classes cts_placement_chains $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+hold_classes cts_tree_chains $::env(HOLD_SLACK_MARGIN)
 stage_figures cts_tree
 
 # repair at both corners

@@ -19,9 +19,24 @@ foreach corner {slow fast} {
 
 # every endpoint timed
 check_setup -verbose > $reports/placed_check_setup.rpt
+# the spare flops' clocks are tied off until a fix connects one
 set setup_report [open $reports/placed_check_setup.rpt]
-foreach line [split [read $setup_report] \n] {
-  if {[string match "Warning:*" $line]} { lappend faults "constraints: [string trim $line]" }
+set warning ""
+set pins {}
+foreach line [concat [split [read $setup_report] \n] Warning:] {
+  if {[string match "Warning:*" $line]} {
+    set spare_only [expr {[llength $pins] > 0}]
+    foreach pin $pins {
+      if {![string match spare_*_flop*/CLK $pin]} { set spare_only 0 }
+    }
+    if {$warning ne "" && !($spare_only && [string match "*unclocked*" $warning])} {
+      lappend faults "constraints: $warning"
+    }
+    set warning [string trim $line]
+    set pins {}
+  } elseif {[string trim $line] ne ""} {
+    lappend pins [string trim $line]
+  }
 }
 close $setup_report
 

@@ -45,21 +45,7 @@ proc snake {insts band} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 }
 
-# the net on a flop's QN, made if the logic leaves it unread
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# the first stage of a synchronizer never ends a chain, so its output is always read
-proc ends_on_synchronizer {inst} {
-  return [string match *.u_sync_*.stage* [$inst getName]]
-}
+source $::env(FLOW_ROOT)/flow/scan_links.tcl
 
 # chain 0 takes the reg_clk flops, the other chains share the clk_core flops
 set chain_count [llength [get_ports {scan_in[*]}]]
