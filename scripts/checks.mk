@@ -13,13 +13,13 @@ CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/mode
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
-	check-scan check-reset-x check-idle-power check-scripts-selftest
+	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest
 
 checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
-	check-idle-power
+	check-idle-power check-cells
 
 # the checks that read one outline at a time, for the second
-checks-outline: check-clock-tree check-scan check-reset-x check-idle-power
+checks-outline: check-clock-tree check-scan check-reset-x check-idle-power check-cells
 
 # the kit models only its RVT cells, so the LVT and SLVT names are copied from
 # them; its sequential cells give way to tests/models/asap7_seq_cells.v
@@ -92,6 +92,11 @@ check-idle-power: $(CELL_MODELS)
 	  $(CHECKS_DIR)/$(VARIANT)/windows/idle.log $(CHECKS_DIR)/$(VARIANT)/windows/idle.vcd \
 	  $(addprefix --spef ,$(or $(SPEF),$(wildcard $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).spef)))
 
+# placed cells by kind, of the layout that VARIANT, RESULTS_SUFFIX and STAGE
+# pick, or of any DEF given as LAYOUT_DEF
+check-cells:
+	python3 scripts/cell_count.py $(or $(LAYOUT_DEF),$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def)
+
 # every check on its own good and bad cases
 CASES := tests/cases
 SELFTEST := $(CHECKS_DIR)/selftest
@@ -106,6 +111,9 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_base.def FLOW_CONFIG=$(CASES)/flow_config_bad.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) fail env DEF=$(CASES)/floorplan_rev2_full.def OUTLINE=rev2 BASE_DIE_WIDTH=60 FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) error env DEF=$(CASES)/missing.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
+	$(EXPECT) pass python3 scripts/cell_count.py $(CASES)/cells_good.def
+	$(EXPECT) fail python3 scripts/cell_count.py $(CASES)/cells_bad_kind.def
+	$(EXPECT) error python3 scripts/cell_count.py $(CASES)/missing.def
 	$(EXPECT) pass env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2.def $(CHECK_OPENROAD) scripts/utilization.tcl
 	$(EXPECT) fail env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2_full.def $(CHECK_OPENROAD) scripts/utilization.tcl
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v $(CHECK_OPENROAD) scripts/slvt_share.tcl
