@@ -67,8 +67,10 @@ signoff-base signoff-rev2: signoff-%:
 	$(MAKE) --no-print-directory eco VARIANT=$*
 	signoff run signoff/qujing.toml -D variant=$*_eco --out $(SIGNOFF_DIR)/$*
 
-# the README's picture: the delivered base layout, cut to 128 colours
+# the README's picture: the delivered base layout, or any DEF given as
+# LAYOUT_DEF, cut to 128 colours
 .PHONY: layout-picture
 layout-picture:
-	$(MAKE) --no-print-directory picture-routed VARIANT=base_eco
-	convert build/backend/base_eco_routed.png -resize 720x -colors 128 PNG8:runs/layout.png
+	@mkdir -p build/picture
+	$(PYTHON_EXE) scripts/layout_picture.py $(or $(LAYOUT_DEF),$(FLOW_RESULTS)/base_eco/6_final.def) build/picture/layout.png
+	convert build/picture/layout.png -colors 128 PNG8:runs/layout.png
