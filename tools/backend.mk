@@ -24,7 +24,7 @@ define stage
 	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null; true"
 endef
 
-.PHONY: cts grt route finish eco picture-routed
+.PHONY: cts grt route finish eco
 
 cts: $(RESULTS)/3_place.odb
 	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(STAGE_SETTINGS) \
@@ -55,11 +55,6 @@ eco: finish
 	  FLOW_VARIANT=$(VARIANT)_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) run do-6_report do-gds, \
 	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.\$$ext $(ECO_RESULTS)/6_0_eco_in.\$$ext; done)
-
-picture-routed:
-	@mkdir -p $(BACKEND_DIR) $(STAGE_LOGS)
-	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(BACKEND_DIR)/$(VARIANT)_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/routed_picture.tcl > $(STAGE_LOGS)/picture.log 2>&1
 
 # Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
 # SPEF as routed, LEF abstract, Liberty for each corner, SDC for each mode.
