@@ -74,3 +74,17 @@ layout-picture:
 	@mkdir -p build/picture
 	$(PYTHON_EXE) scripts/layout_picture.py $(or $(LAYOUT_DEF),$(FLOW_RESULTS)/base_eco/6_final.def) build/picture/layout.png
 	convert build/picture/layout.png -colors 128 PNG8:runs/layout.png
+
+# the integration notes' pin table and clock insertion delays, from the delivered layouts
+.PHONY: pin-table clock-latency
+pin-table:
+	python3 scripts/pin_table.py $(FLOW_RESULTS)/base_eco/6_final.def $(FLOW_RESULTS)/rev2_eco/6_final.def --out doc/pins.rst
+
+clock-latency:
+	@mkdir -p $(CHECKS_DIR)/$(VARIANT)
+	@for corner in SS TT FF; do \
+	  log=$(CHECKS_DIR)/$(VARIANT)/latency_$$corner.log; \
+	  CORNER=$$corner NETLIST=$(FLOW_RESULTS)/$(VARIANT)_eco/6_final.v SPEF=$(FLOW_RESULTS)/$(VARIANT)_eco/6_final.spef \
+	    $(PIN) sta -no_init -no_splash -threads 1 -exit scripts/clock_latency.tcl > $$log 2>&1; \
+	  grep '^latency' $$log || { tail -5 $$log; exit 1; }; \
+	done
