@@ -4,12 +4,17 @@ Qujing-PMI specification
 
 Qujing-PMI selects the transmission rank and the Type I single-panel
 precoder (PMI) of every subband of a CSI report in the 5G NR modem. It is
-one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and
-two projection lanes, and it places about 59,600 cells (commit 66d7bbc).
-The channel estimator sends up to 20 Gram matrices a report (19 subbands
-and the wideband) on a 128-bit stream, and the block returns one 64-bit
-result word a matrix to the CSI report encoder. Ports, registers,
-protocols and resets are specified in the Qujing-PMI interface
+one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and two
+projection lanes. The frozen RTL (commit 11c14a8) synthesizes to 56,965
+cells, 12,829 of them registers (runs 020 and 021), and its routed layouts
+hold 70,432 standard cells in the base outline and 70,226 in rev2, taps,
+decaps and fill not counted (layouts built at commit b635f77). The base
+core is 272.16 x 181.44 um, at 50.2% utilization at the floorplan and 52.6%
+routed, and the rev2 core is 261.10 x 181.44 um, at 52.3% and 54.8% (runs
+012 to 021). The channel estimator sends up to 20 Gram matrices a report
+(19 subbands and the wideband) on a 128-bit stream, and the block returns
+one 64-bit result word a matrix to the CSI report encoder. Ports,
+registers, protocols and resets are specified in the Qujing-PMI interface
 specification.
 
 The reference model ``model/qujing_model.py`` implements every formula of
@@ -562,7 +567,7 @@ four matrices, 4,992 nodes) as the cycles from the first accepted
 cycles a node, times ``LANES`` and divided by ``64 + 4 LANES``, must not
 exceed 1.10.
 
-.. list-table:: Throughput at two lanes, testbench run ``+test=workload`` at commit 66d7bbc
+.. list-table:: Throughput at two lanes, testbench run ``+test=workload`` on the frozen RTL (runs 020 and 021)
    :header-rows: 1
 
    * - figure
@@ -590,9 +595,7 @@ block was planned at. The first synthesis (commit c14f089) put every lane
 count above that figure, from 59,150 cells at two lanes to 81,257 at six,
 because the Cholesky unit, the projection pipeline and the Gram write
 buffers hold more state than the plan assumed. The run record *First
-synthesis and the lane count* gives the table. At commit 66d7bbc the
-two-lane design synthesizes to 56,149 cells with 12,803 flops and places
-59,616 cells (base outline, taps and macros not counted).
+synthesis and the lane count* gives the table.
 
 Units
 =====
@@ -777,8 +780,9 @@ Outline
 The core is a rectangle 1.5 times as wide as high, sized for 50%
 utilization at the floorplan. Utilization is the area of standard cells
 and macros over the core area, as the flow counts it from the LEF views,
-with scan flops swapped and taps placed and before any repair. The sizes
-below are derived from the two-lane netlist of commit 66d7bbc.
+with scan flops swapped and taps placed and before any repair. The outline
+was sized from the two-lane netlist of commit 66d7bbc, and the sizes below
+are derived from it.
 
 .. list-table:: Outline, commit 66d7bbc
    :header-rows: 1
@@ -821,6 +825,33 @@ therefore have their M4 pins on track. Rev2 keeps the netlist, every macro
 and every west, north and south pin of the base, and its utilization must
 stay at or below 56% at every stage, routed included. Both outlines are
 reported from the floorplan on.
+
+.. list-table:: Utilization of the frozen netlist, each outline over its own core
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - runs
+     - base
+     - rev2
+   * - floorplan
+     - 012, 013
+     - 50.2%
+     - 52.3%
+   * - placement
+     - 012, 013
+     - 50.8%
+     - 52.9%
+   * - clock tree, repaired
+     - 014, 015
+     - 52.4%
+     - 54.6%
+   * - routed
+     - 020, 021
+     - 52.6%
+     - 54.8%
+
+The routed rev2 leaves about 570 um2 of cell area under the 56% ceiling.
 
 Macros
 ------
@@ -901,6 +932,8 @@ Pins
 
 The east edge carries no pins. The other pins are spread evenly over the
 stretches below, which depend only on the macro rows, so rev2 keeps them.
+Each pin is then moved to the nearest routing track, and the positions
+that result are listed in the Qujing-PMI integration notes.
 
 .. list-table:: Pins, in um from the core's west or south edge
    :header-rows: 1
@@ -984,10 +1017,13 @@ clock arrival. After the tree, a port flop that is clocked more than
 35 ps after its clock's mean arrival is moved to the input of its leaf
 buffer.
 
-In the routed base at SS, ``core_clk`` reaches the registers 247 to
-389 ps after its port and the macros 184 to 283 ps after it, and
-``reg_clk`` reaches its registers at 154 to 186 ps. Sign-off reads 86.6 ps
-of skew and 48.7 ps of port skew (record 005 in ``runs/``).
+In the routed base at SS, with the 5% derates of the constraints,
+``core_clk`` reaches the registers 247 to 389 ps after its port and the
+macros 184 to 283 ps after it, and ``reg_clk`` reaches its registers at
+154 to 186 ps (``make check-clock-tree``). Sign-off reads 86.6 ps of skew
+and 48.7 ps of port skew (run 020, record *Routed outlines of the frozen
+RTL*). The insertion delay of each clock at SS, TT and FF is given in the
+Qujing-PMI integration notes.
 
 Timing budget
 -------------
@@ -1017,22 +1053,19 @@ macro. The west inputs leave about 575 ps to the first flop after their
 410 ps input delay, and the south outputs about 475 ps from the last flop
 before their 510 ps output delay. ``rpt_ready`` drives the load enable of
 the south output register directly and has about 470 ps. The register port
-has about 8.9 ns on each side of its 7.3 ns budgets. Long paths are cut in
-the RTL at the first placed run, with scan, gates, OCV and uncertainty in,
-until the worst slow-corner path is within 5% of the period. Figures on
-macro paths rest on typical-only timing views and are estimates.
+has about 8.9 ns on each side of its 7.3 ns budgets. Figures on macro
+paths rest on typical-only timing views and are estimates.
 
-The first placement of commit 66d7bbc (ideal clocks, placement parasitics,
-before repair) missed setup at SS by 301.8 ps in the base outline (TNS
--1,622 ps). All 14 failing endpoints were the stack pointer of search
-control and the enable and address pins of the four stack macros, about
-110 um away. Search control therefore keeps the pointer, the pointer minus
-one and a registered empty flag, so that a push or pop is a plain select,
-and the macros take their address from a second copy of the pointer pair
-placed beside them. With that change (commit 684da95) the placement meets setup at SS with
-24.2 ps to spare in the base outline and 26.0 ps in rev2. The worst paths
-are then the lane multipliers and the correction products of the factor
-unit, which are limited by logic depth rather than wire.
+Search control keeps the stack pointer, the pointer minus one and a
+registered empty flag, so that a push or pop is a plain select, and the
+four stack macros take their address from a second copy of the pointer pair
+placed beside them. Each Gram bank's address mux selects on the bank's own
+drain enable, so the read enable of the array drives two gates a bank.
+Routed and signed off, the worst setup slack at SS is +47.3 ps in base and
++36.6 ps in rev2, both estimates because macro paths take part, and the
+worst hold slack at FF is +14.9 ps and +14.6 ps (runs 020 and 021). The run
+record *Timing closure history* gives the paths that set these structures
+and the figures of each stage.
 
 Test
 ====
@@ -1041,12 +1074,12 @@ The design is full scan. Every flop but eight is swapped to an ``SDFH*``
 cell after the floorplan, before the utilization is measured, and every
 clock gate takes ``scan_en`` on its test enable. After global placement the
 flops are chained by location, as a snake over 8 um bands of rows, into 22
-chains of one clock each. The kit's scan flop has only an inverting output,
+chains of one clock each, so each outline has its own order. The kit's scan flop has only an inverting output,
 so each chain inverts at every link. The last flop of a chain reaches
 ``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is 0 in
 mode ``func``. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains, placement of commit 66d7bbc
+.. list-table:: Scan chains of the frozen netlist, both outlines (layouts built at commit b635f77)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -1056,12 +1089,9 @@ mode ``func``. No chain ends on the first stage of a synchronizer.
    * - 0
      - ``reg_clk``
      - 305
-   * - 1 to 20
+   * - 1 to 21
      - ``core_clk``
-     - 595 each
-   * - 21
-     - ``core_clk``
-     - 590
+     - 596 each
 
 The eight flops outside the chains are the two flops of each reset
 synchronizer (``u_core_reset``, ``u_reg_reset``) and the four port flops
@@ -1079,14 +1109,14 @@ The RTL is frozen at commit 11c14a8. Both outlines are built from the
 netlist of that RTL. A later RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
-Refinements of the architecture plan
-====================================
+Design decisions
+================
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - refinement
+   * - decision
      - reason
    * - ``L D L^H`` with a reciprocal a layer, in place of a Cholesky factor
        with ``1/sqrt(d)`` by table and Newton step
@@ -1139,3 +1169,35 @@ Refinements of the architecture plan
    * - Project simulation models for all three macros
      - The kit's behavioural model ORs writes and the ``fakeram7_128x64``
        model is an empty stub.
+   * - Control flops take the synchronized reset synchronously
+     - The kit's only flop with a clear has no scan pins.
+   * - Macros in mirrored pairs on the north and south core edges, with
+       their pin edges facing a channel without rows
+     - Both macros of a pair reach their logic through one channel, and a
+       row narrower than 14 um beside a macro would get no tap.
+   * - Pins and macros placed by offsets from the core's lower left corner
+     - Rev2 then keeps every west, north and south pin and every macro of
+       the base without a script of its own.
+   * - Macros clocked about 50 ps ahead of their registers
+     - It covers their hold requirement without buffer chains, for which
+       rev2 has no room under its 56% ceiling.
+   * - Port budgets counted from the mean clock arrival, and late port
+       registers moved up their clock branch
+     - The insertion delay then does not come out of the budgets, and
+       the port registers stay within the port skew that sign-off allows.
+   * - Stack pointer kept with the pointer minus one and an empty flag,
+       and copied beside the stack macros
+     - A single pointer through one adder missed setup by 301.8 ps at the
+       first placement (run 002).
+   * - Each Gram bank's address mux selects on its own drain enable
+     - The array's read enable on every bank's mux missed setup by 74.8 ps
+       (run 003).
+   * - M5 supply straps every 2.16 um over the macros, and M7 to M9 every
+       10.8 um
+     - The grid with fewer straps gave a static drop of 3.95% (run 010),
+       and this one 1.20% (run 020).
+   * - Test-mode reset select built from kit cells (an inverter and an
+       ``AO22x1``)
+     - Synthesis otherwise merges it into a gate whose consensus term case
+       analysis cannot cut, and the raw reset would then reach every
+       control flop in mode ``func``.
