@@ -185,9 +185,10 @@ Clocks
 
 ``clk_core`` (``core_clk``, 983.04 MHz) and ``clk_reg`` (``reg_clk``, 61.44
 MHz) are asynchronous to each other and enter on the north edge. Each drives
-its own tree, with root clock gates near the entry, down to the registers.
-The macros are clocked about 50 ps ahead of the registers around them, which
-gives them their hold margin (specification, section Clock tree).
+its own tree down to the registers, and the root clock gates of ``core_clk``
+stand beside its entry. The macros are clocked about 50 ps ahead of the
+registers around them, which gives them their hold margin (specification,
+section Clock tree).
 
 Insertion delay
 ---------------
@@ -254,16 +255,17 @@ ask sign-off's helper for the register clock pin whose latency lies nearest
 the mean of its clock at every corner, and give each budget with that pin as
 its reference (``-reference_pin``). The SDC files of the hand-off name the
 pin. In the functional SDC of the base, written from the layout of commit
-b635f77, they are ``u_search_control.g_stack[0].u_stack.rdata[24]`` for
-``core_clk`` and ``u_register_port.applied_flags[1]`` for ``reg_clk``, which
-the clock reaches within 2 ps of the means of the table at each corner.
+b635f77, they are the clock pins of the registers
+``u_search_control.g_stack[0].u_stack.rdata[24]$_DFFE_PP_`` (``core_clk``)
+and ``u_register_port.applied_flags[1]$_DFFE_PP_`` (``reg_clk``), which
+their clocks reach within 2 ps of the means of the table at each corner.
 
 A neighbour therefore has the budget of the interface specification when its
 registers are clocked at the same time as the block's mean arrival, that is,
-when the top's tree delivers ``clk_core`` to the block's pin one mean
-insertion delay ahead of the neighbour's registers. A top that is timed with
-the block's timing models needs no latency figure, because the models carry
-it. The figures above serve to balance the top's tree.
+when the top's tree delivers ``clk_core`` (or ``clk_reg``) to the block's
+pin one mean insertion delay ahead of the neighbour's registers. A top that
+is timed with the block's timing models needs no latency figure, because the
+models carry it. The figures above serve to balance the top's tree.
 
 Resets
 ======
