@@ -75,3 +75,18 @@ handoff: eco
 	@for file in qujing.gds qujing.v qujing.spef qujing.lef qujing_func.sdc qujing_shift.sdc \
 	  qujing_ss.lib qujing_tt.lib qujing_ff.lib; do test -s $(HANDOFF)/$$file || { echo "handoff: no $$file"; exit 1; }; done
 	@echo "handoff $(VARIANT): views in $(HANDOFF)"
+
+# no set or reset net that the router warns could be flipped by its neighbours,
+# in any stage of the layout or of its ECO
+.PHONY: check-coupling check-coupling-selftest
+check-coupling:
+	tools/coupling.sh $(ORFS_WORK)/logs/asap7/qujing/$(VARIANT) $(ORFS_WORK)/logs/asap7/qujing/$(VARIANT)_eco
+
+check-coupling-selftest:
+	@mkdir -p build/selftest/coupling/clean build/selftest/coupling/warned
+	@echo '[INFO GRT-0001] routed' > build/selftest/coupling/clean/5_1_grt.log
+	@printf '%s\n' '[WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins: net42 may move by 0.70 of the supply.' \
+	  > build/selftest/coupling/warned/5_1_grt.log
+	scripts/expect.sh pass tools/coupling.sh build/selftest/coupling/clean
+	scripts/expect.sh fail tools/coupling.sh build/selftest/coupling/warned
+	scripts/expect.sh error tools/coupling.sh build/selftest/coupling/none
