@@ -43,7 +43,7 @@ ci-place:
 
 ci-checks:
 	$(MAKE) --no-print-directory check-floorplan check-utilization check-rev2 STAGE=3_place
-	$(MAKE) --no-print-directory check-scripts-selftest
+	$(MAKE) --no-print-directory check-scripts-selftest check-coupling-selftest
 
 ci-equivalence: equivalence
 	$(MAKE) --no-print-directory equivalence-placed VARIANT=base
@@ -61,11 +61,19 @@ SIGNOFF_DIR := build/signoff
 signoff: signoff-base signoff-rev2
 	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=base
 	$(MAKE) --no-print-directory checks-outline STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=rev2
+	$(MAKE) --no-print-directory check-coupling VARIANT=base
+	$(MAKE) --no-print-directory check-coupling VARIANT=rev2
 
-# the ECO stage writes the delivered layout as the variant <outline>_eco
-signoff-base signoff-rev2: signoff-%:
-	$(MAKE) --no-print-directory eco VARIANT=$*
-	signoff run signoff/qujing.toml -D variant=$*_eco --out $(SIGNOFF_DIR)/$*
+# The ECO stage writes the delivered layout as the variant <outline>_eco. The
+# rev2 configuration holds rev2's pins to the delivered base layout, so base
+# comes first.
+signoff-base:
+	$(MAKE) --no-print-directory eco VARIANT=base
+	signoff run signoff/qujing.toml -D variant=base_eco --out $(SIGNOFF_DIR)/base
+
+signoff-rev2: signoff-base
+	$(MAKE) --no-print-directory eco VARIANT=rev2
+	signoff run signoff/qujing_rev2.toml -D variant=rev2_eco --out $(SIGNOFF_DIR)/rev2
 
 # the README's picture: the delivered base layout, or any DEF given as
 # LAYOUT_DEF, cut to 128 colours

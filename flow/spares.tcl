@@ -34,7 +34,9 @@ proc nearest_row_point {block x y} {
   return [list [expr {$px - ($px - $start) % $site}] $py]
 }
 
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+# both outlines take the groups of the base core, so the spares keep their names in rev2
+set base_width [expr {round(($::env(BASE_DIE_WIDTH) - 2 * $::env(CORE_MARGIN)) * $dbu)}]
+set columns [expr {int(ceil(double($base_width) / $pitch))}]
 set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
 set step_x [expr {double([$core dx]) / $columns}]
 set step_y [expr {double([$core dy]) / $rows}]

@@ -13,10 +13,10 @@ CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/mode
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
-	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest
+	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers
 
 checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
-	check-idle-power check-cells
+	check-idle-power check-cells report-hold-buffers
 
 # the checks that read one outline at a time, for the second
 checks-outline: check-clock-tree check-scan check-reset-x check-idle-power check-cells
@@ -44,11 +44,18 @@ check-slvt:
 check-gated:
 	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/gated_flops.tcl
 
-# the netlists match only up to repair and stitching, so after the floorplan
-# the pins alone are compared (an ECO layout keeps its outline's floorplan)
+# hold buffers of both outlines by the load that their chain ends on
+report-hold-buffers:
+	python3 scripts/hold_buffers.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
+
+# The netlists match only up to repair and stitching, so after the floorplan
+# the pins alone are compared (an ECO layout keeps its outline's floorplan).
+# The delivered layouts' pins are held by the [frozen] table of the rev2
+# sign-off configuration instead.
 check-rev2:
 	python3 scripts/rev2_pins.py $(FLOW_RESULTS)/base/2_floorplan.def $(FLOW_RESULTS)/rev2/2_floorplan.def
-	python3 scripts/rev2_pins.py --pins-only $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
+	$(if $(filter 6_final,$(STAGE)),,python3 scripts/rev2_pins.py --pins-only \
+	  $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def)
 
 # with the layout's own extraction where the stage has one
 check-clock-tree:
@@ -113,6 +120,8 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) error env DEF=$(CASES)/missing.def FLOW_CONFIG=$(CASES)/flow_config.mk $(CHECK_OPENROAD) scripts/floorplan_check.tcl
 	$(EXPECT) pass python3 scripts/cell_count.py $(CASES)/cells_good.def
 	$(EXPECT) fail python3 scripts/cell_count.py $(CASES)/cells_bad_kind.def
+	$(EXPECT) pass python3 scripts/hold_buffers.py $(CASES)/hold_buffers_good.def
+	$(EXPECT) error python3 scripts/hold_buffers.py $(CASES)/hold_buffers_bad.def
 	$(EXPECT) error python3 scripts/cell_count.py $(CASES)/missing.def
 	$(EXPECT) pass env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2.def $(CHECK_OPENROAD) scripts/utilization.tcl
 	$(EXPECT) fail env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2_full.def $(CHECK_OPENROAD) scripts/utilization.tcl

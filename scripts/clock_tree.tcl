@@ -15,7 +15,7 @@ if {[catch {
   set registers 0
   set buffered 0
   foreach inst [$block getInsts] {
-    if {![is_register [cell_kind [$inst getMaster]]]} {
+    if {![is_register [cell_kind [$inst getMaster]]] || [is_spare $inst]} {
       continue
     }
     incr registers

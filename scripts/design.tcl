@@ -101,6 +101,11 @@ proc cell_kind {master} {
   return $kind
 }
 
+# spare cells wait, inputs tied, for a metal-only fix, and take no part in the function
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc is_register {kind} {
   return [expr {$kind eq "scan" || $kind eq "flop"}]
 }
@@ -491,7 +496,7 @@ proc nonscan_flops {block port_flop_outputs} {
       lappend latches [$inst getName]
       continue
     }
-    if {![is_register $kind]} {
+    if {![is_register $kind] || [is_spare $inst]} {
       continue
     }
     incr total

@@ -10,7 +10,7 @@ if {[catch {
   set gated 0
   array set ungated {}
   foreach inst [$block getInsts] {
-    if {![is_register [cell_kind [$inst getMaster]]]} {
+    if {![is_register [cell_kind [$inst getMaster]]] || [is_spare $inst]} {
       continue
     }
     incr flops
