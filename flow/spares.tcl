@@ -35,7 +35,8 @@ proc nearest_row_point {block x y} {
 }
 
 # both outlines take the groups of the base core, so the spares keep their names in rev2
-set base_width [expr {round(($::env(BASE_DIE_WIDTH) - 2 * $::env(CORE_MARGIN)) * $dbu)}]
+set die [$block getDieArea]
+set base_width [expr {round($::env(BASE_DIE_WIDTH) * $dbu) - ([$die dx] - [$core dx])}]
 set columns [expr {int(ceil(double($base_width) / $pitch))}]
 set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
 set step_x [expr {double([$core dx]) / $columns}]
