@@ -966,6 +966,17 @@ that result are listed in the Qujing-PMI integration notes.
      - M5
      - 108.00 to 146.00, west of the report buffers
 
+The two reset synchronizers are placed in the rows nearest their pins,
+``u_core_reset`` about 30 um west of ``rst_core_n`` in the register gap
+and ``u_reg_reset`` beside it, with the inverter between each
+synchronizer's last stage and its test bypass. A raw reset ahead of its
+synchronizer clears the whole domain on a glitch, so its nets stay short
+and are routed at double spacing on M2 to M7 (``flow/global_route_prepare.tcl``).
+Left to the placer, the core synchronizer's stages lay 100 um apart and its
+raw reset ran 240 um, and the router warned at the tree, at global route
+and in the ECO layout that switching neighbours could move that net by 0.67
+to 0.78 of the supply (layouts built at commit b635f77).
+
 Power
 -----
 
@@ -1003,6 +1014,58 @@ straps over it cross every pin about eight times, and M7 straps every
 10.8 um keep the current's path along the thin M6 straps under 5.4 um.
 The drop is given for each routed outline in the README.
 
+Spare cells
+-----------
+
+Spare cells let a late functional fix be made in the metal layers alone.
+They are placed in groups before detailed placement, one group at the
+centre of each square of 45 um of the base core (7 columns by 5 rows, 35
+groups). Rev2 takes the same 35 groups over its narrower core, so the spare
+cells keep their names in both outlines. Every instance is named
+``spare_<column>_<row>_<kind><index>``, which a later ``[frozen]`` table can
+except as ``spare_*``.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, or a buffer as a pair
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - a changed condition of one or two terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a condition of two products or sums
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one of the inverters, since the kit has no mux cell
+   * - ``BUFx4``
+     - 1
+     - a drive or delay fix
+   * - ``DFFHQNx1``
+     - 1
+     - an added state bit
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the group low
+
+A group holds 12 cells and 1.33 um2, and the 35 groups 420 cells and
+46.4 um2, 0.4% of the standard-cell area. One group covers a fix of the
+usual size in control logic, a changed condition of up to four terms with
+its register, and the 35 groups let each unit take several fixes without
+borrowing a group across the block. The pitch bounds the wire of a fix. No
+register is more than about 45 um (half the pitch in each direction) from a
+group, and a 45 um wire on M3 adds about 6 ps and 7 fF to a path of 1017 ps.
+The gates are kept from repair by ``dont_touch``; the flop is left free,
+because the clock tree builder stops on a ``dont_touch`` flop. The flops'
+clock pins are tied low, so the timer reports them as unclocked, and the
+placement check accepts that for the spare flops alone.
+
 Clock tree
 ----------
 
@@ -1015,7 +1078,23 @@ which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Port flops sit on the ordinary tree, near the mean
 clock arrival. After the tree, a port flop that is clocked more than
 35 ps after its clock's mean arrival is moved to the input of its leaf
-buffer.
+buffer. A register that only takes an input port is then moved up its
+branch, through buffers but never past a clock gate, until it is clocked
+at least 15 ps ahead of the mean at SS, but no more than 35 ps, because
+the input budgets give no hold time (minimum input delay 0 at the mean
+arrival).
+
+Hold repair after the tree works to a margin of 16 ps above the 8 ps
+uncertainty. The margin covers the optimism of the placement estimate, on
+which that repair runs. On the routed base layout of commit b635f77,
+``scripts/hold_margin.tcl`` compared the fast-corner hold slack of the
+18,452 endpoints within 60 ps of the limit on the placement estimate with
+the same endpoints on the sign-off command's parasitics. The estimate was
+0.3 ps better on average, at most 16.0 ps better for 99.9% of them and
+31.7 ps for the worst. The flow's own extraction, which the ECO stage uses,
+was at most 4.0 ps better for 99.9% and 5.6 ps for the worst, so the ECO
+repairs to 5 ps. The few endpoints beyond the margin are repaired at
+global route and in the ECO.
 
 In the routed base at SS, with the 5% derates of the constraints,
 ``core_clk`` reaches the registers 247 to 389 ps after its port and the
@@ -1074,7 +1153,16 @@ The design is full scan. Every flop but eight is swapped to an ``SDFH*``
 cell after the floorplan, before the utilization is measured, and every
 clock gate takes ``scan_en`` on its test enable. After global placement the
 flops are chained by location, as a snake over 8 um bands of rows, into 22
-chains of one clock each, so each outline has its own order. The kit's scan flop has only an inverting output,
+chains of one clock each. Once the clock tree is built, the chains are
+stitched again (``flow/scan_restitch.tcl``). The flops on one leaf net (a
+leaf buffer or a leaf clock gate) form a group, the groups of ``core_clk``
+are sorted by their mean clock arrival at SS, latest first, and cut into
+chains 1 to 21 of nearly equal length. Within a chain, each link goes to
+the nearest group among those that arrive no more than 5 ps after the
+latest group left, and within a group to the nearest flop. A shift link
+then captures no later than it launches, give or take 5 ps, and never
+crosses between root clock branches whose latencies differ by up to
+140 ps. Each outline has its own tree and so its own chain order. The kit's scan flop has only an inverting output,
 so each chain inverts at every link. The last flop of a chain reaches
 ``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is 0 in
 mode ``func``. No chain ends on the first stage of a synchronizer.
@@ -1196,6 +1284,26 @@ Design decisions
        10.8 um
      - The grid with fewer straps gave a static drop of 3.95% (run 010),
        and this one 1.20% (run 020).
+   * - Scan chains stitched again along the built tree, by leaf group and
+       clock arrival
+     - Chains stitched by location before the tree crossed between branches
+       whose latencies differ by up to 140 ps, and 5,425 of the 7,857 hold
+       buffers of the base layout of commit b635f77 lay on scan inputs.
+   * - Hold repair margin of 16 ps, from the measured optimism of the
+       placement estimate
+     - The earlier 20 ps had no derivation, and every picosecond of margin
+       costs buffers on thousands of short paths.
+   * - Registers that only take an input port clocked ahead of the mean
+     - The input budgets give no hold time, so a late port register needs
+       a chain of delay cells.
+   * - Reset synchronizers placed at their pins, raw resets at double
+       spacing
+     - A glitch coupled onto a raw reset clears the whole domain in
+       mid-report.
+   * - 35 spare groups at a 45 um pitch, with the same names in both
+       outlines
+     - A late fix can then be made in metal alone, within about 45 um of
+       any register.
    * - Test-mode reset select built from kit cells (an inverter and an
        ``AO22x1``)
      - Synthesis otherwise merges it into a gate whose consensus term case
