@@ -31,6 +31,24 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[extra_bench]]
+top = "qujing_macro_tb"
+files = ["tb/qujing_tb.sv", "tb/qujing_macro_tb.sv"]
+plusargs = [
+  "+test=random +seed=1",
+  "+test=extremes +seed=2",
+  "+test=stalls +seed=3",
+  "+test=starts +seed=4",
+  "+test=core_reset +seed=5",
+  "+test=reg_reset +seed=6",
+  "+test=snapshot_sweep +seed=7",
+  "+test=both_resets +seed=8 +verilator+rand+reset+2",
+  "+test=framing +seed=9",
+  "+test=workload",
+  "+test=ties +seed=12",
+  "+test=random +seed=11",
+]
+
 [power]
 mode = "func"
 workload = "test=workload"
