@@ -1077,10 +1077,12 @@ gate. The macros are clocked about 50 ps before the registers around them,
 which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Port flops sit on the ordinary tree, near the mean
 clock arrival. After the tree, a port flop that is clocked more than
-35 ps after its clock's mean arrival is moved to the input of its leaf
-buffer. A register that only takes an input port is then moved up its
+25 ps after its clock's mean arrival is moved to the input of its leaf
+buffer. Sign-off allows 5% of the period (51 ps), and with a limit of
+35 ps a report register came out 51.0 ps late on sign-off's parasitics.
+A register that only takes an input port is then moved up its
 branch, through buffers but never past a clock gate, until it is clocked
-at least 15 ps ahead of the mean at SS, but no more than 35 ps, because
+at least 15 ps ahead of the mean at SS, but no more than 25 ps, because
 the input budgets give no hold time (minimum input delay 0 at the mean
 arrival).
 

@@ -160,7 +160,9 @@ foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -
   }
 }
 
-set port_limit 35.0
+# sign-off allows 51 ps; with a limit of 35 ps here a report register read
+# 51.0 ps on sign-off's parasitics
+set port_limit 25.0
 set moved 0
 dict for {name inst} $port_flops {
   set clock [get_name [lindex [get_property [get_pins $name/CLK] clocks] 0]]
