@@ -67,7 +67,8 @@ signoff: signoff-base signoff-rev2
 # The ECO stage writes the delivered layout as the variant <outline>_eco. The
 # rev2 configuration holds rev2's pins to the delivered base layout, so its
 # run waits for the base layout; under make -j2 the two outlines otherwise
-# build and run side by side. SIGNOFF_FLAGS can add --release or --record.
+# build and run side by side. SIGNOFF_FLAGS can add --release, or --record
+# in a run of its own.
 SIGNOFF_FLAGS ?=
 signoff-base: CPUS = 0-6
 signoff-rev2: CPUS = 7-13
@@ -75,12 +76,12 @@ signoff-base signoff-rev2: THREADS = 7
 
 signoff-base:
 	$(MAKE) --no-print-directory eco VARIANT=base CPUS=$(CPUS) THREADS=$(THREADS)
-	$(PIN) signoff run signoff/qujing.toml -D variant=base_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/base
+	taskset -c $(CPUS) signoff run signoff/qujing.toml -D variant=base_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/base
 
 signoff-rev2:
 	$(MAKE) --no-print-directory eco VARIANT=rev2 CPUS=$(CPUS) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory eco VARIANT=base CPUS=0-6 THREADS=$(THREADS)
-	$(PIN) signoff run signoff/qujing_rev2.toml -D variant=rev2_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rev2
+	taskset -c $(CPUS) signoff run signoff/qujing_rev2.toml -D variant=rev2_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rev2
 
 # the README's picture: the delivered base layout, or any DEF given as
 # LAYOUT_DEF, cut to 128 colours
