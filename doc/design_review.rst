@@ -5,7 +5,8 @@ Design review
 The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. Rows R1 to R12 are its
 findings. Rows C1 to C3 are cases found later, while the interface was
-specified, and were reviewed the same way. Each row gives the case that
+specified, and rows C4 to C7 cases found in the routed layouts and the
+bench before release. All were reviewed the same way. Each row gives the case that
 failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
@@ -182,3 +183,55 @@ where its covering run has not been made.
        the programmed count, after 21 matrices and on a lone beat.
        ``+test=extremes +seed=2`` (a report of 2 matrices with a count
        of 20).
+   * - C4
+     - After the tree, 4,949 endpoints of the base were below the hold
+       margin and repair added 6,712 hold buffers, 7,857 in the delivered
+       layout, 5,425 of them on scan inputs. The chains were stitched by
+       location before the tree, so shift links crossed between clock
+       branches whose latencies differ by up to 140 ps.
+     - moderate
+     - Chains stitched again along the built tree by leaf group and clock
+       arrival, registers that take an input port clocked ahead of the
+       mean, and a hold margin of 16 ps derived from the placement
+       estimate's measured optimism. The classes that remain (port
+       registers on late branches, macros, paths between root branches)
+       are named with their cause in record *Hold repair at its cause*.
+     - Release runs 030 and 031: ``make report-hold-buffers`` (scan inputs
+       carry 264 hold buffers in base, from 5,425), the scan shift
+       simulation through all 22 chains (``make check-scan``), and
+       sign-off hold at both corners in both modes.
+   * - C5
+     - A late functional fix would need new cells placed and the whole
+       block routed again, because the layout held no spare cells.
+     - minor
+     - 35 spare groups (420 cells) at a 45 um pitch in both outlines, with
+       the same names, inputs tied low (specification, Spare cells).
+     - Release runs 030 and 031: the sign-off command's equiv, structure
+       and constrained checks accept them, and ``make check-cells`` counts
+       them apart.
+   * - C6
+     - Two survivors of the mutation check cost only power, and one (bank
+       2's row flags kept over a core reset) could let stale words reach
+       the Gram store. No test saw them.
+     - minor
+     - A second bench (``tb/qujing_macro_tb.sv``) checks at the macro pins
+       that no macro is clocked while the block is idle and that no Gram
+       store write follows a core reset before a beat. The three other
+       survivors stay argued in ``tb/README.rst``.
+     - ``signoff run --only design,bench,coverage,mutants``: 28 of 30 and
+       19 of 20 caught, from 27 and 18. Each new check fails on a
+       hand-made mutant of a scratch copy of the RTL.
+   * - C7
+     - In the base layout the router warned at the tree, at global route
+       and in the ECO layout that switching neighbours could move the raw
+       core reset by 0.67 to 0.78 of the supply ahead of the synchronizer,
+       which would reset the whole core domain in mid-report. The
+       synchronizer's stages lay 100 um apart and its raw reset ran
+       240 um.
+     - serious
+     - Both reset synchronizers placed in the row nearest their pins,
+       with the inverter to their bypass, and the raw reset nets routed at
+       double spacing.
+     - ``make check-coupling`` on both outlines of release runs 030 and
+       031: no set or reset net warned of in any stage log. It fails on
+       the stage logs of the layouts of commit b635f77.
