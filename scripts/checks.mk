@@ -13,7 +13,8 @@ CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/mode
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
-	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers
+	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers \
+	check-handoff check-handoff-selftest
 
 checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
 	check-idle-power check-cells report-hold-buffers
@@ -158,3 +159,62 @@ check-scripts-selftest: $(CELL_MODELS)
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_bad.txt
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS= SCAN_WIDTH=8
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS= SCAN_WIDTH=8
+
+# Hand-off views as a top level reads them. rev2's pins are held to the base
+# views, so base is checked first.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_DEF ?= $(FLOW_RESULTS)/$(VARIANT)_eco/6_final.def
+HANDOFF_LIBS = $(foreach mode,_ _shift_,$(foreach corner,ss tt ff,qujing$(mode)$(corner).lib))
+HANDOFF_FAULTS := python3 scripts/handoff_faults.py
+check-handoff:
+	status=0; views=$(HANDOFF_DIR)/$(VARIANT); \
+	python3 scripts/handoff_abstract.py $$views/qujing.lef $(HANDOFF_DEF) || status=1; \
+	if [ $(VARIANT) = rev2 ]; then \
+	  python3 scripts/handoff_abstract.py $$views/qujing.lef --base $(HANDOFF_DIR)/base/qujing.lef || status=1; fi; \
+	python3 scripts/handoff_reads.py --out $$views/check/reads --liberty $(addprefix $$views/,$(HANDOFF_LIBS)) || status=1; \
+	taskset -c $(CPUS) python3 scripts/handoff_reads.py --out $$views/check/reads \
+	  --sdc $$views/qujing_func.sdc $$views/qujing_shift.sdc --netlist $$views/qujing.v || status=1; \
+	python3 scripts/handoff_ports.py $$views --out $$views/check --cpus $(CPUS) --jobs $(THREADS) || status=1; \
+	exit $$status
+
+# Bad copies of the built views, one fault each. The top's timing reuses the
+# block's flat timing of the last check-handoff on base.
+HANDOFF_SELFTEST := $(HANDOFF_DIR)/selftest
+HANDOFF_BASE := $(HANDOFF_DIR)/base
+HANDOFF_REUSE := --flat $(HANDOFF_BASE)/check --modes func --cpus $(CPUS) --jobs 2
+define handoff_views_copy
+	mkdir -p $(1) && for file in qujing.lef qujing.v qujing.spef $(HANDOFF_LIBS); do \
+	  ln -sf $(abspath $(HANDOFF_BASE))/$$file $(1)/$$file; done
+endef
+check-handoff-selftest:
+	@for file in base/qujing.lef rev2/qujing.lef base/check/flat_func_ss.slack base/check/flat_func_ff.slack; do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "FAIL check-handoff-selftest: cannot run: no $(HANDOFF_DIR)/$$file"; exit 2; }; done
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(HANDOFF_FAULTS) move-pin $(HANDOFF_BASE)/qujing.lef $(HANDOFF_SELFTEST)/moved.lef rpt_valid 0.216 0
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) error python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/missing.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_DIR)/rev2/qujing.lef --base $(HANDOFF_BASE)/qujing.lef
+	$(HANDOFF_FAULTS) move-pin $(HANDOFF_DIR)/rev2/qujing.lef $(HANDOFF_SELFTEST)/rev2_moved.lef gram_data[0] 0 0.864
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/rev2_moved.lef --base $(HANDOFF_BASE)/qujing.lef
+	$(EXPECT) pass python3 scripts/handoff_reads.py --out $(HANDOFF_SELFTEST)/reads --liberty $(HANDOFF_BASE)/qujing_tt.lib
+	$(HANDOFF_FAULTS) misname-related $(HANDOFF_BASE)/qujing_tt.lib $(HANDOFF_SELFTEST)/misnamed_tt.lib rpt_start
+	$(EXPECT) fail python3 scripts/handoff_reads.py --out $(HANDOFF_SELFTEST)/reads --liberty $(HANDOFF_SELFTEST)/misnamed_tt.lib
+	$(EXPECT) pass taskset -c $(CPUS) python3 scripts/handoff_reads.py --out $(HANDOFF_SELFTEST)/reads \
+	  --sdc $(HANDOFF_BASE)/qujing_func.sdc --netlist $(HANDOFF_BASE)/qujing.v
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_BASE)/qujing_func.sdc; } > $(HANDOFF_SELFTEST)/sourcing.sdc
+	$(EXPECT) fail taskset -c $(CPUS) python3 scripts/handoff_reads.py --out $(HANDOFF_SELFTEST)/reads \
+	  --sdc $(HANDOFF_SELFTEST)/sourcing.sdc --netlist $(HANDOFF_BASE)/qujing.v
+	$(call handoff_views_copy,$(HANDOFF_SELFTEST)/good)
+	$(EXPECT) pass python3 scripts/handoff_ports.py $(HANDOFF_SELFTEST)/good --out $(HANDOFF_SELFTEST)/good/check \
+	  --corners SS FF $(HANDOFF_REUSE)
+	$(call handoff_views_copy,$(HANDOFF_SELFTEST)/dropped)
+	rm $(HANDOFF_SELFTEST)/dropped/qujing_ss.lib
+	$(HANDOFF_FAULTS) drop-arc $(HANDOFF_BASE)/qujing_ss.lib $(HANDOFF_SELFTEST)/dropped/qujing_ss.lib rpt_ready setup_rising
+	$(EXPECT) fail python3 scripts/handoff_ports.py $(HANDOFF_SELFTEST)/dropped --out $(HANDOFF_SELFTEST)/dropped/check \
+	  --corners SS $(HANDOFF_REUSE)
+	$(call handoff_views_copy,$(HANDOFF_SELFTEST)/slow)
+	rm $(HANDOFF_SELFTEST)/slow/qujing_ff.lib
+	sed 's/^library (qujing_ss)/library (qujing_ff)/' $(HANDOFF_BASE)/qujing_ss.lib > $(HANDOFF_SELFTEST)/slow/qujing_ff.lib
+	$(EXPECT) fail python3 scripts/handoff_ports.py $(HANDOFF_SELFTEST)/slow --out $(HANDOFF_SELFTEST)/slow/check \
+	  --corners FF $(HANDOFF_REUSE)
