@@ -57,24 +57,34 @@ eco: finish
 	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.\$$ext $(ECO_RESULTS)/6_0_eco_in.\$$ext; done)
 
 # Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
-# SPEF as routed, LEF abstract, Liberty for each corner, SDC for each mode.
+# SPEF as routed, LEF abstract, Liberty for each mode and corner, SDC for each
+# mode. check-handoff then reads them as a top level would.
 HANDOFF_DIR ?= build/handoff
 HANDOFF = $(HANDOFF_DIR)/$(VARIANT)
 HANDOFF_RUN = FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb \
 	$(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff: eco
+	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT) ECO_RESULTS=$(ECO_RESULTS)
+
+# no layout prerequisite, so the views of a delivered layout can be rebuilt
+# alone (ECO_RESULTS on the command line)
+handoff-views:
+	@test -s $(ECO_RESULTS)/6_final.odb || { echo "handoff: no layout in $(ECO_RESULTS)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/qujing.gds
 	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/qujing.v
 	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/qujing.spef
-	sed '/set_driving_cell/d' constraints/func.sdc > $(HANDOFF)/views.sdc
-	for mode in func shift; do CORNER=TT MODE=$$mode $(HANDOFF_RUN) > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; done
-	for corner in SS TT FF; do CORNER=$$corner $(HANDOFF_RUN) > $(HANDOFF)/view_$$corner.log 2>&1 || exit 1; done
+	for mode in func shift; do sed '/set_driving_cell/d' constraints/$$mode.sdc > $(HANDOFF)/views_$$mode.sdc; done
+	for mode in func shift; do CORNER=TT MODE=$$mode WRITE_SDC=1 $(HANDOFF_RUN) > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; done
+	for mode in func shift; do for corner in SS TT FF; do \
+	  CORNER=$$corner MODE=$$mode $(HANDOFF_RUN) > $(HANDOFF)/view_$${mode}_$$corner.log 2>&1 || exit 1; done; done
 	@for file in qujing.gds qujing.v qujing.spef qujing.lef qujing_func.sdc qujing_shift.sdc \
-	  qujing_ss.lib qujing_tt.lib qujing_ff.lib; do test -s $(HANDOFF)/$$file || { echo "handoff: no $$file"; exit 1; }; done
+	  qujing_ss.lib qujing_tt.lib qujing_ff.lib qujing_shift_ss.lib qujing_shift_tt.lib qujing_shift_ff.lib; do \
+	  test -s $(HANDOFF)/$$file || { echo "handoff: no $$file"; exit 1; }; done
 	@echo "handoff $(VARIANT): views in $(HANDOFF)"
+	$(MAKE) --no-print-directory check-handoff VARIANT=$(VARIANT) HANDOFF_DEF=$(ECO_RESULTS)/6_final.def
 
 # no set or reset net that the router warns could be flipped by its neighbours,
 # in any stage of the layout or of its ECO
