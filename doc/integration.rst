@@ -6,16 +6,20 @@ Qujing-PMI is one hard block on ASAP7, delivered in two outlines from one
 netlist. The ``base`` outline is 276.48 x 185.76 um. The ``rev2`` outline
 gives the east 11.06 um (4% of the base width) to the LDPC decoder and is
 265.42 x 185.76 um. It keeps the netlist of the base, and its macros and
-pins are where the base has them. The block contains 16 SRAM macros and
-70,432 standard cells in base (70,226 in rev2), taps, decaps and fill not
-counted, in the layouts built at commit b635f77. Its function, clocks and
+pins are where the base has them. In the layouts of commit b769081 (runs
+030 and 031) the block contains 16 SRAM macros and 69,933 placed standard
+cells in base (69,931 in rev2), tap and spare cells included and decap and
+fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
 The delivered layout of each outline is the one written by its ECO stage
-(``base_eco`` and ``rev2_eco``). Both gave SIGNOFF PASS in runs 022 and 023
-of the run table, and every figure below names the run or the build that it
-comes from.
+(``base_eco`` and ``rev2_eco``). The delivered layouts were built by ``make
+signoff`` from a clean checkout of commit b769081, in runs 030 and 031 of
+the run table. Every figure below names the run or the build that it comes
+from. The sign-off figures of slack, skew, power and static drop are those
+of runs 020 and 021 (commit 18c19e3) and have not been measured again on
+the delivered layouts.
 
 Views
 =====
@@ -23,7 +27,9 @@ Views
 ``make handoff VARIANT=base`` (or ``VARIANT=rev2``) writes the views of the
 delivered layout of that outline into ``build/handoff/base`` (or
 ``build/handoff/rev2``). It brings the ECO layout up to date first, so in a
-clean checkout it runs the whole flow.
+clean checkout it runs the whole flow. ``make handoff-views`` with
+``ECO_RESULTS`` set to a folder of delivered layouts writes the views of
+that layout without rebuilding it.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +44,9 @@ clean checkout it runs the whole flow.
    * - ``qujing_ss.lib``, ``qujing_tt.lib``, ``qujing_ff.lib``
      - timing models of mode ``func`` at SS (0.63 V, 100 C), TT (0.7 V,
        25 C) and FF (0.77 V, 0 C)
+   * - ``qujing_shift_ss.lib``, ``qujing_shift_tt.lib``,
+       ``qujing_shift_ff.lib``
+     - timing models of mode ``shift`` at the same corners
    * - ``qujing.v``
      - routed netlist, with the scan chains, the clock tree and every
        buffer that repair added
@@ -51,30 +60,65 @@ The GDS holds the 16 macros as instances of the cells ``fakeram_256x64``,
 because the kit has no layout of its fakeram macros. The chip's GDS must
 take them from the memories' own layout. Pin shapes are on datatype 251 of
 M4, M5 and M9 (GDS layers 40, 50 and 90), with their labels on datatype 2
-(base layout built at commit b635f77).
+and one label for each supply net. This holds in the GDS of both outlines
+written in runs 030 and 031, which have 131 pin shapes on M4, 194 on M5 and
+one on M9 for every supply strap.
 
-Each timing model is written in a session of its own corner, because with
-several corners loaded the fast model took the slow corner's clock to
-output. The models are built from the functional constraints without their
-driving cells, which the top sets at its own ports. Their arcs include the
-clock insertion delay of the block. In the base views written at commit
-83bad20, for example, ``rpt_valid`` has a clock to output of 422, 302 and
-234 ps at SS, TT and FF (record *Routed outlines of the frozen RTL*). The
-macros have a typical view only, so every arc through a macro is an estimate
-at SS and FF. The area in the models is not the die area (25,549 against
-51,359 um2 in the TT model of the base), so the footprint must be taken from
-the LEF.
+Each timing model holds one mode at one corner and is written in a session
+of its own, because with several corners loaded the fast model took the
+slow corner's clock to output. The functional models hold mode ``func``,
+with ``scan_en``, ``test_mode`` and ``scan_in`` at 0, so they have no arcs
+on the scan ports. The shift models hold mode ``shift``, with both clocks
+at 10 ns and ``scan_en`` and ``test_mode`` at 1. They time ``scan_in`` and
+``scan_out`` of each chain against the clock of that chain, and the other
+ports against the budgets of that mode. The top times its functional paths
+with the functional models and its scan ports with the shift models.
+``scan_en`` and ``test_mode`` are constant in both modes, so neither model
+has arcs on them.
+
+The models are written from the constraints of each mode without their
+driving cells (``views_func.sdc`` and ``views_shift.sdc``), since the top
+sets its own drivers at its ports. Their arcs include the clock insertion
+delay of the block. The output ``rpt_valid`` is a port flop outside the
+chains, so it has the same arcs in both modes. The table gives its clock to
+output in the base views written from the layout of run 030, at the first
+entry of each table (clock slew 0 and a load of 2.9 fF, the smallest of
+the table).
+
+.. list-table:: Clock to output of ``rpt_valid`` in ps, base, run 030
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - early (rise, fall)
+     - late (rise, fall)
+   * - SS
+     - 493.9, 484.5
+     - 523.2, 513.2
+   * - TT
+     - 346.8, 342.6
+     - 366.3, 361.7
+   * - FF
+     - 264.6, 263.0
+     - 278.3, 276.2
+
+The macros have a typical view only, so every arc through a macro is an
+estimate at SS and FF. The area in the models is not the die area (25,259
+against 51,359 um2 in every model of the base of run 030), so the footprint
+must be taken from the LEF.
 
 The two SDC files are written at TT from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, with every port budget written against the
 register clock pin that it refers to (see Port budgets). The folder also
-holds the constraints from which the models were made (``views.sdc``), a
-short timing report for each corner and the logs of each step.
+holds the constraints from which the models were made (``views_func.sdc``
+and ``views_shift.sdc``), a short timing report for each model and the logs
+of each step.
 
 Checks of the views
 -------------------
 
-``make handoff`` fails when a file of the table above is missing or empty.
+``make handoff`` fails when a file of the table above is missing or empty,
+and then runs ``make check-handoff`` (below).
 
 Pins
 ====
@@ -132,7 +176,8 @@ both nets. M8 and M9 over the block carry only the block's own grid.
 
 The figures below are those of the README, from the sign-off runs 020 and
 021 at the typical corner and the idle check (``make check-idle-power``) on
-the same layouts. They rest on the macros' typical-only views and are
+the same layouts of commit 18c19e3. They were not measured again on the
+delivered layouts. They rest on the macros' typical-only views and are
 estimates. The drop counts each macro's own power plus the 1.5, 2.5 and 1.0
 mW that the specification adds to ``fakeram_256x64``, ``fakeram_256x128``
 and ``fakeram7_128x64``.
@@ -172,10 +217,11 @@ Keep-outs
 Signals are routed on M2 to M7, and M1 is used inside the cells only. The
 supply uses M1, M2 and M5 to M9. The LEF abstract, as ``make handoff``
 writes it, covers every layer from M1 to M9 with one obstruction over the
-whole die, the pins excepted (checked on the base abstract of commit
-b635f77), so the top routes no signal over the block below V9. Only V9 and
-the Pad layer are free, and the top can bring its supply straps across the
-block on Pad and drop V9 vias onto the M9 pins.
+whole die, the pin shapes lying inside it (checked on the base abstract
+written from the layout of run 030), so the top routes no signal over the
+block below V9.
+Only V9 and the Pad layer are free, and the top can bring its supply straps
+across the block on Pad and drop V9 vias onto the M9 pins.
 
 Wires reach the signal pins from outside the die, on the pin's own layer: M4
 from the west, and M5 from the north and south.
@@ -196,7 +242,7 @@ Insertion delay
 The table gives the latency from the clock pin to the clock pins of the
 registers (12,521 on ``core_clk`` and 308 on ``reg_clk``), without the 5%
 derate of the constraints, measured with OpenSTA on the routed netlist and
-SPEF of the delivered layouts built at commit b635f77. The SPEF is the
+SPEF of the layouts of commit b769081 (runs 030 and 031). The SPEF is the
 flow's single extraction and is used at every corner. The command, for one
 outline, is::
 
@@ -217,34 +263,33 @@ which runs, for ``CORNER`` of SS, TT and FF::
      - rev2
    * - ``core_clk``
      - SS
-     - 276.9, 309.1, 370.6
-     - 297.6, 316.0, 353.8
+     - 304.6, 343.1, 414.3
+     - 314.7, 347.2, 414.7
    * - ``core_clk``
      - TT
-     - 199.1, 224.5, 275.6
-     - 211.3, 228.2, 262.4
+     - 213.6, 248.1, 291.7
+     - 219.6, 250.3, 290.9
    * - ``core_clk``
      - FF
-     - 155.9, 178.6, 224.9
-     - 162.2, 180.4, 213.5
+     - 162.9, 195.1, 226.5
+     - 167.5, 197.1, 227.1
    * - ``reg_clk``
      - SS
-     - 171.4, 174.8, 177.2
-     - 174.2, 176.6, 181.8
+     - 193.1, 197.3, 198.7
+     - 181.2, 189.5, 197.1
    * - ``reg_clk``
      - TT
-     - 124.3, 128.2, 129.7
-     - 128.5, 131.5, 134.3
+     - 139.7, 143.1, 144.3
+     - 135.2, 140.5, 144.1
    * - ``reg_clk``
      - FF
-     - 96.8, 102.6, 104.3
-     - 102.6, 106.5, 109.0
+     - 108.1, 112.5, 114.1
+     - 108.4, 113.2, 115.4
 
-The 16 macro clock pins on ``core_clk`` are reached at 175.6 to 269.8 ps
-(mean 222.8 ps) at SS in base and at 212.3 to 266.9 ps (mean 235.8 ps) in
-rev2. The own clock tree check (``make check-clock-tree``, record *Routed
-outlines of the frozen RTL*) gives wider ranges, such as 246.6 to 389.1 ps
-on ``core_clk`` at SS in base, because it applies the derates.
+The 16 macro clock pins on ``core_clk`` are reached at 211.7 to 307.2 ps
+(mean 260.8 ps) at SS in base and at 196.1 to 316.7 ps (mean 274.8 ps) in
+rev2. The clock tree check (``make check-clock-tree``) gives wider ranges,
+because it applies the derates.
 
 Port budgets
 ------------
@@ -252,13 +297,34 @@ Port budgets
 The input and output delays of the interface specification count from the
 mean clock arrival at the registers, not from the clock pin. The constraints
 ask sign-off's helper for the register clock pin whose latency lies nearest
-the mean of its clock at every corner, and give each budget with that pin as
-its reference (``-reference_pin``). The SDC files of the hand-off name the
-pin. In the functional SDC of the base, written from the layout of commit
-b635f77, they are the clock pins of the registers
-``u_search_control.g_stack[0].u_stack.rdata[24]$_DFFE_PP_`` (``core_clk``)
-and ``u_register_port.applied_flags[1]$_DFFE_PP_`` (``reg_clk``), which
-their clocks reach within 2 ps of the means of the table at each corner.
+the mean of its clock at every corner loaded, and give each budget with that
+pin as its reference (``-reference_pin``). The SDC files of the hand-off
+name the pin. They are written in a session of the TT corner alone, so
+their pin is the one nearest the TT mean. In both SDC files of the base,
+written from the layout of run 030, the pins are the clock pins of the
+registers ``u_gram_ingest.port_data[10]$_DFF_P_`` (``core_clk``) and
+``u_register_port.applied_nodes[14]$_DFFE_PP_`` (``reg_clk``).
+
+.. list-table:: Clock arrival at the reference pins of the base SDC files in ps, against the mean of the insertion delay table
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 331.7 (mean 343.1)
+     - 246.8 (mean 248.1)
+     - 200.9 (mean 195.1)
+   * - ``reg_clk``
+     - 196.9 (mean 197.3)
+     - 143.1 (mean 143.1)
+     - 112.8 (mean 112.5)
+
+Note that the ``core_clk`` pin is 11.4 ps ahead of the mean at SS and
+5.8 ps behind it at FF, so a top that times its ports with these SDC files
+at SS or FF takes the budgets against a clock that much off the mean.
 
 A neighbour therefore has the budget of the interface specification when its
 registers are clocked at the same time as the block's mean arrival, that is,
@@ -292,32 +358,244 @@ specification, section Ports. In mode ``func`` both pins are 0, which also
 holds every ``scan_out`` at 0. ``test_mode`` makes each synchronized reset
 follow its pin (interface specification, section Test mode).
 
-.. list-table:: Scan chains (``scripts/scan_chains.tcl`` on the layouts built at commit b635f77)
+.. list-table:: Flops in each scan chain (``scripts/scan_chains.tcl`` on the routed netlists of runs 030 and 031)
    :header-rows: 1
-   :widths: 14 18 22 46
+   :widths: 16 24 30 30
 
    * - chain
      - clock
-     - flops
-     - ``scan_out`` after shifting
+     - base
+     - rev2
    * - 0
      - ``reg_clk``
      - 305
-     - inverted
-   * - 1 to 21
+     - 305
+   * - 1
      - ``core_clk``
-     - 596 each
-     - not inverted
+     - 593
+     - 593
+   * - 2
+     - ``core_clk``
+     - 598
+     - 597
+   * - 3
+     - ``core_clk``
+     - 596
+     - 599
+   * - 4
+     - ``core_clk``
+     - 596
+     - 597
+   * - 5
+     - ``core_clk``
+     - 594
+     - 592
+   * - 6
+     - ``core_clk``
+     - 598
+     - 600
+   * - 7
+     - ``core_clk``
+     - 599
+     - 605
+   * - 8
+     - ``core_clk``
+     - 598
+     - 582
+   * - 9
+     - ``core_clk``
+     - 588
+     - 604
+   * - 10
+     - ``core_clk``
+     - 598
+     - 591
+   * - 11
+     - ``core_clk``
+     - 597
+     - 598
+   * - 12
+     - ``core_clk``
+     - 595
+     - 593
+   * - 13
+     - ``core_clk``
+     - 587
+     - 594
+   * - 14
+     - ``core_clk``
+     - 603
+     - 596
+   * - 15
+     - ``core_clk``
+     - 590
+     - 596
+   * - 16
+     - ``core_clk``
+     - 596
+     - 599
+   * - 17
+     - ``core_clk``
+     - 604
+     - 593
+   * - 18
+     - ``core_clk``
+     - 595
+     - 593
+   * - 19
+     - ``core_clk``
+     - 603
+     - 596
+   * - 20
+     - ``core_clk``
+     - 592
+     - 603
+   * - 21
+     - ``core_clk``
+     - 596
+     - 595
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
-has only an inverting output, so each chain inverts once for every flop and
-its output is inverted when its length is odd. Eight flops are outside the
-chains: the two flops of each reset synchronizer and the port flops of
-``gram_ready``, ``rpt_valid``, ``rpt_done`` and ``reg_ack``.
+has only an inverting output, so each chain inverts once for every flop, and
+its output is inverted when its length is odd. The other inverters on the
+chains of runs 030 and 031 are of an even number on every chain and do not
+change this. Eight flops are outside the chains: the two flops of each reset
+synchronizer and the port flops of ``gram_ready``, ``rpt_valid``,
+``rpt_done`` and ``reg_ack``.
 
-The chains are stitched by location after placement. The two outlines have
-the same chain lengths, but the flops of a chain and their order differ, so
-test patterns are made for each outline from its own netlist.
+The chains are first stitched by location after placement, and then
+stitched again along the built clock tree (``flow/scan_restitch.tcl``), so
+the flops of a chain and their order are those of the routed netlist
+(``qujing.v``) of each outline. The two outlines differ in the lengths of
+the ``core_clk`` chains, in the flops that each holds and in their order,
+so test patterns are made for each outline from its own netlist.
+
+Spare cells
+===========
+
+The block holds 35 groups of spare cells for a metal-only fix, on a grid of
+7 columns by 5 rows over the base core at a pitch of at most 45 um. Each
+group is placed at the centre of its grid cell, or on the nearest row where
+a macro covers that centre. A group contains 12 cells: two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``,
+``AO22x1``, ``BUFx4`` and ``DFFHQNx1``, and a ``TIELOx1`` that ties every
+input of the group low, the flop's clock and data included. The cells are
+named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``, for
+example), with the tie cell as ``spare_<column>_<row>_tie``. Column 0 is at
+the west and row 0 at the south. Both outlines have the same 420 cells under
+the same names, and rev2 spreads the same grid over its narrower core. The
+use of each cell is given in the Qujing-PMI specification, section Spare
+cells.
+
+The tables give the origin (lower left corner) of each group's tie cell in
+the layouts of runs 030 and 031. The other cells of a group lie within 5 um
+east or west and 1.1 um north or south of it.
+
+.. list-table:: Spare groups of base (run 030), tie cell x, y in um
+   :header-rows: 1
+   :widths: 9 13 13 13 13 13 13 13
+
+   * - row
+     - column 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - 4
+     - 22.0, 139.1
+     - 60.3, 139.1
+     - 100.5, 165.8
+     - 110.5, 165.5
+     - 110.7, 165.8
+     - 256.0, 165.2
+     - 256.8, 165.8
+   * - 3
+     - 21.8, 128.8
+     - 61.5, 129.1
+     - 100.2, 128.8
+     - 110.6, 128.8
+     - 177.6, 97.2
+     - 216.7, 97.2
+     - 256.1, 129.1
+   * - 2
+     - 22.3, 92.6
+     - 60.9, 93.2
+     - 100.5, 93.2
+     - 139.1, 93.2
+     - 177.4, 92.9
+     - 216.5, 92.9
+     - 255.6, 92.9
+   * - 1
+     - 22.0, 56.7
+     - 61.7, 56.4
+     - 100.5, 57.0
+     - 138.8, 56.7
+     - 178.2, 57.0
+     - 216.8, 56.7
+     - 256.0, 57.0
+   * - 0
+     - 22.3, 46.4
+     - 61.1, 46.4
+     - 100.1, 20.0
+     - 138.8, 20.5
+     - 178.5, 26.2
+     - 217.0, 20.0
+     - 255.7, 20.0
+
+.. list-table:: Spare groups of rev2 (run 031), tie cell x, y in um
+   :header-rows: 1
+   :widths: 9 13 13 13 13 13 13 13
+
+   * - row
+     - column 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - 4
+     - 22.1, 139.3
+     - 58.8, 139.3
+     - 96.0, 165.5
+     - 110.7, 165.2
+     - 110.9, 165.8
+     - 207.8, 97.2
+     - 247.4, 96.4
+   * - 3
+     - 21.7, 129.1
+     - 58.8, 128.8
+     - 95.3, 129.1
+     - 111.1, 129.3
+     - 168.5, 96.9
+     - 208.1, 96.9
+     - 246.9, 96.7
+   * - 2
+     - 21.9, 92.6
+     - 59.2, 92.6
+     - 96.0, 93.2
+     - 133.3, 92.6
+     - 170.7, 92.9
+     - 207.9, 92.9
+     - 245.4, 92.6
+   * - 1
+     - 22.0, 56.4
+     - 58.8, 57.0
+     - 96.0, 56.7
+     - 133.7, 57.0
+     - 170.9, 57.0
+     - 207.1, 56.7
+     - 245.5, 56.7
+   * - 0
+     - 21.8, 46.4
+     - 59.0, 46.4
+     - 96.3, 20.0
+     - 133.7, 20.2
+     - 170.9, 26.2
+     - 207.7, 20.2
+     - 244.8, 20.2
 
 Differences in rev2
 ===================
@@ -335,13 +613,16 @@ Differences in rev2
    * - core
      - 272.16 x 181.44 um
      - 261.10 x 181.44 um
-   * - utilization, routed (runs 020 and 021)
-     - 52.6%
-     - 54.8%
-   * - standard cells (commit b635f77)
-     - 70,432
-     - 70,226
-   * - supply straps on M9, each net
+   * - utilization, routed (runs 030 and 031, ``make check-utilization``)
+     - 52.0%
+     - 54.4%
+   * - placed standard cells (runs 030 and 031)
+     - 69,933
+     - 69,931
+   * - of which hold buffers (runs 030 and 031)
+     - 2,789
+     - 3,419
+   * - supply straps on M9, each net (runs 030 and 031)
      - 25
      - 24
    * - setup slack at SS (an estimate), hold slack at FF (runs 020 and 021)
@@ -350,15 +631,21 @@ Differences in rev2
    * - clock skew and port skew at sign-off (runs 020 and 021)
      - 86.6 ps, 48.7 ps
      - 56.8 ps, 37.7 ps
-   * - mean ``core_clk`` insertion delay at SS (commit b635f77)
-     - 309.1 ps
-     - 316.0 ps
+   * - mean ``core_clk`` insertion delay at SS (runs 030 and 031)
+     - 343.1 ps
+     - 347.2 ps
+   * - flops in a ``core_clk`` scan chain (runs 030 and 031)
+     - 587 to 604
+     - 582 to 605
    * - power and static drop at the workload (runs 020 and 021, estimates)
      - 90.5 mW, 1.20%
      - 91.2 mW, 1.18%
 
-Both outlines come from the same synthesized netlist, and the macros and the
-signal pins are in the same place. Placement, the clock tree, repair
-buffers, the scan order and routing are each outline's own, so the routed
-netlist, the SPEF and the timing models differ, and the top uses the views
-of the outline that it builds.
+Both outlines come from the same synthesized netlist, and rev2 gives up the
+east strip only. The macros are in the same place in both, and every signal
+pin keeps its base position. The sign-off configuration of rev2
+(``signoff/qujing_rev2.toml``) holds its pins and their order to the
+delivered base layout in its ``[frozen]`` table. Placement, the clock tree,
+repair buffers, the scan order and routing are each outline's own, so the
+routed netlist, the SPEF and the timing models differ, and the top uses the
+views of the outline that it builds.
