@@ -144,6 +144,8 @@ check-scripts-selftest: $(CELL_MODELS)
 	  --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) pass python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
 	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) pass python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace_real.vcd \
+	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace_real.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) fail python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
 	  $(CASES)/window_idle_open.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \

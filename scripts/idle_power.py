@@ -110,7 +110,12 @@ def slice_vcd(source, target, start_ns, end_ns):
                     continue
                 if word.startswith("$"):
                     continue
-                if word[0] in "bBrR":
+
+                # Real values drive no cell, and the power tool's reader takes
+                # the code of one for a time step where it starts with '#'.
+                if word[0] in "rR":
+                    continue
+                if word[0] in "bB":
                     value, code = word.split()
                     change = f"{value} {code}"
                 else:
