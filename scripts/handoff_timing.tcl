@@ -26,8 +26,7 @@ if {$::env(ROLE) eq "flat"} {
 need_file $::env(SDC)
 read_sdc $::env(SDC)
 
-# worst setup and hold slack of the paths from or to each port; every path
-# from an input is listed, since an endpoint can be reached from several
+# worst setup and hold slack of the paths from or to each port
 proc keep_worst {side paths end} {
   upvar worst worst
   foreach path $paths {
@@ -39,11 +38,16 @@ proc keep_worst {side paths end} {
   }
 }
 
-# each search frees the paths of the one before, so each list is read at once
+# An input is searched alone: a search from all inputs at once kept, for an
+# endpoint that several inputs reach, a path other than the worst one from
+# each of them (rpt_ready read 14 ps too good in mode shift). Clock ports
+# start no path of their own.
 set worst {}
 foreach side {max min} {
-  keep_worst $side [find_timing_paths -from [all_inputs] -path_delay $side -group_path_count 1000000 \
-    -endpoint_path_count 1000 -unique_paths_to_endpoint] startpoint
+  foreach port [all_inputs -no_clocks] {
+    keep_worst $side [find_timing_paths -from $port -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1] startpoint
+  }
   keep_worst $side [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1000000 \
     -endpoint_path_count 1] endpoint
 }
