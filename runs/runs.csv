@@ -27,3 +27,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 027,83bad20,rev2_eco,make signoff from a clean checkout on a new machine (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
 028,83bad20,base_eco,release run (SIGNOFF PASS),47.3,0,14.9,0,0,11102,52.6,005_routed_outlines.rst
 029,83bad20,rev2_eco,release run (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
+030,b769081,base_eco,make signoff --record from a clean checkout (SIGNOFF PASS),41.9,0,13.9,0,0,10812,52.0,008_hold_repair.rst
+031,b769081,rev2_eco,make signoff --record from a clean checkout (SIGNOFF PASS; own idle power check could not read the trace),31.5,0,9.0,0,0,10894,54.4,008_hold_repair.rst
