@@ -17,9 +17,7 @@ The delivered layout of each outline is the one written by its ECO stage
 (``base_eco`` and ``rev2_eco``). The delivered layouts were built by ``make
 signoff`` from a clean checkout of commit b769081, in runs 030 and 031 of
 the run table. Every figure below names the run or the build that it comes
-from. The sign-off figures of slack, skew, power and static drop are those
-of runs 020 and 021 (commit 18c19e3) and have not been measured again on
-the delivered layouts.
+from. Both layouts gave SIGNOFF PASS in those runs.
 
 Views
 =====
@@ -118,7 +116,72 @@ Checks of the views
 -------------------
 
 ``make handoff`` fails when a file of the table above is missing or empty,
-and then runs ``make check-handoff`` (below).
+and then runs ``make check-handoff``, which reads the views as a top level
+will. It checks base before rev2, because rev2's pins are held to the base
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - check
+   * - ``scripts/handoff_abstract.py``
+     - The LEF's size equals the die of the delivered DEF, and its pins
+       equal the DEF's pins in name, direction, use, layer and shape, the
+       two supply pins included. Obstructions cover the whole die on M1 to
+       M7. For rev2 a second run holds every west, north and south pin of
+       the rev2 LEF to the base LEF and finds no pin on the east edge or in
+       the strip given up.
+   * - ``scripts/handoff_reads.py``
+     - OpenSTA reads each of the six Liberty views with no warning and
+       finds the cell ``qujing``. Each SDC file reads on the routed netlist
+       with no warning in a session with an empty environment and no
+       start-up file, after the kit's libraries are loaded, and holds only
+       SDC commands, with no variable, no ``source`` and no call other than
+       an object query.
+   * - ``scripts/handoff_ports.py``
+     - A test top instantiates the block from its LEF and Liberty. Its
+       constraints are the block's port budgets, each moved by the clock
+       arrival of the register that it refers to, since the top sees only
+       the block's clock pin. For each mode and corner the worst setup and
+       hold slack of every port at the top must be within 10 ps of the
+       block's own flat timing on the routed netlist and SPEF. The bound
+       covers the lumped pin load that the top's drivers see in place of
+       the routed net behind the port.
+
+The resets ``rst_core_n`` and ``rst_reg_n`` are not compared, because their
+bound is a maximum delay without clock latency, which a model holds as a
+check against the clock. ``scan_en`` and ``test_mode`` have no arcs (see
+Views). ``make check-handoff-selftest`` runs the three scripts on bad copies
+of the base views and expects each to fail: a pin moved in the LEF by 0.216
+um, a rev2 pin moved against the base, a Liberty view whose arc names a pin
+that does not exist, an SDC that sources a file, a Liberty view with the
+setup arc of ``rpt_ready`` removed, and an FF view that holds the SS delays.
+
+.. list-table:: Port slacks, top against block, views of the layouts of runs 030 and 031
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - figure
+     - base
+     - rev2
+   * - worst setup at SS, mode ``func``, block and top
+     - +49.4 and +50.9 ps (``rpt_ready``)
+     - +130.9 and +131.7 ps (``rpt_ready``)
+   * - worst hold at FF, mode ``func``, block and top
+     - +13.9 and +14.1 ps
+     - +12.2 and +10.8 ps
+   * - worst hold of a scan port at FF, mode ``shift``, block and top
+     - +22.5 and +22.0 ps
+     - +6.2 and +4.3 ps (``scan_in[19]``)
+   * - largest difference over all ports, modes and corners
+     - 8.1 ps (hold of ``rpt_ready`` at SS)
+     - 6.5 ps (hold of ``rpt_ready`` at TT)
+
+The models leave out path exceptions given with ``-through`` or ``-to``,
+as the tool that writes them warns, so a model can be tighter than the
+block. No port differed by more than the figures above.
 
 Pins
 ====
@@ -174,10 +237,9 @@ both nets. M8 and M9 over the block carry only the block's own grid.
      - 1.6
      - one pair every 10.8 um, the supply pins
 
-The figures below are those of the README, from the sign-off runs 020 and
-021 at the typical corner and the idle check (``make check-idle-power``) on
-the same layouts of commit 18c19e3. They were not measured again on the
-delivered layouts. They rest on the macros' typical-only views and are
+The figures below are those of the README, from the sign-off runs 030 and
+031 at the typical corner and the idle check (``make check-idle-power``) on
+the same layouts. They rest on the macros' typical-only views and are
 estimates. The drop counts each macro's own power plus the 1.5, 2.5 and 1.0
 mW that the specification adds to ``fakeram_256x64``, ``fakeram_256x128``
 and ``fakeram7_128x64``.
@@ -190,25 +252,25 @@ and ``fakeram7_128x64``.
      - base
      - rev2
    * - power, all of it
-     - 90.5 mW
-     - 91.2 mW
+     - 91.1 mW
+     - 91.5 mW
    * - of which macros
      - 72.3 mW
      - 72.3 mW
    * - supply current, derived at 0.7 V
-     - about 129 mA
      - about 130 mA
+     - about 131 mA
    * - static drop, worst rail
-     - 1.20% (8.4 mV)
-     - 1.18% (8.3 mV)
+     - 1.18% (8.2 mV)
+     - 1.21% (8.5 mV)
    * - standard-cell power in idle, against full load
-     - 0.63 of 18.99 mW (3.3%)
-     - 0.67 of 19.72 mW (3.4%)
+     - 0.66 of 19.59 mW (3.4%)
+     - 0.57 of 19.99 mW (2.8%)
 
 Sign-off feeds each net at its M9 pins, so the block's drop is counted from
 those pins. The drop of the top's grid up to those pins adds to it, and the
 specification's limit of 2% a rail is shared between the two levels. At the
-figures above the top may lose up to 0.80% (5.6 mV) in base and 0.82% (5.7
+figures above the top may lose up to 0.82% (5.8 mV) in base and 0.79% (5.5
 mV) in rev2 before the pins.
 
 Keep-outs
@@ -625,21 +687,21 @@ Differences in rev2
    * - supply straps on M9, each net (runs 030 and 031)
      - 25
      - 24
-   * - setup slack at SS (an estimate), hold slack at FF (runs 020 and 021)
-     - +47.3 ps, +14.9 ps
-     - +36.6 ps, +14.6 ps
-   * - clock skew and port skew at sign-off (runs 020 and 021)
-     - 86.6 ps, 48.7 ps
-     - 56.8 ps, 37.7 ps
+   * - setup slack at SS (an estimate), hold slack at FF (runs 030 and 031)
+     - +41.9 ps, +13.9 ps
+     - +31.5 ps, +9.0 ps
+   * - clock skew and port skew at sign-off (runs 030 and 031)
+     - 105.4 ps, 72.0 ps
+     - 94.2 ps, 65.8 ps
    * - mean ``core_clk`` insertion delay at SS (runs 030 and 031)
      - 343.1 ps
      - 347.2 ps
    * - flops in a ``core_clk`` scan chain (runs 030 and 031)
      - 587 to 604
      - 582 to 605
-   * - power and static drop at the workload (runs 020 and 021, estimates)
-     - 90.5 mW, 1.20%
-     - 91.2 mW, 1.18%
+   * - power and static drop at the workload (runs 030 and 031, estimates)
+     - 91.1 mW, 1.18%
+     - 91.5 mW, 1.21%
 
 Both outlines come from the same synthesized netlist, and rev2 gives up the
 east strip only. The macros are in the same place in both, and every signal

@@ -6,12 +6,13 @@ Qujing-PMI selects the transmission rank and the Type I single-panel
 precoder (PMI) of every subband of a CSI report in the 5G NR modem. It is
 one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and two
 projection lanes. The frozen RTL (commit 11c14a8) synthesizes to 56,965
-cells, 12,829 of them registers (runs 020 and 021), and its routed layouts
-hold 70,432 standard cells in the base outline and 70,226 in rev2, taps,
-decaps and fill not counted (layouts built at commit b635f77). The base
-core is 272.16 x 181.44 um, at 50.2% utilization at the floorplan and 52.6%
-routed, and the rev2 core is 261.10 x 181.44 um, at 52.3% and 54.8% (runs
-012 to 021). The channel estimator sends up to 20 Gram matrices a report
+cells, 12,829 of them registers, and its delivered layouts hold 69,933
+placed standard cells in the base outline and 69,931 in rev2, taps and
+spare cells included and decaps and fill not counted (runs 030 and 031,
+commit b769081). The base die is 276.48 x 185.76 um (51,359 um2) with a
+272.16 x 181.44 um core, at 50.2% utilization at the floorplan and 52.0%
+routed, and the rev2 die is 265.42 x 185.76 um (49,305 um2) with a
+261.10 x 181.44 um core, at 52.3% and 54.4% (same runs). The channel estimator sends up to 20 Gram matrices a report
 (19 subbands and the wideband) on a 128-bit stream, and the block returns
 one 64-bit result word a matrix to the CSI report encoder. Ports,
 registers, protocols and resets are specified in the Qujing-PMI interface
@@ -835,23 +836,23 @@ reported from the floorplan on.
      - base
      - rev2
    * - floorplan
-     - 012, 013
+     - 030, 031
      - 50.2%
      - 52.3%
    * - placement
-     - 012, 013
-     - 50.8%
-     - 52.9%
+     - 030, 031
+     - 50.9%
+     - 53.0%
    * - clock tree, repaired
-     - 014, 015
-     - 52.4%
-     - 54.6%
+     - 030, 031
+     - 51.9%
+     - 54.2%
    * - routed
-     - 020, 021
-     - 52.6%
-     - 54.8%
+     - 030, 031
+     - 52.0%
+     - 54.4%
 
-The routed rev2 leaves about 570 um2 of cell area under the 56% ceiling.
+The routed rev2 leaves about 760 um2 of cell area under the 56% ceiling.
 
 Macros
 ------
@@ -1098,12 +1099,12 @@ was at most 4.0 ps better for 99.9% and 5.6 ps for the worst, so the ECO
 repairs to 5 ps. The few endpoints beyond the margin are repaired at
 global route and in the ECO.
 
-In the routed base at SS, with the 5% derates of the constraints,
-``core_clk`` reaches the registers 247 to 389 ps after its port and the
-macros 184 to 283 ps after it, and ``reg_clk`` reaches its registers at
-154 to 186 ps (``make check-clock-tree``). Sign-off reads 86.6 ps of skew
-and 48.7 ps of port skew (run 020, record *Routed outlines of the frozen
-RTL*). The insertion delay of each clock at SS, TT and FF is given in the
+In the delivered base layout at SS, with the 5% derates of the
+constraints, ``core_clk`` reaches the registers 278 to 435 ps after its
+port and the macros 222 to 323 ps after it, and ``reg_clk`` reaches its
+registers at 175 to 209 ps (``make check-clock-tree``, run 030). Sign-off
+reads 105.4 ps of skew and 72.0 ps of port skew in base, and 94.2 and
+65.8 ps in rev2 (runs 030 and 031). The insertion delay of each clock at SS, TT and FF is given in the
 Qujing-PMI integration notes.
 
 Timing budget
@@ -1142,9 +1143,9 @@ registered empty flag, so that a push or pop is a plain select, and the
 four stack macros take their address from a second copy of the pointer pair
 placed beside them. Each Gram bank's address mux selects on the bank's own
 drain enable, so the read enable of the array drives two gates a bank.
-Routed and signed off, the worst setup slack at SS is +47.3 ps in base and
-+36.6 ps in rev2, both estimates because macro paths take part, and the
-worst hold slack at FF is +14.9 ps and +14.6 ps (runs 020 and 021). The run
+Routed and signed off, the worst setup slack at SS is +41.9 ps in base and
++31.5 ps in rev2, both estimates because macro paths take part, and the
+worst hold slack at FF is +13.9 ps and +9.0 ps (runs 030 and 031). The run
 record *Timing closure history* gives the paths that set these structures
 and the figures of each stage.
 
@@ -1169,19 +1170,22 @@ so each chain inverts at every link. The last flop of a chain reaches
 ``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is 0 in
 mode ``func``. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the frozen netlist, both outlines (layouts built at commit b635f77)
+.. list-table:: Scan chains of the delivered layouts (runs 030 and 031)
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 30 30
 
    * - chain
      - clock
-     - flops
+     - flops, base
+     - flops, rev2
    * - 0
      - ``reg_clk``
      - 305
+     - 305
    * - 1 to 21
      - ``core_clk``
-     - 596 each
+     - 587 to 604
+     - 582 to 605
 
 The eight flops outside the chains are the two flops of each reset
 synchronizer (``u_core_reset``, ``u_reg_reset``) and the four port flops
@@ -1285,7 +1289,7 @@ Design decisions
    * - M5 supply straps every 2.16 um over the macros, and M7 to M9 every
        10.8 um
      - The grid with fewer straps gave a static drop of 3.95% (run 010),
-       and this one 1.20% (run 020).
+       and this one 1.18% in base and 1.21% in rev2 (runs 030 and 031).
    * - Scan chains stitched again along the built tree, by leaf group and
        clock arrival
      - Chains stitched by location before the tree crossed between branches
