@@ -196,7 +196,7 @@ where its covering run has not been made.
        estimate's measured optimism. The classes that remain (port
        registers on late branches, macros, paths between root branches)
        are named with their cause in record *Hold repair at its cause*.
-     - Release runs 030 and 031: ``make report-hold-buffers`` (scan inputs
+     - Runs 030 and 031: ``make report-hold-buffers`` (scan inputs
        carry 264 hold buffers in base, from 5,425), the scan shift
        simulation through all 22 chains (``make check-scan``), and
        sign-off hold at both corners in both modes.
@@ -206,7 +206,7 @@ where its covering run has not been made.
      - minor
      - 35 spare groups (420 cells) at a 45 um pitch in both outlines, with
        the same names, inputs tied low (specification, Spare cells).
-     - Release runs 030 and 031: the sign-off command's equiv, structure
+     - Runs 030 and 031: the sign-off command's equiv, structure
        and constrained checks accept them, and ``make check-cells`` counts
        them apart.
    * - C6
@@ -232,6 +232,6 @@ where its covering run has not been made.
      - Both reset synchronizers placed in the row nearest their pins,
        with the inverter to their bypass, and the raw reset nets routed at
        double spacing.
-     - ``make check-coupling`` on both outlines of release runs 030 and
+     - ``make check-coupling`` on both outlines of runs 030 and
        031: no set or reset net warned of in any stage log. It fails on
        the stage logs of the layouts of commit b635f77.
