@@ -29,3 +29,7 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 029,83bad20,rev2_eco,release run (SIGNOFF PASS),36.6,0,14.6,0,0,11120,54.8,005_routed_outlines.rst
 030,b769081,base_eco,make signoff --record from a clean checkout (SIGNOFF PASS),41.9,0,13.9,0,0,10812,52.0,008_hold_repair.rst
 031,b769081,rev2_eco,make signoff --record from a clean checkout (SIGNOFF PASS; own idle power check could not read the trace),31.5,0,9.0,0,0,10894,54.4,008_hold_repair.rst
+032,9345c6f,base_eco,make signoff --release from a clean checkout (SIGNOFF PASS; own checks pass),41.9,0,13.9,0,0,10812,52.0,008_hold_repair.rst
+033,9345c6f,rev2_eco,make signoff --release from a clean checkout (SIGNOFF PASS; own checks pass),31.5,0,9.0,0,0,10894,54.4,008_hold_repair.rst
+034,9345c6f,base_eco,make handoff (views read as a top; pass),41.9,0,13.9,0,0,10812,52.0,006_handoff_views.rst
+035,9345c6f,rev2_eco,make handoff (views read as a top; pass),31.5,0,9.0,0,0,10894,54.4,006_handoff_views.rst
