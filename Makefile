@@ -56,32 +56,67 @@ ci-early:
 # every level from a clean checkout to GDS, then the sign-off command and the own checks
 SIGNOFF_DIR := build/signoff
 
-.PHONY: signoff signoff-base signoff-rev2
+.PHONY: signoff signoff-synth layout-base layout-rev2 signoff-base signoff-rev2 \
+	eco1-base eco1-rev2 signoff-eco1-sources signoff-base-eco1 signoff-rev2-eco1
 
-signoff: signoff-base signoff-rev2
+signoff: signoff-base signoff-rev2 signoff-base-eco1 signoff-rev2-eco1
 	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=base
 	$(MAKE) --no-print-directory checks-outline STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=rev2
 	$(MAKE) --no-print-directory check-coupling VARIANT=base
 	$(MAKE) --no-print-directory check-coupling VARIANT=rev2
+	$(MAKE) --no-print-directory checks STAGE=6_final RESULTS_SUFFIX=_eco1 VARIANT=base $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory checks-outline STAGE=6_final RESULTS_SUFFIX=_eco1 VARIANT=rev2 $(ECO1_CHECKS)
+	$(MAKE) --no-print-directory check-coupling VARIANT=base_eco1
+	$(MAKE) --no-print-directory check-coupling VARIANT=rev2_eco1
 
-# The ECO stage writes the delivered layout as the variant <outline>_eco. The
-# rev2 configuration holds rev2's pins to the delivered base layout, so its
-# run waits for the base layout; under make -j2 the two outlines otherwise
-# build and run side by side. SIGNOFF_FLAGS can add --release, or --record
-# in a run of its own.
+# Each outline runs as one chain pinned to its own cores: its layout, its
+# 1.0 sign-off, its release 1.1 ECO and the ECO's sign-off. The rev2
+# configuration holds rev2's pins to the delivered base layout, so its
+# sign-off also waits for base's layout. Every stage is a target of this one
+# make, so under make -j2 no stage is built by two makes at once.
+# SIGNOFF_FLAGS can add --release, or --record in a run of its own.
 SIGNOFF_FLAGS ?=
-signoff-base: CPUS = 0-6
-signoff-rev2: CPUS = 7-13
-signoff-base signoff-rev2: THREADS = 7
+BASE_CPUS := 0-6
+REV2_CPUS := 7-13
+SIGNOFF_THREADS := 7
+ECO1_CHECKS := DESIGN_JSON=build/eco1/src/design.json SIM_BENCH=build/eco1/src/tb/qujing_tb.sv
 
-signoff-base:
-	$(MAKE) --no-print-directory eco VARIANT=base CPUS=$(CPUS) THREADS=$(THREADS)
-	taskset -c $(CPUS) signoff run signoff/qujing.toml -D variant=base_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/base
+signoff-synth:
+	$(MAKE) --no-print-directory synth CPUS=$(BASE_CPUS) THREADS=$(SIGNOFF_THREADS)
 
-signoff-rev2:
-	$(MAKE) --no-print-directory eco VARIANT=rev2 CPUS=$(CPUS) THREADS=$(THREADS)
-	$(MAKE) --no-print-directory eco VARIANT=base CPUS=0-6 THREADS=$(THREADS)
-	taskset -c $(CPUS) signoff run signoff/qujing_rev2.toml -D variant=rev2_eco -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rev2
+layout-base: signoff-synth
+	$(MAKE) --no-print-directory eco VARIANT=base CPUS=$(BASE_CPUS) THREADS=$(SIGNOFF_THREADS)
+
+layout-rev2: signoff-synth
+	$(MAKE) --no-print-directory eco VARIANT=rev2 CPUS=$(REV2_CPUS) THREADS=$(SIGNOFF_THREADS)
+
+signoff-base: layout-base
+	taskset -c $(BASE_CPUS) signoff run signoff/qujing.toml -D variant=base_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/base
+
+signoff-rev2: layout-rev2 layout-base
+	taskset -c $(REV2_CPUS) signoff run signoff/qujing_rev2.toml -D variant=rev2_eco -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_DIR)/rev2
+
+# release 1.1 on the delivered 1.0 layouts
+eco1-base: signoff-base
+	$(MAKE) --no-print-directory eco1 VARIANT=base CPUS=$(BASE_CPUS) THREADS=$(SIGNOFF_THREADS)
+
+eco1-rev2: signoff-rev2
+	$(MAKE) --no-print-directory eco1 VARIANT=rev2 CPUS=$(REV2_CPUS) THREADS=$(SIGNOFF_THREADS)
+
+# the patched sources and their synthesis, the reference of the ECO's equivalence
+signoff-eco1-sources: signoff-synth
+	$(MAKE) --no-print-directory eco1-sources
+	$(MAKE) --no-print-directory synth-eco1 CPUS=$(BASE_CPUS) THREADS=$(SIGNOFF_THREADS)
+
+signoff-base-eco1: eco1-base signoff-eco1-sources
+	taskset -c $(BASE_CPUS) signoff run signoff/qujing_eco1.toml -D variant=base_eco1 -D delivered=base_eco \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/base_eco1
+
+signoff-rev2-eco1: eco1-rev2 signoff-eco1-sources
+	taskset -c $(REV2_CPUS) signoff run signoff/qujing_eco1.toml -D variant=rev2_eco1 -D delivered=rev2_eco \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/rev2_eco1
 
 # the README's picture: the delivered base layout, or any DEF given as
 # LAYOUT_DEF, cut to 128 colours

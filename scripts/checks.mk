@@ -10,7 +10,9 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 EXPECT := scripts/expect.sh
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/models/asap7_seq_cells.v
-DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# release 1.1 layouts take the patched sources (DESIGN_JSON, SIM_BENCH)
+DESIGN_JSON ?= design.json
+DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
 	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers \
