@@ -21,7 +21,8 @@ define stage
 	  "echo '$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log' && $(if $(5),$(5) &&) \
 	  { $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; } && \
 	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt \
-	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null; true"
+	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt \
+	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco1/$(1)*_figures.txt 2>/dev/null; true"
 endef
 
 .PHONY: cts grt route finish eco
@@ -55,6 +56,21 @@ eco: finish
 	  FLOW_VARIANT=$(VARIANT)_eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) run do-6_report do-gds, \
 	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.\$$ext $(ECO_RESULTS)/6_0_eco_in.\$$ext; done)
+
+# Release 1.1 changes the delivered layout on its spare cells, in the metal
+# layers alone, as the variant <outline>_eco1 beside it. The flow's final
+# report then runs the ECO's own report hook.
+ECO1_RESULTS = $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)_eco1
+
+.PHONY: eco1
+eco1: eco
+	$(call stage,eco1,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(STAGE_SETTINGS) \
+	  flow/eco1.tcl flow/eco1_paths.tcl flow/eco1_done.tcl flow/modes.tcl constraints/shift.sdc,$(ECO1_RESULTS)/6_final.gds, \
+	  FLOW_VARIANT=$(VARIANT)_eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/eco1_done.tcl run do-6_report do-gds, \
+	  rm -rf $(ECO1_RESULTS) $(ORFS_WORK)/logs/asap7/qujing/$(VARIANT)_eco1 $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco1 && \
+	  mkdir -p $(ECO1_RESULTS) && \
+	  for ext in odb sdc spef; do cp $(ECO_RESULTS)/6_final.\$$ext $(ECO1_RESULTS)/6_0_eco_in.\$$ext; done)
 
 # Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
 # SPEF as routed, LEF abstract, Liberty for each mode and corner, SDC for each

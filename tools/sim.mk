@@ -3,6 +3,7 @@
 SIM_THREADS ?= 2
 SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv
 SCAN_WIDTH ?= 22
+SIM_BENCH ?= tb/qujing_tb.sv
 
 .PHONY: sim-scan-shift sim-reset-x sim-workload-windows
 
@@ -21,7 +22,7 @@ sim-workload-windows:
 	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
 	poppy verilate --binary --timing --trace --trace-underscore -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module power_windows_tb -Mdir $(WINDOW_DIR)/obj \
-	  tests/power_windows_tb.sv tb/qujing_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(WINDOW_DIR)/build.log 2>&1 \
+	  tests/power_windows_tb.sv $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(WINDOW_DIR)/build.log 2>&1 \
 	  || { tail -20 $(WINDOW_DIR)/build.log; exit 1; }
 	for window in busy:$(BUSY_WINDOW_NS) idle:$(IDLE_WINDOW_NS); do \
 	  $(WINDOW_DIR)/obj/Vpower_windows_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
