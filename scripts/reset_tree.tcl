@@ -1,0 +1,77 @@
+# Buffer tree behind a reset synchronizer on a placed database, timed at SS on
+# placement parasitics, and the worst setup paths through it.
+#   ODB=3_place.odb SDC=3_place.sdc [RESET=u_core_reset] [PATHS=10]
+source [file join [file dirname [info script]] design.tcl]
+
+set reset [env_or RESET u_core_reset]
+need_file [env_or ODB ""]
+need_file [env_or SDC ""]
+read_db $::env(ODB)
+read_kit_liberty SS
+read_sdc $::env(SDC)
+set ::env(PLATFORM_DIR) [platform_dir]
+source [file join [file dirname [info script]] .. flow wire_rc.tcl]
+estimate_parasitics -placement
+puts [format "setup wns %.1f ps, tns %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+
+set block [ord::get_db_block]
+set bypass [$block findInst $reset.u_bypass]
+if {$bypass eq "NULL"} { error "no $reset.u_bypass" }
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# walk the buffers from the bypass to the first cell that is not one
+lassign [center $bypass] root_x root_y
+set pending [list [list [[$bypass findITerm Y] getNet] 0]]
+set buffers 0
+set levels 0
+set wire 0
+set loads 0
+set farthest 0
+set latest 0.0
+set latest_pin ""
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net level
+  set pending [lrange $pending 1 end]
+  set wire [expr {$wire + [half_perimeter $net]}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[cell_kind [$inst getMaster]] eq "buffer"} {
+      incr buffers
+      set levels [expr {max($levels, $level + 1)}]
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      continue
+    }
+    incr loads
+    lassign [center $inst] x y
+    set farthest [expr {max($farthest, abs($x - $root_x) + abs($y - $root_y))}]
+    set pin [get_pins [object_name $iterm]]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [object_name $iterm]
+    }
+  }
+}
+puts [format "%s: %d loads, %d buffers in %d levels, %.0f um of wire (half perimeter), farthest load %.0f um from the bypass at %.1f %.1f" \
+  $reset $loads $buffers $levels [microns $block $wire] [microns $block $farthest] [microns $block $root_x] [microns $block $root_y]]
+puts [format "%s: latest load %s at %.1f ps" $reset $latest_pin $latest]
+
+set through [get_pins $reset.u_bypass/Y]
+report_checks -path_delay max -through $through -group_path_count [env_or PATHS 10] -endpoint_path_count 1 -format end
+report_checks -path_delay max -through $through -fields {capacitance fanout} -digits 1
