@@ -28,26 +28,39 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wir
 PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/reset_placement.tcl flow/spares.tcl \
 	flow/scan_stitch.tcl flow/scan_links.tcl flow/placed.tcl
 
-.PHONY: synth floorplan place equivalence equivalence-placed picture
+.PHONY: synth synth-eco1 floorplan place equivalence equivalence-placed picture
 
 # Each stage runs again only when the content of its inputs changes. The
 # sources are copied beside the netlist, so that the equivalence check reads
 # exactly what was synthesized while the RTL moves on.
-synth:
+# $(call synthesize,STAMP,FOLDER,RTL)
+define synthesize
 	@mkdir -p $(SYNTH_STAMPS)
-	@echo "LANES=$(LANES) SYNTH_DIR=$(SYNTH_DIR)" > $(SYNTH_STAMPS)/synth.settings.$$$$ && \
-	  { cmp -s $(SYNTH_STAMPS)/synth.settings.$$$$ $(SYNTH_STAMPS)/synth.settings && rm $(SYNTH_STAMPS)/synth.settings.$$$$ || \
-	    mv $(SYNTH_STAMPS)/synth.settings.$$$$ $(SYNTH_STAMPS)/synth.settings; }
-	@tools/stage.sh $(SYNTH_STAMPS)/synth $(SYNTH_DIR)/qujing.v \
-	  $(SYNTH_STAMPS)/synth.settings $(RTL) tools/synth.tcl constraints/func.sdc -- "\
-	  rm -rf $(SYNTH_DIR).new && mkdir -p $(SYNTH_DIR).new/rtl && cp $(RTL) $(SYNTH_DIR).new/rtl/ && \
-	  echo 'synth: log in $(SYNTH_DIR)/synth.log' && \
-	  { PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(PIN) gatesyn tools/synth.tcl $(SYNTH_DIR).new $(LANES) \
-	    $(addprefix $(SYNTH_DIR).new/rtl/,$(notdir $(RTL))) > $(SYNTH_DIR).new/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR).new/synth.log; exit 1; }; } && \
-	  echo $(LANES) > $(SYNTH_DIR).new/lanes && \
-	  rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).new $(SYNTH_DIR) && \
-	  grep -h FLOW-040 $(SYNTH_DIR)/synth.log"
+	@echo "LANES=$(LANES) SYNTH_DIR=$(2)" > $(1).settings.$$$$ && \
+	  { cmp -s $(1).settings.$$$$ $(1).settings && rm $(1).settings.$$$$ || \
+	    mv $(1).settings.$$$$ $(1).settings; }
+	@tools/stage.sh $(1) $(2)/qujing.v \
+	  $(1).settings $(3) tools/synth.tcl constraints/func.sdc -- "\
+	  rm -rf $(2).new && mkdir -p $(2).new/rtl && cp $(3) $(2).new/rtl/ && \
+	  echo 'synth: log in $(2)/synth.log' && \
+	  { PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(PIN) gatesyn tools/synth.tcl $(2).new $(LANES) \
+	    $(addprefix $(2).new/rtl/,$(notdir $(3))) > $(2).new/synth.log 2>&1 \
+	    || { tail -20 $(2).new/synth.log; exit 1; }; } && \
+	  echo $(LANES) > $(2).new/lanes && \
+	  rm -rf $(2) && mv $(2).new $(2) && \
+	  grep -h FLOW-040 $(2)/synth.log"
+endef
+
+synth:
+	$(call synthesize,$(SYNTH_STAMPS)/synth,$(SYNTH_DIR),$(RTL))
+
+# Release 1.1: the patched copy of the RTL (scripts/eco.mk), synthesized as
+# synth is, as the reference of the metal ECO's equivalence. It keeps a stamp
+# and lock of its own, so it never waits on or redoes the 1.0 synthesis.
+SYNTH_ECO1_DIR ?= $(FLOW_DIR)/synth_eco1
+
+synth-eco1: eco1-sources
+	$(call synthesize,$(SYNTH_STAMPS)/synth_eco1,$(SYNTH_ECO1_DIR),$(ECO1_RTL))
 
 # The netlist and constraints stand in for the flow's own synthesis step. The
 # flow is told to take both as made, so each stage here clears the later ones.

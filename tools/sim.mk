@@ -5,7 +5,7 @@ SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models
 SCAN_WIDTH ?= 22
 SIM_BENCH ?= tb/qujing_tb.sv
 
-.PHONY: sim-scan-shift sim-reset-x sim-workload-windows
+.PHONY: sim-scan-shift sim-reset-x sim-workload-windows sim-bench
 
 sim-scan-shift:
 	poppy sim tests/scan_shift_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top scan_shift_tb \
@@ -14,6 +14,21 @@ sim-scan-shift:
 sim-reset-x:
 	poppy sim tests/reset_x_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top reset_x_tb \
 	  -nospecify --threads $(SIM_THREADS) -G SCAN_WIDTH=$(SCAN_WIDTH)
+
+# One run of the design's bench (BENCH_ARGS) on RTL or a netlist. poppy
+# exits 0 on a BENCH FAIL, so the verdict is the bench's own last line, and a
+# run without one could not run. The bench sets no timescale of its own.
+sim-bench:
+	@mkdir -p $(dir $(BENCH_LOG))
+	@$(PIN) poppy sim $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_tb --timescale 1ns/1ps \
+	  -nospecify --threads $(SIM_THREADS) $(BENCH_ARGS) > $(BENCH_LOG) 2>&1; \
+	status=$$?; verdict=$$(tail -1 $(BENCH_LOG)); \
+	grep '^BENCH FAIL at' $(BENCH_LOG); \
+	case "$$status $$verdict" in \
+	  "0 BENCH PASS") echo "BENCH PASS: $(BENCH_ARGS)";; \
+	  *"BENCH FAIL") echo "BENCH FAIL: $(BENCH_ARGS), log in $(BENCH_LOG)"; exit 1;; \
+	  *) tail -5 $(BENCH_LOG); echo "sim-bench cannot run: exit $$status, log in $(BENCH_LOG)"; exit 2;; \
+	esac
 
 # the netlist runs compiled: the event-driven run had not reached the first
 # window after ten minutes. Cell names from synthesis begin with an
