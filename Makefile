@@ -9,10 +9,11 @@ early: place
 include tools/sim.mk
 include tools/ci.mk
 include scripts/checks.mk
+include scripts/eco.mk
 
 # continuous integration: the test command of the README
 CI_DIR := build/ci
-CI_STEPS := tools-present ci-model ci-bench ci-synth ci-place ci-checks ci-equivalence ci-early
+CI_STEPS := tools-present ci-model ci-bench ci-eco1-bench ci-synth ci-place ci-checks ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -33,6 +34,11 @@ ci-model:
 
 ci-bench:
 	signoff run signoff/qujing.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
+
+# release 1.1: its bench on its patched sources, and the new cases failing on 1.0
+ci-eco1-bench: eco1-sources
+	signoff run signoff/qujing_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1_bench
+	$(MAKE) --no-print-directory check-eco1-bench
 
 ci-synth: synth
 

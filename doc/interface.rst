@@ -12,6 +12,9 @@ or driven by a flop on the rising edge of its clock, except ``rpt_ready``
 (see Report stream). The function and the result word are defined in the
 Qujing-PMI specification.
 
+This is revision 1.1, which release 1.1 of the block implements. Release
+1.0 differs only where the table in Revisions says.
+
 Ports
 =====
 
@@ -203,7 +206,7 @@ writes. Fields not listed read 0.
      - ID
      - RO
      - 
-     - ``[3:0]`` LANES, ``[15:8]`` version (1)
+     - ``[3:0]`` LANES, ``[15:8]`` version, 2 (1 in release 1.0)
    * - 0x01
      - CONTROL
      - RW
@@ -258,10 +261,12 @@ written with 1 stays set.
      - a report closes whose number of complete matrices received differs
        from the MATRIX_COUNT of its snapshot.
    * - FRAMING
-     - ``gram_last`` comes on a beat that is not the last beat of a
-       matrix, including a beat that is dropped after the 20th matrix.
+     - ``gram_last`` comes on a beat of one of the first 20 matrices that
+       is not the last beat of its matrix. A beat that is dropped after the
+       20th complete matrix never sets FRAMING.
    * - OVERFLOW
-     - a beat arrives after the 20th complete matrix of a report.
+     - a beat arrives after the 20th complete matrix of a report. It is set
+       alone, wherever ``gram_last`` falls in the dropped beats.
 
 Register port
 -------------
@@ -563,11 +568,11 @@ Where requests meet
      - ``gram_last`` alone ends the ingest. The M complete matrices
        received are searched and reported, MATRICES reads M, and
        COUNT_MISMATCH is set.
-   * - ``gram_last`` inside a matrix
+   * - ``gram_last`` inside one of the first 20 matrices
      - The partial matrix is dropped and FRAMING is set.
    * - A beat after the 20th complete matrix
-     - Taken and dropped until ``gram_last``. OVERFLOW is set, and 20
-       matrices are reported.
+     - Taken and dropped until ``gram_last``. OVERFLOW is set, FRAMING is
+       not, and 20 matrices are reported.
    * - ``rpt_start`` while the core is in reset, or sampled at C1 or C2
      - Ignored, with no flag.
    * - A register access while the register domain is in reset
@@ -580,3 +585,28 @@ Where requests meet
      - The flag stays set.
    * - A status event while a status transfer is in flight
      - Sent with the next transfer.
+
+Revisions
+=========
+
+Release 1.1 is a change of the 1.0 layouts in the metal layers alone. The
+ports, budgets, other registers, search and result words are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - revision
+     - change
+     - release 1.0
+   * - 1.0
+     - First release.
+     -
+   * - 1.1
+     - FRAMING is set only by a ``gram_last`` inside one of the first 20
+       matrices. A report whose ``gram_last`` falls inside a matrix dropped
+       after the 20th complete one sets OVERFLOW alone.
+     - Such a report sets FRAMING as well as OVERFLOW.
+   * - 1.1
+     - ID reads version 2.
+     - ID reads version 1.
