@@ -89,14 +89,17 @@ proc expect_cone {net depth pattern count} {
 set framing [find_register {u_gram_ingest.framing_event*}]
 set framing_gate [driving_cell [pin_net $framing D] OA211*]
 set reset_net [pin_net $framing_gate C]
-set matrix0 [find_register {u_gram_ingest.matrix_index\[0\]*}]
-set dropping_net ""
-foreach iterm [[pin_net $matrix0 QN] getITerms] {
-  if {[string match AND5* [[[$iterm getInst] getMaster] getName]]} {
-    set dropping_net [[[$iterm getInst] findITerm Y] getNet]
+set dropping_nets {}
+foreach inst [$block getInsts] {
+  if {![string match AND5* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set registers [cone_registers $net 1]
+  if {[llength $registers] == 5 && [llength [lsearch -all $registers {u_gram_ingest.matrix_index*}]] == 5} {
+    lappend dropping_nets $net
   }
 }
-if {$dropping_net eq ""} { eco_fail "no AND5 decodes u_gram_ingest.matrix_index" }
+if {[llength $dropping_nets] != 1} { eco_fail "[llength $dropping_nets] AND5 gates decode u_gram_ingest.matrix_index" }
+set dropping_net [lindex $dropping_nets 0]
 expect_cone $dropping_net 1 {u_gram_ingest.matrix_index*} 5
 if {[lsearch [cone_registers $reset_net 2] {u_core_reset.synced*}] < 0} {
   eco_fail "[$reset_net getName] is not the synchronized core reset"
