@@ -64,13 +64,14 @@ ECO1_RESULTS = $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)_eco1
 
 .PHONY: eco1
 eco1: eco
-	$(call stage,eco1,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(STAGE_SETTINGS) \
+	$(call stage,eco1,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.spef $(STAGE_SETTINGS) \
 	  flow/eco1.tcl flow/eco1_paths.tcl flow/eco1_done.tcl flow/modes.tcl constraints/shift.sdc,$(ECO1_RESULTS)/6_final.gds, \
 	  FLOW_VARIANT=$(VARIANT)_eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
 	  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/eco1_done.tcl run do-6_report do-gds, \
 	  rm -rf $(ECO1_RESULTS) $(ORFS_WORK)/logs/asap7/qujing/$(VARIANT)_eco1 $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco1 && \
 	  mkdir -p $(ECO1_RESULTS) && \
-	  for ext in odb sdc spef; do cp $(ECO_RESULTS)/6_final.\$$ext $(ECO1_RESULTS)/6_0_eco_in.\$$ext; done)
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_eco_in.odb && cp $(ECO_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_eco_in.spef && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_0_eco_in.sdc)
 
 # Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
 # SPEF as routed, LEF abstract, Liberty for each mode and corner, SDC for each
@@ -80,9 +81,20 @@ HANDOFF = $(HANDOFF_DIR)/$(VARIANT)
 HANDOFF_RUN = FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb \
 	$(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl
 
-.PHONY: handoff handoff-views
-handoff: eco
-	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT) ECO_RESULTS=$(ECO_RESULTS)
+# Release 1.1 is handed off. The abstract of 1.0 is written beside it, so
+# that the check shows the top the same block.
+.PHONY: handoff handoff-views handoff-lef-1.0
+handoff: eco1
+	$(MAKE) --no-print-directory handoff-lef-1.0 VARIANT=$(VARIANT)
+	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT) ECO_RESULTS=$(ECO1_RESULTS) \
+	  EARLIER_LEF=$(HANDOFF_DIR)/1.0/$(VARIANT)/qujing.lef
+
+handoff-lef-1.0:
+	@test -s $(ECO_RESULTS)/6_final.odb || { echo "handoff: no layout in $(ECO_RESULTS)"; exit 1; }
+	rm -rf $(HANDOFF_DIR)/1.0/$(VARIANT) && mkdir -p $(HANDOFF_DIR)/1.0/$(VARIANT)
+	FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF_DIR)/1.0/$(VARIANT) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb CORNER=TT MODE=func LEF_ONLY=1 \
+	  $(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/1.0/$(VARIANT)/lef.log 2>&1
+	@test -s $(HANDOFF_DIR)/1.0/$(VARIANT)/qujing.lef || { tail -5 $(HANDOFF_DIR)/1.0/$(VARIANT)/lef.log; exit 1; }
 
 # no layout prerequisite, so the views of a delivered layout can be rebuilt
 # alone (ECO_RESULTS on the command line)
@@ -100,7 +112,7 @@ handoff-views:
 	  qujing_ss.lib qujing_tt.lib qujing_ff.lib qujing_shift_ss.lib qujing_shift_tt.lib qujing_shift_ff.lib; do \
 	  test -s $(HANDOFF)/$$file || { echo "handoff: no $$file"; exit 1; }; done
 	@echo "handoff $(VARIANT): views in $(HANDOFF)"
-	$(MAKE) --no-print-directory check-handoff VARIANT=$(VARIANT) HANDOFF_DEF=$(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-handoff VARIANT=$(VARIANT) HANDOFF_DEF=$(ECO_RESULTS)/6_final.def EARLIER_LEF=$(EARLIER_LEF)
 
 # no set or reset net that the router warns could be flipped by its neighbours,
 # in any stage of the layout or of its ECO
