@@ -7,6 +7,12 @@ set mode $::env(MODE)
 set out $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
 read_db $::env(HANDOFF_ODB)
+
+# the abstract alone, of an earlier release to compare with
+if {[info exists ::env(LEF_ONLY)]} {
+  write_abstract_lef -bloat_occupied_layers $out/qujing.lef
+  exit
+}
 read_kit_liberty $corner
 read_spef $out/qujing.spef
 

@@ -167,7 +167,9 @@ check-scripts-selftest: $(CELL_MODELS)
 # Hand-off views as a top level reads them. rev2's pins are held to the base
 # views, so base is checked first.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DEF ?= $(FLOW_RESULTS)/$(VARIANT)_eco/6_final.def
+HANDOFF_DEF ?= $(FLOW_RESULTS)/$(VARIANT)_eco1/6_final.def
+# the abstract of an earlier release of the outline, which the views must equal
+EARLIER_LEF ?=
 HANDOFF_LIBS = $(foreach mode,_ _shift_,$(foreach corner,ss tt ff,qujing$(mode)$(corner).lib))
 HANDOFF_FAULTS := python3 scripts/handoff_faults.py
 check-handoff:
@@ -175,6 +177,7 @@ check-handoff:
 	python3 scripts/handoff_abstract.py $$views/qujing.lef $(HANDOFF_DEF) || status=1; \
 	if [ $(VARIANT) = rev2 ]; then \
 	  python3 scripts/handoff_abstract.py $$views/qujing.lef --base $(HANDOFF_DIR)/base/qujing.lef || status=1; fi; \
+	$(if $(EARLIER_LEF),python3 scripts/handoff_abstract.py $$views/qujing.lef --same-as $(EARLIER_LEF) || status=1;) \
 	python3 scripts/handoff_reads.py --out $$views/check/reads --liberty $(addprefix $$views/,$(HANDOFF_LIBS)) || status=1; \
 	taskset -c $(CPUS) python3 scripts/handoff_reads.py --out $$views/check/reads \
 	  --sdc $$views/qujing_func.sdc $$views/qujing_shift.sdc --netlist $$views/qujing.v || status=1; \
@@ -191,13 +194,15 @@ define handoff_views_copy
 	  ln -sf $(abspath $(HANDOFF_BASE))/$$file $(1)/$$file; done
 endef
 check-handoff-selftest:
-	@for file in base/qujing.lef rev2/qujing.lef base/check/flat_func_ss.slack base/check/flat_func_ff.slack; do \
+	@for file in base/qujing.lef rev2/qujing.lef 1.0/base/qujing.lef base/check/flat_func_ss.slack base/check/flat_func_ff.slack; do \
 	  test -s $(HANDOFF_DIR)/$$file || { echo "FAIL check-handoff-selftest: cannot run: no $(HANDOFF_DIR)/$$file"; exit 2; }; done
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
-	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef $(FLOW_RESULTS)/base_eco1/6_final.def
 	$(HANDOFF_FAULTS) move-pin $(HANDOFF_BASE)/qujing.lef $(HANDOFF_SELFTEST)/moved.lef rpt_valid 0.216 0
-	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef $(FLOW_RESULTS)/base_eco/6_final.def
-	$(EXPECT) error python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/missing.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef $(FLOW_RESULTS)/base_eco1/6_final.def
+	$(EXPECT) error python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/missing.lef $(FLOW_RESULTS)/base_eco1/6_final.def
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef --same-as $(HANDOFF_DIR)/1.0/base/qujing.lef
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef --same-as $(HANDOFF_DIR)/1.0/base/qujing.lef
 	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_DIR)/rev2/qujing.lef --base $(HANDOFF_BASE)/qujing.lef
 	$(HANDOFF_FAULTS) move-pin $(HANDOFF_DIR)/rev2/qujing.lef $(HANDOFF_SELFTEST)/rev2_moved.lef gram_data[0] 0 0.864
 	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/rev2_moved.lef --base $(HANDOFF_BASE)/qujing.lef

@@ -37,6 +37,29 @@ def read_lef(path, units):
     return abstract
 
 
+# a later release of the same outline: the top sees exactly the same block
+def against_release(earlier_path, later_path, failures):
+    earlier = read_lef(earlier_path, 1000)
+    later = read_lef(later_path, 1000)
+    if later["name"] != earlier["name"] or later["die"] != earlier["die"]:
+        failures.append(f"macro {later['name']} {later['die']} differs from {earlier['name']} {earlier['die']}")
+    for name in sorted(set(earlier["pins"]) | set(later["pins"])):
+        if name not in later["pins"]:
+            failures.append(f"pin {name} is missing")
+        elif name not in earlier["pins"]:
+            failures.append(f"pin {name} is new")
+        elif later["pins"][name] != earlier["pins"][name]:
+            failures.append(f"pin {name} differs: {sorted(earlier['pins'][name]['shapes'])[:1]} "
+                            f"{earlier['pins'][name]['use']}, now {sorted(later['pins'][name]['shapes'])[:1]} "
+                            f"{later['pins'][name]['use']}")
+    for layer in sorted(set(earlier["obstructions"]) | set(later["obstructions"])):
+        if sorted(earlier["obstructions"].get(layer, [])) != sorted(later["obstructions"].get(layer, [])):
+            failures.append(f"obstructions on {layer} differ")
+    supply = sum(1 for pin in later["pins"].values() if pin["use"] in SUPPLY)
+    return (f"{len(later['pins']) - supply} signal and {supply} supply pins, die and obstructions "
+            f"compared with {os.path.basename(os.path.dirname(os.path.abspath(earlier_path)))}")
+
+
 def shapes(text, scale, owner):
     found = set()
     layer = None
@@ -178,17 +201,20 @@ def main():
     parser.add_argument("lef", help="LEF abstract of the block")
     parser.add_argument("layout", nargs="?", help="DEF of the delivered layout")
     parser.add_argument("--base", help="base LEF, to hold a rev2 LEF to")
+    parser.add_argument("--same-as", help="LEF of an earlier release, which must equal this one")
     options = parser.parse_args()
-    if bool(options.layout) == bool(options.base):
-        parser.error("give either the layout DEF or --base")
+    if [bool(options.layout), bool(options.base), bool(options.same_as)].count(True) != 1:
+        parser.error("give one of the layout DEF, --base or --same-as")
 
     failures = []
     try:
-        for path in (options.lef, options.layout or options.base):
+        for path in (options.lef, options.layout or options.base or options.same_as):
             if not os.path.isfile(path):
                 raise DefError(f"missing file {path}")
         if options.base:
             figure = against_base(options.base, options.lef, failures)
+        elif options.same_as:
+            figure = against_release(options.same_as, options.lef, failures)
         else:
             figure = against_layout(options.lef, options.layout, failures)
     except (DefError, OSError, ValueError, IndexError, KeyError) as error:
