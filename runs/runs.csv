@@ -34,3 +34,4 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 034,9345c6f,base_eco,make handoff (views read as a top; pass),41.9,0,13.9,0,0,10812,52.0,006_handoff_views.rst
 035,9345c6f,rev2_eco,make handoff (views read as a top; pass),31.5,0,9.0,0,0,10894,54.4,006_handoff_views.rst
 036,aee881f,base,placement of the 1.0 flow (reset tree analysed),-72.7,-681.8,-5.3,,,,50.9,011_placement_estimate.rst
+037,e566629,-,synthesis of release 1.1 L=2 (1.1 bench passes on 1.1 and fails on 1.0),-237.0,-16733.7,,,,8960,,009_release_1.1_bench.rst
