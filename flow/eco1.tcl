@@ -223,6 +223,13 @@ move_pin [$version_gate findITerm B2] $address0_net
 move_pin [$version_gate findITerm Y] $version_net
 move_pin [$hold9 findITerm A1] $version_net
 
+# spares used, with the nets they drive
+set cells [open $reports/eco1_cells.txt w]
+foreach inst [list $inverter $clear_gate $version_gate] {
+  puts $cells "[$inst getName] [[$inst getMaster] getName] [[[$inst findITerm Y] getNet] getName]"
+}
+close $cells
+
 # ID bit 8: the OR4 drops its address 0 term, and that input joins its
 # neighbour's net (the OR of a term with itself), which needs no cell
 set neighbour ""
@@ -231,17 +238,29 @@ foreach iterm [$read8_gate getITerms] {
 }
 move_pin $address0_pin [$neighbour getNet]
 
+proc wire_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  return [format %.1f [expr {[$wire getLength] / double([$::block getDbUnitsPerMicron])}]]
+}
+
 # the edited nets route again; the router moves others only to make room
+set before {}
 dict for {name net} $touched_nets {
+  dict set before $name [wire_um $net]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-set list [open $reports/eco1_nets.txt w]
-puts $list [join [lsort [dict keys $touched_nets]] \n]
-close $list
 puts "eco1: [dict size $touched_nets] nets to route again: [lsort [dict keys $touched_nets]]"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco1_route_drc.rpt -verbose 1
+
+# wire of each edited net, before and after, in um
+set list [open $reports/eco1_nets.txt w]
+foreach name [lsort [dict keys $touched_nets]] {
+  puts $list "$name [dict get $before $name] [wire_um [dict get $touched_nets $name]]"
+}
+close $list
 check_placement
 
 estimate_parasitics -global_routing
