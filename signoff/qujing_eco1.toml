@@ -19,8 +19,9 @@ start = "build/flow/orfs/results/asap7/qujing/$delivered/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "release 1.1 changes only the metal layers of the delivered 1.0 layout, on its spare cells"
 
-# no cell added, removed, moved or resized; the bound on rerouted nets is
-# derived in runs/010_release_1.1_eco.rst
+# No cell is added, removed, moved or resized. The change edits 10 nets in
+# each outline (runs/010_release_1.1_eco.rst), and the router may move at
+# most one neighbour for each.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 20
 
 [[macro]]
 name = "fakeram_256x64"
