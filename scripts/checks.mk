@@ -15,7 +15,7 @@ DESIGN_JSON ?= design.json
 DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
-	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers \
+	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
 	check-handoff check-handoff-selftest
 
 checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
@@ -50,6 +50,15 @@ check-gated:
 # hold buffers of both outlines by the load that their chain ends on
 report-hold-buffers:
 	python3 scripts/hold_buffers.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
+
+# fast-corner hold slack near the limit on the placement estimate and on the
+# flow's extraction against a sign-off run's parasitics (SIGNOFF_SPEF), in
+# MODE func or shift
+MODE ?= func
+report-hold-margin:
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def FLOW_SPEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).spef \
+	  SIGNOFF_SPEF=$(SIGNOFF_SPEF) SDC=constraints/$(MODE).sdc FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(CHECK_OPENROAD) scripts/hold_margin.tcl
 
 # The netlists match only up to repair and stitching, so after the floorplan
 # the pins alone are compared (an ECO layout keeps its outline's floorplan).

@@ -37,7 +37,15 @@ proc quantile {values fraction} {
   return [lindex $sorted [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]]
 }
 
-set lines {}
+proc worst_line {name slacks} {
+  set worst ""
+  dict for {endpoint slack} $slacks {
+    if {$worst eq "" || $slack < [lindex $worst 1]} { set worst [list $endpoint $slack] }
+  }
+  return [format "%s: worst hold slack %.1f ps at %s" $name [lindex $worst 1] [lindex $worst 0]]
+}
+
+set lines [list [worst_line sign-off $signoff]]
 foreach {name setup} {placement {estimate_parasitics -placement} extraction {read_spef $::env(FLOW_SPEF)}} {
   eval $setup
   set flow [endpoint_slacks]
@@ -46,6 +54,7 @@ foreach {name setup} {placement {estimate_parasitics -placement} extraction {rea
     if {[dict exists $flow $endpoint]} { lappend deltas [expr {[dict get $flow $endpoint] - $slack}] }
   }
   if {[llength $deltas] == 0} { cannot_run $check "no common endpoint on the $name parasitics" }
+  lappend lines [worst_line $name $flow]
   set mean [expr {[tcl::mathop::+ {*}$deltas] / [llength $deltas]}]
   lappend lines [format "%s minus sign-off, %d endpoints: mean %+.1f ps, 99%% %+.1f ps, 99.9%% %+.1f ps, largest %+.1f ps" \
     $name [llength $deltas] $mean [quantile $deltas 0.99] [quantile $deltas 0.999] [tcl::mathfunc::max {*}$deltas]]
