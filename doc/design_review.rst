@@ -6,7 +6,9 @@ The architecture plan was reviewed against the requirements before any
 design work, by working concrete cases through it. Rows R1 to R12 are its
 findings. Rows C1 to C3 are cases found later, while the interface was
 specified, and rows C4 to C7 cases found in the routed layouts and the
-bench before release. All were reviewed the same way. Each row gives the case that
+bench before release. Rows E1 to E7 are the hazards of the release 1.1
+metal-only ECO and the findings of the release 1.0 review. All were
+reviewed the same way. Each row gives the case that
 failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
@@ -235,3 +237,69 @@ where its covering run has not been made.
      - ``make check-coupling`` on both outlines of runs 030 and
        031: no set or reset net warned of in any stage log. It fails on
        the stage logs of the layouts of commit b635f77.
+   * - E1
+     - A used spare keeps one input on its group's tie net, or an unused
+       spare loses its tie, so a gate floats or fights its new driver.
+     - serious
+     - The ECO moves only the pins that it uses, one at a time, and
+       reroutes each group's tie net. Unused spares keep their ties.
+     - Runs 038 and 039: the sign-off command's structure (no undriven
+       net, no net with two drivers), lvs and equiv checks on both ECO
+       layouts, and the list of spares used in record 010.
+   * - E2
+     - A spare group far from the logic lengthens a timing path that the
+       ECO cannot repair, since it may add no buffer.
+     - moderate
+     - The ECO takes the nearest group with free cells of the needed kinds
+       (22 to 31 um from the pins), and the framing clear enters the last
+       gate on its early input, away from the late path.
+     - Record 010: slack of every touched path before and after at SS and
+       FF in both modes (worst 397.8 ps setup, 87.7 ps hold). Runs 038 and
+       039: sign-off slack equal to 1.0's.
+   * - E3
+     - The ECO changes a base layer (a cell moved, resized or added, or
+       fill moved) or reroutes nets far from the change, so the masks of
+       1.0 cannot be kept.
+     - serious
+     - No placement or repair command runs in the ECO, fill is kept, and
+       only the edited nets lose their wires.
+     - Runs 038 and 039: ``[frozen]`` with ``base_layers``, ``pins``,
+       ``pin_order`` and ``outline`` on the 1.0 layout passes, cells
+       added, removed, moved and resized 0, nets rerouted 10 (goal at
+       most 20).
+   * - E4
+     - The ECO or its sources change the 1.0 database, so that make no
+       longer rebuilds 1.0 exactly.
+     - serious
+     - The RTL change is a patch applied to a copy in ``build/eco1/src``,
+       the ECO writes a variant of its own, and no 1.0 stage has a new
+       input.
+     - Runs 040 to 043: ``make signoff`` in a clean clone gives SIGNOFF
+       PASS on ``base_eco`` and ``rev2_eco`` with the figures of release
+       1.0 as well as on the ECO layouts.
+   * - E5
+     - The 1.0 bench passes on the 1.1 layout and on 1.0 alike, since it
+       has no report with ``gram_last`` inside a dropped 21st matrix.
+     - moderate
+     - The framing run gains that case and every ID read expects version
+       2 (record 009).
+     - ``make check-eco1-bench`` in CI: the 1.1 bench fails on the 1.0
+       RTL at the new case and passes on 1.1. ``signoff run
+       signoff/qujing_eco1.toml --only lock,design,bench`` in CI.
+   * - E6
+     - Under ``make -j2 signoff`` the rev2 chain built the base layout in a
+       make of its own while the base chain was building it.
+     - moderate
+     - Every stage is a target of the one make, each outline a chain
+       pinned to its own cores, and rev2's sign-off waits for the base
+       layout as a prerequisite.
+     - Runs 040 to 043: ``make -j2 signoff`` in a clean clone.
+   * - E7
+     - The ECO can add no hold buffer, yet the hold margin was known in
+       mode func only. The flow's report reads 3.9 ps of hold slack in
+       shift at FF in rev2.
+     - moderate
+     - The margin was measured in shift on both 1.0 layouts with
+       ``make report-hold-margin MODE=shift`` (record 010). The base
+       placement estimate's miss is explained in record 011.
+     - Runs 040 and 041 (sign-off parasitics of the 1.0 layouts).

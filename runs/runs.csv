@@ -35,3 +35,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 035,9345c6f,rev2_eco,make handoff (views read as a top; pass),31.5,0,9.0,0,0,10894,54.4,006_handoff_views.rst
 036,aee881f,base,placement of the 1.0 flow (reset tree analysed),-72.7,-681.8,-5.3,,,,50.9,011_placement_estimate.rst
 037,e566629,-,synthesis of release 1.1 L=2 (1.1 bench passes on 1.1 and fails on 1.0),-237.0,-16733.7,,,,8960,,009_release_1.1_bench.rst
+038,56c9c9a,base_eco1,signoff --record on the release 1.1 ECO layout (SIGNOFF PASS; nets rerouted 10; no cell changed),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
+039,56c9c9a,rev2_eco1,signoff --record on the release 1.1 ECO layout (SIGNOFF PASS; nets rerouted 10; no cell changed),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst

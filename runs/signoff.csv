@@ -19,6 +19,26 @@ qujing-base_eco,setup_slack_ns,0.041862
 qujing-base_eco,synth_cells,56965
 qujing-base_eco,timed_endpoints,57134
 qujing-base_eco,wire_length_um,486426
+qujing-base_eco1,bench_busy_end_ns,197950
+qujing-base_eco1,bench_busy_start_ns,822.545
+qujing-base_eco1,bench_idle_end_ns,202380
+qujing-base_eco1,bench_idle_start_ns,198380
+qujing-base_eco1,bench_lanes,2
+qujing-base_eco1,bench_node_cycles,38.819
+qujing-base_eco1,cell_area_um2,10812.1
+qujing-base_eco1,core_area_um2,49380.7
+qujing-base_eco1,die_area_um2,51358.9
+qujing-base_eco1,excepted_endpoints,860
+qujing-base_eco1,exceptions,15
+qujing-base_eco1,hold_slack_ns,0.013924
+qujing-base_eco1,max_delays_ns,1
+qujing-base_eco1,node_cost_ratio,1.07831
+qujing-base_eco1,period_ns,1.01725
+qujing-base_eco1,power_mw,91.1073
+qujing-base_eco1,setup_slack_ns,0.041862
+qujing-base_eco1,synth_cells,57026
+qujing-base_eco1,timed_endpoints,57134
+qujing-base_eco1,wire_length_um,486554
 qujing-rev2_eco,bench_busy_end_ns,197950
 qujing-rev2_eco,bench_busy_start_ns,822.545
 qujing-rev2_eco,bench_idle_end_ns,202380
@@ -39,3 +59,23 @@ qujing-rev2_eco,setup_slack_ns,0.031458
 qujing-rev2_eco,synth_cells,56965
 qujing-rev2_eco,timed_endpoints,57134
 qujing-rev2_eco,wire_length_um,492471
+qujing-rev2_eco1,bench_busy_end_ns,197950
+qujing-rev2_eco1,bench_busy_start_ns,822.545
+qujing-rev2_eco1,bench_idle_end_ns,202380
+qujing-rev2_eco1,bench_idle_start_ns,198380
+qujing-rev2_eco1,bench_lanes,2
+qujing-rev2_eco1,bench_node_cycles,38.819
+qujing-rev2_eco1,cell_area_um2,10894.2
+qujing-rev2_eco1,core_area_um2,47372.2
+qujing-rev2_eco1,die_area_um2,49304.6
+qujing-rev2_eco1,excepted_endpoints,860
+qujing-rev2_eco1,exceptions,15
+qujing-rev2_eco1,hold_slack_ns,0.008974
+qujing-rev2_eco1,max_delays_ns,1
+qujing-rev2_eco1,node_cost_ratio,1.07831
+qujing-rev2_eco1,period_ns,1.01725
+qujing-rev2_eco1,power_mw,91.5089
+qujing-rev2_eco1,setup_slack_ns,0.031458
+qujing-rev2_eco1,synth_cells,57026
+qujing-rev2_eco1,timed_endpoints,57134
+qujing-rev2_eco1,wire_length_um,492596

@@ -1,0 +1,213 @@
+Release 1.1 metal-only ECO
+==========================
+
+Release 1.1 changes two things that software sees (interface
+specification, Revisions): FRAMING is set only by a ``gram_last`` beat that
+is stored, and ID reads version 2. The base layers of both 1.0 layouts are
+frozen, so the change is made in the metal layers alone, on the spare
+cells, by ``flow/eco1.tcl`` (``make eco1``). It reads the delivered layout
+of the outline (``base_eco`` or ``rev2_eco``) and writes a new variant
+beside it (``base_eco1``, ``rev2_eco1``). The 1.0 layouts stay as they
+are and are still rebuilt exactly: in the working checkout at commit
+aee881f the 1.0 flow gave the figures of runs 030 to 033 (eco_final setup
+33.5 and 24.3 ps, hold 13.9 and 10.6 ps at FF on the flow's extraction).
+
+Change in gates
+---------------
+
+The script finds every object by query and fails if the layout does not
+look as expected. The framing register's D input is driven by an OA211,
+``(A1 | A2) & B & C``, whose C input is the synchronous clear from the
+core reset synchronizer and whose B input carries the late
+``beat_take & beat_last`` term. The dropping state (matrix index 20) is an
+AND5 of the five ``matrix_index`` registers, found as the only AND5 whose
+inputs come from those registers alone. The new clear is
+``reset_n & ~dropping``, a NOR2 of the inverted clear and the dropping net,
+so the late B path keeps its gates and only the early clear path is
+longer. For ID, the word read at address 0 is decoded by an AND3 of the
+``addr_q`` registers, found as the only input of bit 8's OR4 whose cone
+holds all eight ``addr_q`` registers and nothing else. Bit 9 takes that
+decode through an AO22 with each input pair joined (``read9 | address0``).
+Bit 8 drops the decode from its OR4, and the freed input joins the net of
+its neighbour input, which makes the OR of a term with itself and needs no
+cell and no tie.
+
+The spares are taken from the group nearest to the centre of the pins that
+they join, among groups whose cells of the needed kinds are still tied
+low. One group held each change, and both outlines chose the same groups.
+
+.. list-table:: Spares used (both outlines)
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - cell
+     - kind
+     - function
+   * - ``spare_1_1_inv0``
+     - ``INVx2``
+     - inverts the framing register's clear (net ``eco1_framing_reset``)
+   * - ``spare_1_1_nor0``
+     - ``NOR2x1``
+     - ``reset_n & ~dropping`` into the OA211's C input
+       (``eco1_framing_clear_n``)
+   * - ``spare_2_1_mux0``
+     - ``AO22x1``
+     - ``read9 | address0`` into A1 of bit 9's load mux
+       (``eco1_id_version_bit9``)
+
+Group ``spare_1_1`` lies 30.9 um (base) and 27.7 um (rev2) from the centre
+of its pins, and ``spare_2_1`` 22.4 and 24.5 um. Nets cut and joined, with
+their wire before and after (``reports/.../eco1_nets.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - net
+     - edit
+     - base, um
+     - rev2, um
+   * - clear branch of the core reset (``net9543``, ``net5945``)
+     - gains the inverter
+     - 31.2 to 51.3
+     - 36.9 to 52.5
+   * - dropping (``_019635_``)
+     - gains the NOR2
+     - 36.6 to 73.1
+     - 12.4 to 38.6
+   * - ``eco1_framing_reset``, ``eco1_framing_clear_n``
+     - new; the OA211's C leaves the reset branch
+     - 0 to 0.9, 0 to 26.9
+     - 0 to 0.1, 0 to 30.5
+   * - address 0 decode (``_040573_``)
+     - leaves the OR4, gains the AO22's B1 and B2
+     - 2.2 to 21.5
+     - 3.3 to 14.8
+   * - bit 9 read term (``_043767_``)
+     - feeds the AO22's A1 and A2 instead of the load mux
+     - 21.0 to 24.6
+     - 9.8 to 23.1
+   * - ``eco1_id_version_bit9``
+     - new, into the load mux's A1
+     - 0 to 21.5
+     - 0 to 28.8
+   * - OR4 neighbour term (``_040584_``)
+     - gains the freed input
+     - 1.5 to 1.7
+     - 1.5 to 1.8
+   * - tie nets ``spare_1_1_low``, ``spare_2_1_low``
+     - lose the used spares' inputs
+     - 5.2 to 4.9, 4.9 to 4.9
+     - 4.9 to 5.0, 4.9 to 4.5
+
+The ten nets are routed again by incremental global routing and detailed
+routing, with 0 violations, in 36 s. The wire added is 128.7 um in base
+and 126.0 um in rev2. The sign-off command's ``frozen`` check counts
+exactly these ten nets as rerouted in each outline, so the router moved no
+other net. That sets the goal ``nets_rerouted`` at 20 in
+``signoff/qujing_eco1.toml``: the ten edited nets and at most one
+neighbour for each. No buffer was needed, since every touched path keeps
+a wide margin.
+
+Timing of the touched paths
+---------------------------
+
+Slack in ps of the worst path through each changed pin, on the flow's
+extraction before (the 1.0 layout) and after (``eco1_before_slack.txt``,
+``eco1_after_slack.txt``). The setup slack of the register port's paths is
+that of the 16.276 ns register clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - path, corner
+     - base before
+     - base after
+     - rev2 before
+     - rev2 after
+     - change
+   * - framing clear, setup SS
+     - 476.9
+     - 397.8
+     - 573.5
+     - 450.7
+     - spare pair and 27 to 31 um
+   * - framing clear, hold FF
+     - 149.1
+     - 129.7
+     - 112.0
+     - 141.4
+     -
+   * - framing clear, hold FF, shift
+     - 125.2
+     - 129.7
+     - 157.6
+     - 141.4
+     -
+   * - ID bit 9, setup SS
+     - 15,538.7
+     - 15,462.7
+     - 15,535.3
+     - 15,429.6
+     - AO22 and 22 to 29 um
+   * - ID bit 9, hold FF
+     - 70.5
+     - 87.7
+     - 65.8
+     - 91.9
+     -
+   * - ID bit 8, setup SS
+     - 15,737.6
+     - 15,605.2
+     - 15,747.5
+     - 15,602.7
+     - input joined
+   * - ID bit 8, hold FF
+     - 146.6
+     - 99.5
+     - 136.3
+     - 95.3
+     -
+
+Bit 8's path after the change is that of the neighbour term, which now
+reaches the OR4 twice. The block's worst slacks did not move: eco1_final
+gives setup 33.5 ps and hold 13.9 ps at FF in base, and 24.3 and 10.6 ps
+in rev2, equal to the 1.0 layouts'.
+
+Sign-off
+--------
+
+``signoff run signoff/qujing_eco1.toml`` on each ECO layout in the working
+checkout (commits 573f147 for base and 2b46eea for rev2; the later script
+of commit 56c9c9a writes the same DEFs, byte for byte) passed every check
+but ``record``, which had no row yet for the new configurations::
+
+    SIGNOFF FAIL qujing-base_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL qujing-rev2_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+In both, ``frozen`` passed (base layers, pins, pin order and outline) with
+cells added, removed, resized and moved all 0 and nets rerouted 10; equiv
+proved the routed netlist equal to the synthesized 1.1 RTL, the 1.1 bench
+passed on the RTL and on the routed netlist, and the sign-off figures
+equal those of 1.0 (setup +41.9 and +31.5 ps, hold +13.9 and +9.0 ps,
+power 91.1 and 91.5 mW). The record runs that followed are runs 038 and
+039, and the release runs in a clean clone are listed in
+``runs/runs.csv``.
+
+Failed on the way
+-----------------
+
+- The first ECO stage read ``6_final.sdc`` of the delivered layout, which
+  the 1.0 ECO does not write; it now reads ``6_1_fill.sdc``.
+- Spares are ``dont_touch``, and the database refuses to disconnect their
+  pins: the script clears the flag for each edit and sets it again.
+- In rev2 the dropping AND5 reads the ``matrix_index`` registers through
+  repair buffers, so the first query, through the fanout of
+  ``matrix_index[0]``, found no AND5. The script now searches every AND5 by
+  its cone, with buffers and inverters counted as wire.
+
+Not run: no timing with the sign-off command's parasitics inside the ECO
+script (the flow's extraction stands in, and the sign-off runs above time
+the result), and no gate-level check of the spare flops, which stay
+unused.
