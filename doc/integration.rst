@@ -13,19 +13,43 @@ fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
-The delivered layout of each outline is the one written by its ECO stage
-(``base_eco`` and ``rev2_eco``). The delivered layouts were built by ``make
+Release 1.1 is delivered. Its layout of each outline (``base_eco1`` and
+``rev2_eco1``) is the release 1.0 layout (``base_eco`` and ``rev2_eco``)
+with a functional change made in the metal layers alone, on three spare
+cells (see Release 1.1 below). The release 1.0 layouts were built by ``make
 signoff`` from a clean checkout of commit b769081, in runs 030 and 031 of
-the run table. Every figure below names the run or the build that it comes
-from. Both layouts gave SIGNOFF PASS in those runs.
+the run table, and ``make signoff`` in a clean checkout of commit 5d20762
+rebuilt them and their ECO, with SIGNOFF PASS on all four (runs 040 to
+043). The two releases have the same cells in the same places, so the
+figures of runs 030 and 031 below hold for both unless a row says
+otherwise. Every figure names the run or the build that it comes from.
+
+Release 1.1
+===========
+
+Two things change for the top, both in the interface specification
+(Revisions): the ID register reads version 2 in bits 15 to 8, and FRAMING
+is no longer set by a ``gram_last`` inside a matrix that is dropped after
+the 20th, which now sets OVERFLOW alone. Software that counts one error for
+each event counts a cut 21st matrix once. Nothing else that the top sees
+changes. The LEF, the pins, the supply pins and the obstructions of each
+outline equal those of release 1.0 (``make handoff`` compares the new
+abstract with 1.0's and fails on any difference, runs 044 and 045), and
+the GDS differs from 1.0's only in the metal and via layers around the
+three spares and the ten nets that were routed again (run record 010).
+The timing models may differ by the delay of the changed paths, which lie
+inside the block and reach no port. The chip's GDS and netlist must take
+the 1.1 views of both outlines together, since the base layers are shared
+with 1.0 and the metal layers are not.
 
 Views
 =====
 
 ``make handoff VARIANT=base`` (or ``VARIANT=rev2``) writes the views of the
-delivered layout of that outline into ``build/handoff/base`` (or
-``build/handoff/rev2``). It brings the ECO layout up to date first, so in a
-clean checkout it runs the whole flow. ``make handoff-views`` with
+delivered release 1.1 layout of that outline into ``build/handoff/base``
+(or ``build/handoff/rev2``), and the abstract of the 1.0 layout into
+``build/handoff/1.0/base`` to compare with. It brings the layouts up to
+date first, so in a clean checkout it runs the whole flow. ``make handoff-views`` with
 ``ECO_RESULTS`` set to a folder of delivered layouts writes the views of
 that layout without rebuilding it.
 
@@ -132,7 +156,9 @@ views.
        two supply pins included. Obstructions cover the whole die on M1 to
        M7. For rev2 a second run holds every west, north and south pin of
        the rev2 LEF to the base LEF and finds no pin on the east edge or in
-       the strip given up.
+       the strip given up. A third run holds the LEF of release 1.1 equal
+       to that of release 1.0 of the same outline: die, every pin with its
+       use and shapes, and the obstructions of each layer.
    * - ``scripts/handoff_reads.py``
      - OpenSTA reads each of the six Liberty views with no warning and
        finds the cell ``qujing``. Each SDC file reads on the routed netlist
@@ -155,7 +181,8 @@ bound is a maximum delay without clock latency, which a model holds as a
 check against the clock. ``scan_en`` and ``test_mode`` have no arcs (see
 Views). ``make check-handoff-selftest`` runs the three scripts on bad copies
 of the base views and expects each to fail: a pin moved in the LEF by 0.216
-um, a rev2 pin moved against the base, a Liberty view whose arc names a pin
+um, the same moved LEF against the 1.0 abstract, a rev2 pin moved against
+the base, a Liberty view whose arc names a pin
 that does not exist, an SDC that sources a file, a Liberty view with the
 setup arc of ``rpt_ready`` removed, and an FF view that holds the SS delays.
 
@@ -548,6 +575,10 @@ the west and row 0 at the south. Both outlines have the same 420 cells under
 the same names, and rev2 spreads the same grid over its narrower core. The
 use of each cell is given in the Qujing-PMI specification, section Spare
 cells.
+
+Release 1.1 uses three of them in each outline, ``spare_1_1_inv0``,
+``spare_1_1_nor0`` and ``spare_2_1_mux0``, whose inputs no longer go to
+their group's tie cell. The other 417 are free.
 
 The tables give the origin (lower left corner) of each group's tie cell in
 the layouts of runs 030 and 031. The other cells of a group lie within 5 um

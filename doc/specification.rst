@@ -1097,7 +1097,11 @@ the same endpoints on the sign-off command's parasitics. The estimate was
 31.7 ps for the worst. The flow's own extraction, which the ECO stage uses,
 was at most 4.0 ps better for 99.9% and 5.6 ps for the worst, so the ECO
 repairs to 5 ps. The few endpoints beyond the margin are repaired at
-global route and in the ECO.
+global route and in the ECO. In mode ``shift`` the same comparison on the
+1.0 layouts of runs 040 and 041 (``make report-hold-margin MODE=shift``)
+found about 520 endpoints within 60 ps. The flow's extraction was at most
+3.1 ps better than sign-off there, and the placement estimate at most
+33.5 ps better in base and 25.3 ps in rev2 (record 010).
 
 In the delivered base layout at SS, with the 5% derates of the
 constraints, ``core_clk`` reaches the registers 278 to 435 ps after its

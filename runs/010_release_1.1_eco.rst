@@ -195,6 +195,42 @@ power 91.1 and 91.5 mW). The record runs that followed are runs 038 and
 039, and the release runs in a clean clone are listed in
 ``runs/runs.csv``.
 
+Hold margin in shift
+--------------------
+
+The ECO can add no hold buffer, so the hold margin of both modes was
+measured on the 1.0 layouts with ``make report-hold-margin``, which runs
+``scripts/hold_margin.tcl`` as for the func figures of the specification
+(Clock tree), now with ``MODE=shift``. It compares the FF hold slack of
+every endpoint within 60 ps of the limit on the placement estimate and on
+the flow's extraction with the same endpoint on the sign-off parasitics of
+run 040 (base) and 041 (rev2)::
+
+    base shift: placement minus sign-off, 513 endpoints: mean +1.7 ps, 99% +27.4 ps, 99.9% +33.5 ps, largest +33.5 ps
+    base shift: extraction minus sign-off, 518 endpoints: mean +0.6 ps, 99% +1.7 ps, 99.9% +2.1 ps, largest +2.1 ps
+    rev2 shift: placement minus sign-off, 524 endpoints: mean +0.7 ps, 99% +5.3 ps, 99.9% +25.3 ps, largest +25.3 ps
+    rev2 shift: extraction minus sign-off, 530 endpoints: mean +0.6 ps, 99% +1.6 ps, 99.9% +3.1 ps, largest +3.1 ps
+    base func:  placement minus sign-off, 18221 endpoints: mean +0.5 ps, 99% +10.1 ps, 99.9% +18.5 ps, largest +31.8 ps
+    base func:  extraction minus sign-off, 18495 endpoints: mean +0.8 ps, 99% +3.0 ps, 99.9% +3.9 ps, largest +5.8 ps
+    rev2 func:  placement minus sign-off, 18122 endpoints: mean +0.2 ps, 99% +6.8 ps, 99.9% +11.0 ps, largest +25.3 ps
+    rev2 func:  extraction minus sign-off, 18242 endpoints: mean +0.7 ps, 99% +2.7 ps, 99.9% +4.3 ps, largest +6.1 ps
+
+In shift only about 520 endpoints lie within 60 ps, and on them the flow's
+extraction is at most 3.1 ps more optimistic than sign-off, inside the
+ECO stage's 5 ps margin. The placement estimate is up to 33.5 ps more
+optimistic in base, beyond the 16 ps margin of the repair after the tree
+for its worst 1% (five endpoints over 27.4 ps). Global route and the 1.0
+ECO repair such endpoints, and sign-off passes on them.
+The sign-off command's own hold slack at FF is 13.9 ps in shift and 13.9 ps
+in func for base, and 9.0 ps in shift (``scan_in[19]`` into a scan input
+of lane 1) and 13.5 ps in func for rev2. The flow's report of rev2's
+eco_final reads 3.9 ps in shift because it loads both modes and both
+corners in one session. The script's worst slacks at input ports (2.5 ps
+at ``start_q`` in rev2) are lower than sign-off's, because it leaves out
+the sign-off command's treatment of port drivers, and they serve only the
+comparison. The three changed paths of the ECO keep at least 87.7 ps of
+hold slack in both modes.
+
 Failed on the way
 -----------------
 
