@@ -191,9 +191,8 @@ cells added, removed, resized and moved all 0 and nets rerouted 10; equiv
 proved the routed netlist equal to the synthesized 1.1 RTL, the 1.1 bench
 passed on the RTL and on the routed netlist, and the sign-off figures
 equal those of 1.0 (setup +41.9 and +31.5 ps, hold +13.9 and +9.0 ps,
-power 91.1 and 91.5 mW). The record runs that followed are runs 038 and
-039, and the release runs in a clean clone are listed in
-``runs/runs.csv``.
+power 91.1 and 91.5 mW). The record runs that followed, runs 038 and 039,
+gave SIGNOFF PASS.
 
 Hold margin in shift
 --------------------
@@ -230,6 +229,32 @@ at ``start_q`` in rev2) are lower than sign-off's, because it leaves out
 the sign-off command's treatment of port drivers, and they serve only the
 comparison. The three changed paths of the ECO keep at least 87.7 ps of
 hold slack in both modes.
+
+Release runs
+------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
+5d20762 built both outlines of 1.0, signed them off, ran the ECO on each
+and signed the ECO layouts off, in one make of two chains, in 157 minutes
+(runs 040 to 043, excerpt in ``runs/excerpts/release_1.1.txt``)::
+
+    SIGNOFF PASS qujing-base_eco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-rev2_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-base_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qujing-rev2_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 1.0 layouts came out with the figures of runs 030 to 033, and the ECO
+layouts with the same figures and ``nets_rerouted`` 10. Every own check
+passed on all four layouts: utilization, floorplan, SLVT share, gated
+flops, clock tree, scan shift through all 22 chains, the four-state reset
+on the RTL and the netlist (the patched RTL for 1.1), idle power (3.4% and
+2.8%, with the 1.1 bench's workload on the 1.1 netlists), placed cells and
+coupling. ``make handoff`` for base and then rev2 in the same clone built
+and checked the views of both ECO layouts (runs 044 and 045): the LEF of
+each equals 1.0's, rev2's pins equal the base's, and the top's port slacks
+lie within 8.1 ps (base) and 6.5 ps (rev2) of the block's.
+``make check-handoff-selftest`` then passed its 14 cases. ``.ci/run`` on
+commit 91f397f passed its 9 steps in 927 s.
 
 Failed on the way
 -----------------

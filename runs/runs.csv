@@ -37,3 +37,9 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 037,e566629,-,synthesis of release 1.1 L=2 (1.1 bench passes on 1.1 and fails on 1.0),-237.0,-16733.7,,,,8960,,009_release_1.1_bench.rst
 038,56c9c9a,base_eco1,signoff --record on the release 1.1 ECO layout (SIGNOFF PASS; nets rerouted 10; no cell changed),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
 039,56c9c9a,rev2_eco1,signoff --record on the release 1.1 ECO layout (SIGNOFF PASS; nets rerouted 10; no cell changed),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
+040,5d20762,base_eco,make signoff --release from a clean checkout (release 1.0 layout rebuilt; SIGNOFF PASS; own checks pass),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
+041,5d20762,rev2_eco,make signoff --release from a clean checkout (release 1.0 layout rebuilt; SIGNOFF PASS; own checks pass),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
+042,5d20762,base_eco1,make signoff --release from a clean checkout (release 1.1 ECO; SIGNOFF PASS; nets rerouted 10; own checks pass),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
+043,5d20762,rev2_eco1,make signoff --release from a clean checkout (release 1.1 ECO; SIGNOFF PASS; nets rerouted 10; own checks pass),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
+044,5d20762,base_eco1,make handoff (1.1 views read as a top; LEF equal to 1.0's; pass),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
+045,5d20762,rev2_eco1,make handoff (1.1 views read as a top; LEF equal to 1.0's and pins to base; pass),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
