@@ -38,9 +38,9 @@ abstract with 1.0's and fails on any difference, runs 044 and 045), and
 the GDS differs from 1.0's only in the metal and via layers around the
 three spares and the ten nets that were routed again (run record 010).
 The timing models may differ by the delay of the changed paths, which lie
-inside the block and reach no port. The chip's GDS and netlist must take
-the 1.1 views of both outlines together, since the base layers are shared
-with 1.0 and the metal layers are not.
+inside the block and reach no port. The GDS, netlist and SPEF of 1.1
+differ from 1.0's in the metal layers and their connections only, so the
+top takes all views of one release together and never mixes them.
 
 Views
 =====

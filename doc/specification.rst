@@ -1065,7 +1065,10 @@ group, and a 45 um wire on M3 adds about 6 ps and 7 fF to a path of 1017 ps.
 The gates are kept from repair by ``dont_touch``; the flop is left free,
 because the clock tree builder stops on a ``dont_touch`` flop. The flops'
 clock pins are tied low, so the timer reports them as unclocked, and the
-placement check accepts that for the spare flops alone.
+placement check accepts that for the spare flops alone. Release 1.1 uses an
+``INVx2`` and a ``NOR2x1`` of group ``spare_1_1`` and the ``AO22x1`` of
+group ``spare_2_1`` in both outlines, one group for each change, and
+needed no kind that the groups lack (record ``runs/010_release_1.1_eco.rst``).
 
 Clock tree
 ----------
