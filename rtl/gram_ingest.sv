@@ -176,7 +176,7 @@ module gram_ingest (
       overflow_event <= 1'b0;
     end else begin
       state <= state_next;
-      framing_event <= beat_take & beat_last & (beat_index != 4'd15);
+      framing_event <= beat_store & beat_last & (beat_index != 4'd15);
       overflow_event <= beat_take & dropping & ~overflow_seen;
       if (beat_take & dropping) begin
         overflow_seen <= 1'b1;

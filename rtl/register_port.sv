@@ -29,7 +29,7 @@ module register_port #(
   output logic        core_busy
 );
 
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;
 
   // register domain
   logic        req_q;

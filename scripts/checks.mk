@@ -10,7 +10,6 @@ CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 EXPECT := scripts/expect.sh
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v) tests/models/asap7_seq_cells.v
-# release 1.1 layouts take the patched sources (DESIGN_JSON, SIM_BENCH)
 DESIGN_JSON ?= design.json
 DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -176,7 +175,7 @@ check-scripts-selftest: $(CELL_MODELS)
 # Hand-off views as a top level reads them. rev2's pins are held to the base
 # views, so base is checked first.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DEF ?= $(FLOW_RESULTS)/$(VARIANT)_eco1/6_final.def
+HANDOFF_DEF ?= $(FLOW_RESULTS)/$(VARIANT)_eco/6_final.def
 # the abstract of an earlier release of the outline, which the views must equal
 EARLIER_LEF ?=
 HANDOFF_LIBS = $(foreach mode,_ _shift_,$(foreach corner,ss tt ff,qujing$(mode)$(corner).lib))
@@ -203,15 +202,15 @@ define handoff_views_copy
 	  ln -sf $(abspath $(HANDOFF_BASE))/$$file $(1)/$$file; done
 endef
 check-handoff-selftest:
-	@for file in base/qujing.lef rev2/qujing.lef 1.0/base/qujing.lef base/check/flat_func_ss.slack base/check/flat_func_ff.slack; do \
+	@for file in base/qujing.lef rev2/qujing.lef base/check/flat_func_ss.slack base/check/flat_func_ff.slack; do \
 	  test -s $(HANDOFF_DIR)/$$file || { echo "FAIL check-handoff-selftest: cannot run: no $(HANDOFF_DIR)/$$file"; exit 2; }; done
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
-	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef $(FLOW_RESULTS)/base_eco1/6_final.def
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef $(FLOW_RESULTS)/base_eco/6_final.def
 	$(HANDOFF_FAULTS) move-pin $(HANDOFF_BASE)/qujing.lef $(HANDOFF_SELFTEST)/moved.lef rpt_valid 0.216 0
-	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef $(FLOW_RESULTS)/base_eco1/6_final.def
-	$(EXPECT) error python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/missing.lef $(FLOW_RESULTS)/base_eco1/6_final.def
-	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef --same-as $(HANDOFF_DIR)/1.0/base/qujing.lef
-	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef --same-as $(HANDOFF_DIR)/1.0/base/qujing.lef
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) error python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/missing.lef $(FLOW_RESULTS)/base_eco/6_final.def
+	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_BASE)/qujing.lef --same-as $(CASES)/handoff_1.1_base.lef
+	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/moved.lef --same-as $(CASES)/handoff_1.1_base.lef
 	$(EXPECT) pass python3 scripts/handoff_abstract.py $(HANDOFF_DIR)/rev2/qujing.lef --base $(HANDOFF_BASE)/qujing.lef
 	$(HANDOFF_FAULTS) move-pin $(HANDOFF_DIR)/rev2/qujing.lef $(HANDOFF_SELFTEST)/rev2_moved.lef gram_data[0] 0 0.864
 	$(EXPECT) fail python3 scripts/handoff_abstract.py $(HANDOFF_SELFTEST)/rev2_moved.lef --base $(HANDOFF_BASE)/qujing.lef

@@ -851,7 +851,7 @@ module qujing_tb;
     logic [31:0] id;
     reg_read_word(REG_ID, id);
     lanes = int'(id[3:0]);
-    if (id[31:16] !== 16'd0 || id[15:8] !== 8'd1 || id[7:4] !== 4'd0 || lanes < 2 || lanes > 6) begin
+    if (id[31:16] !== 16'd0 || id[15:8] !== 8'd2 || id[7:4] !== 4'd0 || lanes < 2 || lanes > 6) begin
       fail($sformatf("ID reads %08h", id));
     end
   endtask
@@ -1610,6 +1610,15 @@ module qujing_tb;
     program_report(2);
     run_report(2);
     expect_flags[OVERFLOW] = 1'b1;
+    finish_group(2, budget_of(2));
+
+    // gram_last inside the dropped 21st matrix sets OVERFLOW alone
+    program_report(2);
+    stage_report(2);
+    repeat (16 - $urandom_range(1, 15)) void'(start_beats.pop_back());
+    start_beats[start_beats.size() - 1][128] = 1'b1;
+    expect_flags[OVERFLOW] = 1'b1;
+    start_report(accepted);
     finish_group(2, budget_of(2));
 
     // no complete matrix
