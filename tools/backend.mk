@@ -21,8 +21,7 @@ define stage
 	  "echo '$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log' && $(if $(5),$(5) &&) \
 	  { $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; } && \
 	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt \
-	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt \
-	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco1/$(1)*_figures.txt 2>/dev/null; true"
+	    $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco/$(1)*_figures.txt 2>/dev/null; true"
 endef
 
 .PHONY: cts grt route finish eco
@@ -57,22 +56,6 @@ eco: finish
 	  ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) run do-6_report do-gds, \
 	  mkdir -p $(ECO_RESULTS) && for ext in odb sdc spef; do cp $(RESULTS)/6_final.\$$ext $(ECO_RESULTS)/6_0_eco_in.\$$ext; done)
 
-# Release 1.1 changes the delivered layout on its spare cells, in the metal
-# layers alone, as the variant <outline>_eco1 beside it. The flow's final
-# report then runs the ECO's own report hook.
-ECO1_RESULTS = $(ORFS_WORK)/results/asap7/qujing/$(VARIANT)_eco1
-
-.PHONY: eco1
-eco1: eco
-	$(call stage,eco1,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.spef $(STAGE_SETTINGS) \
-	  flow/eco1.tcl flow/eco1_paths.tcl flow/eco1_done.tcl flow/modes.tcl constraints/shift.sdc,$(ECO1_RESULTS)/6_final.gds, \
-	  FLOW_VARIANT=$(VARIANT)_eco1 RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	  POST_FINAL_REPORT_TCL=$(CURDIR)/flow/eco1_done.tcl run do-6_report do-gds, \
-	  rm -rf $(ECO1_RESULTS) $(ORFS_WORK)/logs/asap7/qujing/$(VARIANT)_eco1 $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)_eco1 && \
-	  mkdir -p $(ECO1_RESULTS) && \
-	  cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_0_eco_in.odb && cp $(ECO_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_0_eco_in.spef && \
-	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_0_eco_in.sdc)
-
 # Hand-off views of the delivered layout (the ECO variant): GDS, netlist and
 # SPEF as routed, LEF abstract, Liberty for each mode and corner, SDC for each
 # mode. check-handoff then reads them as a top level would.
@@ -81,20 +64,11 @@ HANDOFF = $(HANDOFF_DIR)/$(VARIANT)
 HANDOFF_RUN = FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb \
 	$(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl
 
-# Release 1.1 is handed off. The abstract of 1.0 is written beside it, so
-# that the check shows the top the same block.
-.PHONY: handoff handoff-views handoff-lef-1.0
-handoff: eco1
-	$(MAKE) --no-print-directory handoff-lef-1.0 VARIANT=$(VARIANT)
-	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT) ECO_RESULTS=$(ECO1_RESULTS) \
-	  EARLIER_LEF=$(HANDOFF_DIR)/1.0/$(VARIANT)/qujing.lef
-
-handoff-lef-1.0:
-	@test -s $(ECO_RESULTS)/6_final.odb || { echo "handoff: no layout in $(ECO_RESULTS)"; exit 1; }
-	rm -rf $(HANDOFF_DIR)/1.0/$(VARIANT) && mkdir -p $(HANDOFF_DIR)/1.0/$(VARIANT)
-	FLOW_ROOT=$(CURDIR) HANDOFF_DIR=$(HANDOFF_DIR)/1.0/$(VARIANT) HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb CORNER=TT MODE=func LEF_ONLY=1 \
-	  $(PIN) $(LAYPNR) -threads $(THREADS) -exit flow/handoff.tcl > $(HANDOFF_DIR)/1.0/$(VARIANT)/lef.log 2>&1
-	@test -s $(HANDOFF_DIR)/1.0/$(VARIANT)/qujing.lef || { tail -5 $(HANDOFF_DIR)/1.0/$(VARIANT)/lef.log; exit 1; }
+# The abstract must equal the one of release 1.1 in the same outline, whose
+# LEF is kept in tests/cases.
+.PHONY: handoff handoff-views
+handoff: eco
+	$(MAKE) --no-print-directory handoff-views VARIANT=$(VARIANT) EARLIER_LEF=$(CASES)/handoff_1.1_$(VARIANT).lef
 
 # no layout prerequisite, so the views of a delivered layout can be rebuilt
 # alone (ECO_RESULTS on the command line)

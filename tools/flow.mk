@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wir
 PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/reset_placement.tcl flow/spares.tcl \
 	flow/scan_stitch.tcl flow/scan_links.tcl flow/placed.tcl
 
-.PHONY: synth synth-eco1 floorplan place equivalence equivalence-placed picture
+.PHONY: synth floorplan place equivalence equivalence-placed picture
 
 # Each stage runs again only when the content of its inputs changes. The
 # sources are copied beside the netlist, so that the equivalence check reads
@@ -53,14 +53,6 @@ endef
 
 synth:
 	$(call synthesize,$(SYNTH_STAMPS)/synth,$(SYNTH_DIR),$(RTL))
-
-# Release 1.1: the patched copy of the RTL (scripts/eco.mk), synthesized as
-# synth is, as the reference of the metal ECO's equivalence. It keeps a stamp
-# and lock of its own, so it never waits on or redoes the 1.0 synthesis.
-SYNTH_ECO1_DIR ?= $(FLOW_DIR)/synth_eco1
-
-synth-eco1: eco1-sources
-	$(call synthesize,$(SYNTH_STAMPS)/synth_eco1,$(SYNTH_ECO1_DIR),$(ECO1_RTL))
 
 # The netlist and constraints stand in for the flow's own synthesis step. The
 # flow is told to take both as made, so each stage here clears the later ones.
