@@ -5,7 +5,7 @@ SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models
 SCAN_WIDTH ?= 22
 SIM_BENCH ?= tb/qujing_tb.sv
 
-.PHONY: sim-scan-shift sim-reset-x sim-workload-windows sim-bench
+.PHONY: sim-scan-shift sim-reset-x sim-workload-windows sim-bench sim-gating sim-gating-compiled
 
 sim-scan-shift:
 	poppy sim tests/scan_shift_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top scan_shift_tb \
@@ -43,3 +43,23 @@ sim-workload-windows:
 	  $(WINDOW_DIR)/obj/Vpower_windows_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
 	    +window_from_ns=$${window#*:} +dump=$(WINDOW_DIR)/$${window%%:*}.vcd > $(WINDOW_DIR)/$${window%%:*}.log 2>&1 & \
 	done; wait
+
+# The workload under the macro edge probes, into GATING_LOG. The RTL runs
+# event-driven in four states. A netlist runs compiled in two states from a
+# random start (sim-gating-compiled), for the reason above.
+GATING_BENCH := tb/qujing_gating_tb.sv
+
+sim-gating:
+	@mkdir -p $(dir $(GATING_LOG))
+	$(PIN) poppy sim $(GATING_BENCH) $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_gating_tb \
+	  --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) +test=workload > $(GATING_LOG) 2>&1 \
+	  || { tail -5 $(GATING_LOG); echo "sim-gating cannot run, log in $(GATING_LOG)"; exit 2; }
+
+sim-gating-compiled:
+	rm -rf $(dir $(GATING_LOG))obj && mkdir -p $(dir $(GATING_LOG))
+	$(PIN) poppy verilate --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module qujing_gating_tb -Mdir $(dir $(GATING_LOG))obj \
+	  $(GATING_BENCH) $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(dir $(GATING_LOG))build.log 2>&1 \
+	  || { tail -20 $(dir $(GATING_LOG))build.log; echo "sim-gating-compiled cannot build"; exit 2; }
+	$(PIN) $(dir $(GATING_LOG))obj/Vqujing_gating_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
+	  > $(GATING_LOG) 2>&1 || { tail -5 $(GATING_LOG); echo "sim-gating-compiled cannot run, log in $(GATING_LOG)"; exit 2; }
