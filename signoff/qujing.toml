@@ -5,11 +5,25 @@ patience = 3
 
 [vars]
 variant = "base"
+start_def = "build/start/qujing_base.def"
 
 [files]
 synth = "build/flow/synth/qujing.v"
 def = "build/flow/orfs/results/asap7/qujing/$variant/6_final.def"
 gds = "build/flow/orfs/results/asap7/qujing/$variant/6_final.gds"
+
+# Release 2.0 is a new layout from a new netlist, so only the edge of the
+# block is held: die, core and pins as release 1.1 delivered them (make
+# start-def writes the start from the pin table of the integration notes).
+[frozen]
+start = "$start_def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top level takes the new layout in place of release 1.1's, with the same die, pins and pin order"
+
+# workload power with the macro clocks gated, against 91.1 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 60
 
 [[macro]]
 name = "fakeram_256x64"
