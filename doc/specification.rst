@@ -651,6 +651,34 @@ wrapper. A macro cannot read and write in one cycle, and a write replaces
 the word (the kit's behavioural model, which ORs writes, is replaced in
 simulation by a project model). Read data is registered next to the macro.
 
+Each wrapper clocks its macro through a clock gate of its own
+(``clock_gate``, test enable on ``scan_en``) whose enable is the access
+(``ce``), so a macro sees a clock edge only in a cycle in which it is read
+or written, and in every cycle of scan shift. ``ce`` still drives the
+macro's ``ce_in``. The read-data register stays on the unit's clock and
+loads in the cycle after a read, as before. The kit's views charge the
+clock pin's internal power (1.345 pJ an edge) whether ``ce_in`` is high or
+not, so without these gates each macro drew 2.58 mW on the workload for
+its whole search.
+
+.. list-table:: Accesses of each macro on the workload (two reports of four matrices, 4,992 nodes)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - memory
+     - accesses
+   * - Gram bank
+     - 4 reads a node and 4 a pre-pass beam (16 a matrix), and 4 writes a
+       matrix, all eight banks together
+   * - beam-gain table
+     - one write of a pre-pass beam, and one read a node or bulk item
+       that needs the gains of its beam, in the table of the beam's
+       parity
+   * - candidate stack
+     - one write a push and one read a pop, all four macros together
+   * - report buffer
+     - one write and one read a result word of its slot
+
 .. list-table::
    :header-rows: 1
    :widths: 18 22 10 50
@@ -766,7 +794,8 @@ synchronizers, and the data they carry is held stable from acknowledge
 until the request falls. Their paths are bounded by a maximum delay of
 1.0 ns.
 
-Every unit has a root clock gate that stops it when it has no work.
+Every unit has a root clock gate that stops it when it has no work, and
+every macro a gate of its own that opens only for an access (Memories).
 Synthesis adds gates on register banks, so that at least 90% of the flops
 are gated. Every root gate is forced open while its domain's synchronized
 reset is asserted and for 4 cycles after it is released, because a gate
@@ -1079,7 +1108,14 @@ gates see their clock about 250 ps before the leaf flops, so their enables
 come straight from a flop, computed a cycle ahead and placed beside the
 gate. The macros are clocked about 50 ps before the registers around them,
 which covers their 50 ps hold requirement without buffer chains and adds
-to their read paths. Port flops sit on the ordinary tree, near the mean
+to their read paths. Each macro's gate is placed at the mouth of the
+macro's pin channel, on the core side, and drives one buffer of the tree's
+size beside it, which drives the clock pin. The gate takes its clock from
+the branch of its unit's clock that brings the macro pin nearest 50 ps
+ahead of the unit's registers, so the gate sees its clock earlier than
+them by that lead, its own delay and that of the wire to the pin, 100 to
+150 ps in all. Its enable (``ce``) is a few gates after the unit's
+registers and has the rest of the cycle. Port flops sit on the ordinary tree, near the mean
 clock arrival. After the tree, a port flop that is clocked more than
 25 ps after its clock's mean arrival is moved to the input of its leaf
 buffer. Sign-off allows 5% of the period (51 ps), and with a limit of
@@ -1206,9 +1242,24 @@ reset would then reach every control flop in mode ``func``.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 11c14a8. Both outlines are built from the
-netlist of that RTL. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL of release 1.0 was frozen at commit 11c14a8, and both outlines of
+each release are built from one netlist. A later RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
+Release 1.1 changed the function by a metal-only ECO on the 1.0 layouts,
+and its patch is part of the RTL from release 2.0 on.
+
+Release 2.0 adds the macro clock gates, for this reason. The sign-off
+power check of release 1.1 on base gives 91.1 mW on the workload: 18.8 mW
+of standard cells, 43.3 mW of Liberty power of the 16 macros, and 29.0 mW
+that the specification's limits add for the macros (``power.macro_mw``).
+Rev2 gives 19.2 + 43.3 + 29.0 = 91.5 mW. Each macro draws 2.58 mW of
+clock-pin internal power, the same for all 16, because its clock stayed on
+for the whole search while a Gram bank is accessed in about 4 of the 39
+cycles of a node, a stack or gain-table macro once or twice a node, and a
+report buffer about once a matrix. The gates need new base layers, so
+2.0 is a full layout of both outlines from a new netlist, with the pins,
+pin order and die of release 1.1.
 
 Design decisions
 ================

@@ -3,6 +3,7 @@ module cholesky_update #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic [63:0]          snr_scale,
   input  logic [15:0]          subset,
@@ -372,6 +373,7 @@ module cholesky_update #(
 
     sram_256x128 u_gain_table (
       .clk   (clk),
+      .test_en (scan_en),
       .ce    (ce),
       .we    (we),
       .addr  (table_address[table_index]),

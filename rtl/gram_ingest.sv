@@ -1,6 +1,7 @@
 module gram_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] gram_data,
   input  logic         gram_valid,
@@ -291,6 +292,7 @@ module gram_ingest (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     sram_256x64 u_bank (
       .clk   (clk),
+      .test_en (scan_en),
       .ce    (bank_ce[bank]),
       .we    (bank_we[bank]),
       .addr  (bank_address[bank]),

@@ -318,6 +318,7 @@ module qujing #(
   gram_ingest u_gram_ingest (
     .clk              (ingest_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .gram_data        (gram_data),
     .gram_valid       (gram_valid),
     .gram_last        (gram_last),
@@ -337,6 +338,7 @@ module qujing #(
   report_assembly u_report_assembly (
     .clk             (assembly_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_word     (result_word),
     .search_slot     (job_buffer),
@@ -357,6 +359,7 @@ module qujing #(
   search_control u_search_control (
     .clk               (search_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_buffer        (job_buffer),
@@ -436,6 +439,7 @@ module qujing #(
   cholesky_update u_cholesky_update (
     .clk            (cholesky_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .snr_scale      (matrix_snr_scale),
     .subset         (matrix_subset),
     .prune_disable  (matrix_prune_disable),

@@ -1,6 +1,7 @@
 module report_assembly (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        result_valid,
   input  logic [63:0] result_word,
@@ -152,6 +153,7 @@ module report_assembly (
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
     sram_128x64 u_buffer (
       .clk   (clk),
+      .test_en (scan_en),
       .ce    (buffer_ce[slot]),
       .we    (buffer_we[slot]),
       .addr  (buffer_address[slot]),

@@ -3,6 +3,7 @@ module search_control #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 job_valid,
   output logic                 job_ready,
@@ -171,6 +172,7 @@ module search_control #(
   for (genvar macro_index = 0; macro_index < 4; macro_index++) begin : g_stack
     sram_256x128 u_stack (
       .clk   (clk),
+      .test_en (scan_en),
       .ce    (stack_ce),
       .we    (stack_we),
       .addr  (stack_address),

@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,9 +10,18 @@ module sram_256x128 (
 
   logic [127:0] macro_rdata;
   logic         read_q;
+  logic         macro_clk;
+
+  // the macro sees an edge only in a cycle with an access
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (test_en),
+    .gclk    (macro_clk)
+  );
 
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
