@@ -26,13 +26,13 @@ proc arrival {iterm kind} {
   return [get_property $pin arrival_${kind}_rise]
 }
 
-# macro clock pins on the register tree
+# macro clock gates on the register tree
 # A macro clock pin loads like 30 registers and sits at the far end of its
-# channel, so each macro gets one buffer of the tree's size at the channel
-# mouth, on the core side of the macro. The buffer is hung on the branch of
-# the macro's own gated clock that brings the pin closest to CTS_MACRO_LEAD
-# ahead of the mean of the registers on that clock, at both corners. The
-# branches are tried by timing them.
+# channel, so each macro's gate goes to the channel mouth, on the core side
+# of the macro, with one buffer of the tree's size beside it that drives the
+# pin. The gate is hung on the branch of its unit's clock that brings the pin
+# closest to CTS_MACRO_LEAD ahead of the mean of the registers on that clock,
+# at both corners. The branches are tried by timing them.
 set lead $::env(CTS_MACRO_LEAD)
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set core [$block getCoreArea]
@@ -43,13 +43,21 @@ foreach inst [$block getInsts] {
   if {$property eq "NULL"} continue
   set root [$block findNet [$property getValue]]
   odb::dbProperty_destroy $property
+  set clock_pin [$inst findITerm clk]
+  set gated [$clock_pin getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_clkbuf]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
+  $gated setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
   [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  lassign [[$inst findITerm clk] getAvgXY] found x y
+  [$buffer findITerm A] connect $gated
+  lassign [$clock_pin getAvgXY] found x y
   set box [$inst getBBox]
   if {[$core yMax] - [$box yMax] < [$box yMin] - [$core yMin]} {
     set y [expr {[$box yMin] - 2 * $row_height}]
@@ -58,21 +66,23 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend hung [list $inst $buffer $root]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  lappend hung [list $inst $gate $root $buffer]
 }
 global_connect
 detailed_placement
 
 set candidates 6
 foreach entry $hung {
-  lassign $entry inst buffer root
+  lassign $entry inst gate root buffer
   set nets [tree_nets $root]
   set late {}
   set early {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
       lappend late [arrival $iterm max]
       lappend early [arrival $iterm min]
     }
@@ -80,16 +90,16 @@ foreach entry $hung {
   set late_mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
   set early_mean [expr {[tcl::mathop::+ {*}$early] / double([llength $early])}]
 
-  # the nearest branches that arrive early enough for the buffer and wire
-  lassign [$buffer getLocation] buffer_x buffer_y
+  # the nearest branches that arrive early enough for the gate, buffer and wire
+  lassign [$gate getLocation] gate_x gate_y
   set near {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set driver_arrival [arrival $iterm max]
-      if {$driver_arrival > $late_mean - $lead - 10 || $driver_arrival < $late_mean - $lead - 150} continue
+      if {$driver_arrival > $late_mean - $lead - 10 || $driver_arrival < $late_mean - $lead - 180} continue
       lassign [$iterm getAvgXY] found x y
-      lappend near [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $net]
+      lappend near [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
     }
   }
   if {[llength $near] == 0} {
@@ -98,7 +108,7 @@ foreach entry $hung {
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
 
   set clock_pin [$inst findITerm clk]
-  set input [$buffer findITerm A]
+  set input [$gate findITerm CLK]
   set best ""
   foreach candidate $near {
     set net [lindex $candidate 1]
@@ -114,7 +124,7 @@ foreach entry $hung {
   }
   lassign $best score net late_lead early_lead
   $input connect $net
-  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_cells [list [$gate getName] [$buffer getName]]]
   puts [format "macro %s on %s: %.1f ps (slow) and %.1f ps (fast) ahead of its registers" \
     [$inst getName] [$net getName] $late_lead $early_lead]
 }

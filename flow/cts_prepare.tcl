@@ -93,16 +93,23 @@ foreach gate $gates {
   puts "root gate [$gate getName] at [$gate getLocation]"
 }
 
-# macro clock pins
-# They are taken off the tree here and hung on it after it is built, at a
-# branch that arrives about CTS_MACRO_LEAD ahead of the registers, which gives
-# the macros their hold margin without buffer chains. The original net is kept
-# as a property of the macro.
+# macro clock gates
+# Each macro's own gate is taken off the tree here and hung on it after it is
+# built, at a branch that brings the macro pin about CTS_MACRO_LEAD ahead of
+# the registers, which gives the macros their hold margin without buffer
+# chains. The gate's original clock net is kept as a property of the macro.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  odb::dbStringProperty_create $inst clock_net [$net getName]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "macro [$inst getName] has no clock gate of its own"
+  }
+  set pin [$gate findITerm CLK]
+  odb::dbStringProperty_create $inst clock_net [[$pin getNet] getName]
   $pin disconnect
 }

@@ -50,3 +50,26 @@ foreach {port prefix} {rst_core_n u_core_reset. rst_reg_n u_reg_reset.} {
   }
   puts "reset synchronizer $prefix: [llength $cells] cells under $port"
 }
+
+# core reset tree
+# The placer buffered the synchronized reset from where it had put the
+# synchronizer, so once the synchronizer has moved that tree starts with a
+# long run back to its old root. Its buffers are removed, and the repair
+# after global placement builds the tree again from the synchronizer's place.
+set tree {}
+set nets [list [[[$block findInst u_core_reset.u_bypass] findITerm Y] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    lappend tree [$inst getName]
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+if {[llength $tree] > 0} {
+  remove_buffers {*}$tree
+}
+puts "core reset tree: [llength $tree] buffers removed"
