@@ -9,10 +9,13 @@ early: place
 include tools/sim.mk
 include tools/ci.mk
 include scripts/checks.mk
+include scripts/gating.mk
+include scripts/power.mk
+include scripts/start.mk
 
 # continuous integration: the test command of the README
 CI_DIR := build/ci
-CI_STEPS := tools-present ci-model ci-bench ci-synth ci-place ci-checks ci-equivalence ci-early
+CI_STEPS := tools-present ci-model ci-bench ci-gating ci-synth ci-place ci-checks ci-equivalence ci-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -34,6 +37,9 @@ ci-model:
 ci-bench:
 	signoff run signoff/qujing.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench
 
+ci-gating:
+	$(MAKE) --no-print-directory check-macro-gating
+
 ci-synth: synth
 
 ci-place:
@@ -43,6 +49,7 @@ ci-place:
 
 ci-checks:
 	$(MAKE) --no-print-directory check-floorplan check-utilization check-rev2 STAGE=3_place
+	$(MAKE) --no-print-directory check-reset-tree
 	$(MAKE) --no-print-directory check-scripts-selftest check-coupling-selftest
 
 ci-equivalence: equivalence
@@ -63,6 +70,12 @@ signoff: signoff-base signoff-rev2
 	$(MAKE) --no-print-directory checks-outline STAGE=6_final RESULTS_SUFFIX=_eco VARIANT=rev2
 	$(MAKE) --no-print-directory check-coupling VARIANT=base
 	$(MAKE) --no-print-directory check-coupling VARIANT=rev2
+	$(MAKE) --no-print-directory check-reset-tree
+	$(MAKE) --no-print-directory check-macro-gating
+	$(MAKE) --no-print-directory check-macro-gating GATING_VARIANT=base_eco CPUS=$(firstword $(subst -, ,$(BASE_CPUS)))
+	$(MAKE) --no-print-directory check-macro-gating GATING_VARIANT=rev2_eco CPUS=$(firstword $(subst -, ,$(REV2_CPUS)))
+	$(MAKE) --no-print-directory report-power-classes SIGNOFF_RUN=$(SIGNOFF_DIR)/base CELL_LIMIT=18.8
+	$(MAKE) --no-print-directory report-power-classes SIGNOFF_RUN=$(SIGNOFF_DIR)/rev2 CELL_LIMIT=19.2
 
 # Synthesis runs first, then each outline as one chain pinned to its own
 # cores: its layout, its ECO and its sign-off. The rev2 configuration holds
@@ -87,7 +100,7 @@ layout-base: signoff-synth
 layout-rev2: signoff-synth
 	$(MAKE) --no-print-directory eco VARIANT=rev2 CPUS=$(REV2_CPUS) THREADS=$(SIGNOFF_THREADS)
 
-signoff-base: layout-base
+signoff-base: layout-base start-def
 	taskset -c $(BASE_CPUS) signoff run signoff/qujing.toml -D variant=base_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_DIR)/base
 

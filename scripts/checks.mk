@@ -15,13 +15,13 @@ DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
 	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
-	check-handoff check-handoff-selftest
+	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks
 
 checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
-	check-idle-power check-cells report-hold-buffers
+	check-idle-power check-cells report-hold-buffers check-macro-clocks
 
 # the checks that read one outline at a time, for the second
-checks-outline: check-clock-tree check-scan check-reset-x check-idle-power check-cells
+checks-outline: check-clock-tree check-scan check-reset-x check-idle-power check-cells check-macro-clocks
 
 # the kit models only its RVT cells, so the LVT and SLVT names are copied from
 # them; its sequential cells give way to tests/models/asap7_seq_cells.v
@@ -38,6 +38,21 @@ check-floorplan:
 check-utilization:
 	BASE_DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def REV2_DEF=$(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# the core reset's tree rebuilt from its synchronizer's place: placed setup
+# within 5% of the period, and every path behind the synchronizer at +50 ps
+check-reset-tree:
+	@mkdir -p $(CHECKS_DIR)
+	@for variant in base rev2; do \
+	  DEF=$(FLOW_RESULTS)/$$variant/3_place.def SDC=$(FLOW_RESULTS)/$$variant/3_place.sdc MIN_SLACK=50 MIN_WNS=-50.9 PATHS=1 \
+	    FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CHECK_OPENROAD) scripts/reset_tree.tcl \
+	    > $(CHECKS_DIR)/reset_tree_$$variant.log 2>&1; status=$$?; \
+	  grep -h '^PASS\|^FAIL\|^  setup wns\|^  worst path' $(CHECKS_DIR)/reset_tree_$$variant.log | sed "s/^/$$variant: /"; \
+	  test $$status -eq 0 || exit 1; done
+
+# each macro clocked through its own wrapper's gate, enabled by its access
+check-macro-clocks:
+	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/macro_clocks.tcl
 
 check-slvt:
 	DEF=$(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(CHECK_OPENROAD) scripts/slvt_share.tcl

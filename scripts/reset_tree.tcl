@@ -1,12 +1,15 @@
 # Buffer tree behind a reset synchronizer on a placed database, timed at SS on
 # placement parasitics, and the worst setup paths through it.
-#   ODB=3_place.odb SDC=3_place.sdc [RESET=u_core_reset] [PATHS=10]
+#   DEF=3_place.def (or ODB=) SDC=3_place.sdc [RESET=u_core_reset] [PATHS=10]
+#   [MIN_SLACK=ps MIN_WNS=ps] fail below these
 source [file join [file dirname [info script]] design.tcl]
 
 set reset [env_or RESET u_core_reset]
-need_file [env_or ODB ""]
+if {[env_or DEF ""] eq ""} {
+  set ::env(DEF) [env_or ODB ""]
+}
 need_file [env_or SDC ""]
-read_db $::env(ODB)
+read_design
 read_kit_liberty SS
 read_sdc $::env(SDC)
 set ::env(PLATFORM_DIR) [platform_dir]
@@ -75,3 +78,22 @@ puts [format "%s: latest load %s at %.1f ps" $reset $latest_pin $latest]
 set through [get_pins $reset.u_bypass/Y]
 report_checks -path_delay max -through $through -group_path_count [env_or PATHS 10] -endpoint_path_count 1 -format end
 report_checks -path_delay max -through $through -fields {capacitance fanout} -digits 1
+
+# placement targets
+set failures {}
+set wns [worst_slack -max]
+set reset_slack ""
+foreach path [find_timing_paths -path_delay max -through $through -group_path_count 1 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$reset_slack eq "" || $slack < $reset_slack} { set reset_slack $slack }
+}
+if {$reset_slack eq ""} {
+  cannot_run reset-tree "no path through $reset.u_bypass"
+}
+if {[env_or MIN_WNS ""] ne "" && $wns < $::env(MIN_WNS)} {
+  lappend failures [format "setup wns %.1f ps is below %s ps" $wns $::env(MIN_WNS)]
+}
+if {[env_or MIN_SLACK ""] ne "" && $reset_slack < $::env(MIN_SLACK)} {
+  lappend failures [format "worst path through %s.u_bypass has %.1f ps, below %s ps" $reset $reset_slack $::env(MIN_SLACK)]
+}
+finish reset-tree $failures [format "setup wns %.1f ps, worst path through %s.u_bypass %.1f ps" $wns $reset $reset_slack]

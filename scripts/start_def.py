@@ -203,6 +203,16 @@ def rows_of(core, site_name, site, orientations=("N", "FS")):
             f"DO {sites} BY 1 STEP {site_width} 0 ;" for index in range(count)]
 
 
+# the 16 macros by their RTL hierarchy (rtl/qujing.sv and the units'
+# generate blocks), unplaced, since the frozen items compare no cell
+MACROS = [
+    *(f"u_gram_ingest.g_bank\\[{index}\\].u_bank.u_macro fakeram_256x64" for index in range(8)),
+    *(f"u_cholesky_update.g_table\\[{index}\\].u_gain_table.u_macro fakeram_256x128" for index in range(2)),
+    *(f"u_search_control.g_stack\\[{index}\\].u_stack.u_macro fakeram_256x128" for index in range(4)),
+    *(f"u_report_assembly.g_buffer\\[{index}\\].u_buffer.u_macro fakeram7_128x64" for index in range(2)),
+]
+
+
 def write_def(path, design, units, die, rows, signals, supplies):
     lines = [
         "VERSION 5.8 ;",
@@ -212,6 +222,9 @@ def write_def(path, design, units, die, rows, signals, supplies):
         f"UNITS DISTANCE MICRONS {units} ;",
         f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;",
         *rows,
+        f"COMPONENTS {len(MACROS)} ;",
+        *(f"    - {macro} + UNPLACED ;" for macro in MACROS),
+        "END COMPONENTS",
         f"PINS {len(signals) + len(supplies)} ;",
     ]
     for pin in sorted(supplies + signals, key=lambda pin: pin["name"]):
