@@ -7,8 +7,12 @@ design work, by working concrete cases through it. Rows R1 to R12 are its
 findings. Rows C1 to C3 are cases found later, while the interface was
 specified, and rows C4 to C7 cases found in the routed layouts and the
 bench before release. Rows E1 to E7 are the hazards of the release 1.1
-metal-only ECO and the findings of the release 1.0 review. All were
-reviewed the same way. Each row gives the case that
+metal-only ECO and the findings of the release 1.0 review. Rows G1 to G4
+are the findings of the review of the release 2.0 macro clock gates, which
+a reviewer with no part in the plan worked through against the
+requirements and the specification. Rows P1 to P5 are the findings on the
+definition of release 2.0, and rows E8 to E10 those of the release 1.1
+review. All were reviewed the same way. Each row gives the case that
 failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
@@ -283,9 +287,8 @@ where its covering run has not been made.
      - moderate
      - The framing run gains that case and every ID read expects version
        2 (record 009).
-     - ``make check-eco1-bench`` in CI: the 1.1 bench fails on the 1.0
-       RTL at the new case and passes on 1.1. ``signoff run
-       signoff/qujing_eco1.toml --only lock,design,bench`` in CI.
+     - ``make check-eco1-bench`` in CI until release 2.0, where the 1.1
+       bench is the locked bench of ``signoff run --only bench`` (CI).
    * - E6
      - Under ``make -j2 signoff`` the rev2 chain built the base layout in a
        make of its own while the base chain was building it.
@@ -303,3 +306,105 @@ where its covering run has not been made.
        ``make report-hold-margin MODE=shift`` (record 010). The base
        placement estimate's miss is explained in record 011.
      - Runs 040 and 041 (sign-off parasitics of the 1.0 layouts).
+   * - G1
+     - The clock-tree scripts take the macro clock pin off the tree. With
+       a gate in the wrapper, the pin's net is the gate's output, which has
+       no registers, so the lead computation divides by zero, and a partial
+       edit leaves the macro 75 to 100 ps late (Gram bank 6 ``ce_in`` then
+       about -30 ps of hold at FF).
+     - serious
+     - ``flow/cts_prepare.tcl`` takes each macro gate's clock pin off the
+       tree, and ``flow/cts_done.tcl`` hangs the gate on the branch,
+       with the macro's buffer after it.
+     - ``make check-macro-clocks`` in ``make signoff`` (every macro
+       clocked through its own gate, enable equal to ``ce_in``; fails on
+       the 1.1 layout). Runs 048 and 049.
+   * - G2
+     - Five macros (the stacks, report buffer 0) already hang on their
+       unit's root-gate output in 1.1, the earliest point a gate inside
+       the wrapper can use, so the gate's 26 to 31 ps come off their lead
+       and their hold margin.
+     - moderate
+     - The lead each macro reaches is logged by the tree stage and given
+       in record 012. The stacks reach 0 to 22 ps at SS and -22 to -12 ps
+       at FF, and their inputs take hold buffers. Clocking those gates from
+       above the root gate, with the root enable in their enable, was not
+       done in 2.0.
+     - Runs 046 to 049 (tree stage log, hold buffers by macro in record
+       012). Hold buffers stay open in ``tb/pending``.
+   * - G3
+     - The specification gave the gate's early clock as about 100 ps ahead
+       of the registers, where the buffer and channel wire after it take
+       another 45 to 67 ps.
+     - minor
+     - The Clock tree section gives 100 to 150 ps.
+     - Sign-off setup of the gate enables in runs 048 and 049.
+   * - G4
+     - CI proves the netlist after global placement only, and every macro
+       clock pin is rewired in the clock-tree stage, so a bypassed gate
+       would pass CI.
+     - moderate
+     - ``make check-macro-clocks`` on each final layout, and the sign-off
+       command's equivalence check of the final netlist against the RTL.
+     - Runs 048 and 049 (``equiv`` and ``check-macro-clocks``).
+   * - P1
+     - Clock edges counted against ``ce_in`` read 0% when the gate enable
+       and ``ce_in`` are one signal or ``ce_in`` is tied high.
+     - serious
+     - ``ce_in`` stays the access, every macro is gated, and the edges are
+       compared with accesses derived from the specification and the
+       reference model (``scripts/macro_gating.py``), at most 5% over.
+     - ``make check-macro-gating`` on the RTL (CI) and on both final
+       netlists (``make signoff``). It fails on the 1.1 RTL and netlist.
+   * - P2
+     - The pin table alone holds no die or rows, and the rev2
+       configuration already had a frozen table.
+     - moderate
+     - ``make start-def`` writes the die, rows, pins and the 16 macros
+       from the pin table and the outline. Base is held to it, rev2 keeps
+       its table against base, and the supply pins are held by the LEF
+       comparison of ``make handoff``.
+     - ``frozen`` in runs 048 and 049. It passes on the 1.1 base layout
+       and fails on a start with one pin moved.
+   * - P3
+     - The placement and hold targets had no reference and no named
+       classes.
+     - moderate
+     - Placed setup WNS at SS at least -50.9 ps, every path behind the
+       core reset synchronizer at least +50 ps at placement, and the three
+       hold classes named in record 012.
+     - ``make check-reset-tree`` (CI and ``make signoff``).
+   * - P4
+     - The oversubscribed ``synth-eco1`` of ``make signoff`` lives at the
+       1.x rebuild commit, which stays fixed.
+     - moderate
+     - Listed as a known weakness of that rebuild in the README, with an
+       invocation that avoids it. In 2.0, synthesis ends before the two
+       chains start.
+     - Runs 048 and 049.
+   * - P5
+     - The locked bench cannot gain a test for a new surviving mutant.
+     - moderate
+     - The bars (26/30, 14/20) stand, and the figure is reported against
+       1.1's 27/30 and 18/20.
+     - ``mutants`` in runs 048 and 049.
+   * - E8
+     - ``make signoff`` at 5d20762 runs ``synth-eco1`` on the base cores
+       while ``layout-base`` runs there.
+     - minor
+     - A known weakness of the 1.x rebuild, with the invocation that
+       avoids it in the README. 2.0's make has no such step.
+     - Runs 048 and 049.
+   * - E9
+     - Two sign-off runs of 7 jobs side by side overran 47 GB, and the
+       kernel ended rev2_eco1's.
+     - moderate
+     - Each chain's sign-off runs 4 jobs, and the README gives the peak
+       memory of ``make signoff``.
+     - Runs 048 and 049 (memory sampled every 15 s).
+   * - E10
+     - The README said that every later commit keeps 1.0's RTL and flow.
+     - minor
+     - The Releases table gives each release's build commit and how to
+       rebuild it.
+     - README.

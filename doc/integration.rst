@@ -13,16 +13,35 @@ fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
-Release 1.1 is delivered. Its layout of each outline (``base_eco1`` and
-``rev2_eco1``) is the release 1.0 layout (``base_eco`` and ``rev2_eco``)
-with a functional change made in the metal layers alone, on three spare
-cells (see Release 1.1 below). The release 1.0 layouts were built by ``make
-signoff`` from a clean checkout of commit b769081, in runs 030 and 031 of
-the run table, and ``make signoff`` in a clean checkout of commit 5d20762
-rebuilt them and their ECO, with SIGNOFF PASS on all four (runs 040 to
-043). The two releases have the same cells in the same places, so the
-figures of runs 030 and 031 below hold for both unless a row says
-otherwise. Every figure names the run or the build that it comes from.
+Release 2.0 is delivered. It gates the clock of each SRAM macro (see
+Release 2.0 below) and is a new layout of both outlines from a new
+netlist, built by ``make signoff`` from a clean checkout of commit 36af40f.
+Its pins, pin order, pin layers and die are those of releases 1.0 and 1.1.
+Figures of release 2.0 are given in that section and name their run.
+Figures elsewhere in these notes come from the release 1.0 layouts of
+commit b769081 (runs 030 and 031), which release 1.1 kept cell for cell,
+and say so. Releases 1.0 and 1.1 are rebuilt at commit 5d20762 (README,
+Releases).
+
+Release 2.0
+===========
+
+Nothing that the top's logic sees changes: ports, budgets, registers and
+results are those of revision 1.1 of the interface specification, and ID
+still reads version 2. The abstract of each outline equals release 1.1's
+in die, pins and supply pins (``make handoff`` compares it with the 1.1
+LEF kept in ``tests/cases`` and fails on any difference, runs 052 and
+053). The GDS, netlist, SPEF and the timing models change, since the
+layout is new, so the top takes all views of one release together.
+
+Each macro is now clocked through a clock gate of its own, which opens
+only in a cycle with an access and in every cycle of scan shift. The gate
+stands at the mouth of the macro's pin channel with the macro's clock
+buffer beside it. Workload power falls from 91.1 mW to 52.3 mW in
+base and from 91.5 mW to 51.9 mW in rev2 (sign-off figure with the
+29.0 mW that the limits add for the macros, runs 048 and 049, estimates
+because the macro views are typical only). The clock insertion delay is
+given in Insertion delay below, for release 2.0.
 
 Release 1.1
 ===========
@@ -46,10 +65,10 @@ Views
 =====
 
 ``make handoff VARIANT=base`` (or ``VARIANT=rev2``) writes the views of the
-delivered release 1.1 layout of that outline into ``build/handoff/base``
-(or ``build/handoff/rev2``), and the abstract of the 1.0 layout into
-``build/handoff/1.0/base`` to compare with. It brings the layouts up to
-date first, so in a clean checkout it runs the whole flow. ``make handoff-views`` with
+delivered layout of that outline into ``build/handoff/base`` (or
+``build/handoff/rev2``) and holds the abstract equal to release 1.1's. It
+brings the layouts up to date first, so in a clean checkout it runs the
+whole flow. ``make handoff-views`` with
 ``ECO_RESULTS`` set to a folder of delivered layouts writes the views of
 that layout without rebuilding it.
 
@@ -331,9 +350,9 @@ Insertion delay
 The table gives the latency from the clock pin to the clock pins of the
 registers (12,521 on ``core_clk`` and 308 on ``reg_clk``), without the 5%
 derate of the constraints, measured with OpenSTA on the routed netlist and
-SPEF of the layouts of commit b769081 (runs 030 and 031). The SPEF is the
-flow's single extraction and is used at every corner. The command, for one
-outline, is::
+SPEF of the release 2.0 layouts (clean clone of commit 36af40f, runs 048
+and 049). The SPEF is the flow's single extraction and is used at every
+corner. The command, for one outline, is::
 
     make clock-latency VARIANT=base FLOW_RESULTS=<results folder of the flow>
 
@@ -342,7 +361,7 @@ which runs, for ``CORNER`` of SS, TT and FF::
     CORNER=SS NETLIST=<results>/base_eco/6_final.v SPEF=<results>/base_eco/6_final.spef \
       sta -no_init -no_splash -threads 1 -exit scripts/clock_latency.tcl
 
-.. list-table:: Insertion delay in ps (minimum, mean, maximum)
+.. list-table:: Insertion delay in ps (minimum, mean, maximum), release 2.0
    :header-rows: 1
    :widths: 16 10 37 37
 
@@ -352,33 +371,35 @@ which runs, for ``CORNER`` of SS, TT and FF::
      - rev2
    * - ``core_clk``
      - SS
-     - 304.6, 343.1, 414.3
-     - 314.7, 347.2, 414.7
+     - 296.0, 313.0, 335.9
+     - 320.6, 339.0, 407.4
    * - ``core_clk``
      - TT
-     - 213.6, 248.1, 291.7
-     - 219.6, 250.3, 290.9
+     - 212.0, 225.0, 241.1
+     - 232.8, 244.7, 283.2
    * - ``core_clk``
      - FF
-     - 162.9, 195.1, 226.5
-     - 167.5, 197.1, 227.1
+     - 164.4, 176.7, 189.1
+     - 181.7, 191.8, 214.3
    * - ``reg_clk``
      - SS
-     - 193.1, 197.3, 198.7
-     - 181.2, 189.5, 197.1
+     - 167.4, 172.4, 175.7
+     - 146.3, 148.1, 149.7
    * - ``reg_clk``
      - TT
-     - 139.7, 143.1, 144.3
-     - 135.2, 140.5, 144.1
+     - 120.2, 128.1, 129.9
+     - 102.7, 106.4, 108.1
    * - ``reg_clk``
      - FF
-     - 108.1, 112.5, 114.1
-     - 108.4, 113.2, 115.4
+     - 92.0, 103.9, 106.2
+     - 78.8, 83.5, 85.4
 
-The 16 macro clock pins on ``core_clk`` are reached at 211.7 to 307.2 ps
-(mean 260.8 ps) at SS in base and at 196.1 to 316.7 ps (mean 274.8 ps) in
-rev2. The clock tree check (``make check-clock-tree``) gives wider ranges,
-because it applies the derates.
+The 16 macro clock pins on ``core_clk``, each behind its own gate, are
+reached at 210.3 to 287.3 ps (mean 268.2 ps) at SS in base and at 244.8 to
+355.4 ps (mean 305.8 ps) in rev2. The clock tree check (``make
+check-clock-tree``) gives wider ranges, because it applies the derates.
+Release 1.1 reached the registers at 304.6 to 414.3 ps at SS in base and
+314.7 to 414.7 ps in rev2 (runs 030 and 031).
 
 Port budgets
 ------------

@@ -12,8 +12,8 @@ or driven by a flop on the rising edge of its clock, except ``rpt_ready``
 (see Report stream). The function and the result word are defined in the
 Qujing-PMI specification.
 
-This is revision 1.1, which release 1.1 of the block implements. Release
-1.0 differs only where the table in Revisions says.
+This is revision 1.1, which releases 1.1 and 2.0 of the block implement.
+Release 1.0 differs only where the table in Revisions says.
 
 Ports
 =====
@@ -591,6 +591,9 @@ Revisions
 
 Release 1.1 is a change of the 1.0 layouts in the metal layers alone. The
 ports, budgets, other registers, search and result words are those of 1.0.
+Release 2.0 gates the clock of each SRAM macro and changes no port,
+budget, register or result, so it implements revision 1.1, and ID still
+reads version 2.
 
 .. list-table::
    :header-rows: 1
@@ -610,3 +613,6 @@ ports, budgets, other registers, search and result words are those of 1.0.
    * - 1.1
      - ID reads version 2.
      - ID reads version 1.
+   * - 1.1 (release 2.0)
+     - No port, budget or register changes. ID still reads version 2.
+     - As above.

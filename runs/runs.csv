@@ -43,3 +43,9 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 043,5d20762,rev2_eco1,make signoff --release from a clean checkout (release 1.1 ECO; SIGNOFF PASS; nets rerouted 10; own checks pass),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
 044,5d20762,base_eco1,make handoff (1.1 views read as a top; LEF equal to 1.0's; pass),41.9,0,13.9,0,0,10812,52.0,010_release_1.1_eco.rst
 045,5d20762,rev2_eco1,make handoff (1.1 views read as a top; LEF equal to 1.0's and pins to base; pass),31.5,0,9.0,0,0,10894,54.4,010_release_1.1_eco.rst
+046,bab6472+,base,working-tree layout with the macro gates (gate hung after the tree; reset tree rebuilt; placed +35.5 ps; 2799 hold buffers),24.3,0,14.6,0,0,,52.0,012_release_2.0.rst
+047,bab6472+,base,working-tree layout with a wider branch search for the macro gates (3400 hold buffers base; 3788 rev2; rev2 shift hold -0.6 ps in the flow; dropped),23.5,0,14.9,0,0,,52.2,012_release_2.0.rst
+048,36af40f,base_eco,make -j2 signoff in a clean clone then signoff --record (release 2.0; SIGNOFF PASS; power 52.3 mW; skew 37.8 ps),34.4,0,15.1,0,0,10821,52.0,012_release_2.0.rst
+049,36af40f,rev2_eco,make -j2 signoff in a clean clone then signoff --record (release 2.0; SIGNOFF PASS; power 51.9 mW; skew 84.1 ps),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
+052,36af40f,base_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's; port slacks within 5.7 ps; pass),34.4,0,15.1,0,0,10821,52.0,012_release_2.0.rst
+053,36af40f,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 2.9 ps; pass),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
