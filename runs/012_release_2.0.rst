@@ -270,8 +270,10 @@ counts 20,001 edges for 20,000 accesses at each Gram bank, 3,137 for 3,136
 at each gain table, 6,145 for 6,144 at each stack macro and 9 for 8 at each
 report buffer. The one edge over is a rise to X in the first reset of the
 four-state run. On release 1.1 it fails on all 16 macros (9.7 to 24,209
-times the accesses). The final netlists are measured by ``make signoff``
-(runs 050 and 051).
+times the accesses). On the final netlists of both outlines, compiled
+from a random start, every Gram bank sees 20,001 edges for 20,000
+accesses, every gain table 3,136 for 3,136, every stack macro 6,144 for
+6,144 and every report buffer 8 for 8.
 
 Not checked
 -----------
