@@ -49,3 +49,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 049,36af40f,rev2_eco,make -j2 signoff in a clean clone then signoff --record (release 2.0; SIGNOFF PASS; power 51.9 mW; skew 84.1 ps),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
 052,36af40f,base_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's; port slacks within 5.7 ps; pass),34.4,0,15.1,0,0,10821,52.0,012_release_2.0.rst
 053,36af40f,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 2.9 ps; pass),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
+050,e1efe25,base_eco,make -j2 signoff --release on the clone of runs 048 and 049 brought to e1efe25 (release 2.0; SIGNOFF PASS (release)),34.4,0,15.1,0,0,10821,52.0,012_release_2.0.rst
+051,e1efe25,rev2_eco,make -j2 signoff --release on the clone of runs 048 and 049 brought to e1efe25 (release 2.0; SIGNOFF PASS (release)),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
