@@ -653,8 +653,11 @@ simulation by a project model). Read data is registered next to the macro.
 
 Each wrapper clocks its macro through a clock gate of its own
 (``clock_gate``, test enable on ``scan_en``) whose enable is the access
-(``ce``), so a macro sees a clock edge only in a cycle in which it is read
-or written, and in every cycle of scan shift. ``ce`` still drives the
+(``ce``) ANDed with the enable of the unit's root gate, so a macro sees a
+clock edge only in a cycle in which it is read or written, and in every
+cycle of scan shift. The gate takes the core clock ahead of the root gate,
+which gives the same edges as gating the unit's clock but keeps the macro
+clock one gate delay earlier (Clock tree). ``ce`` still drives the
 macro's ``ce_in``. The read-data register stays on the unit's clock and
 loads in the cycle after a read, as before. The kit's views charge the
 clock pin's internal power (1.345 pJ an edge) whether ``ce_in`` is high or
@@ -1111,11 +1114,14 @@ which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Each macro's gate is placed at the mouth of the
 macro's pin channel, on the core side, and drives one buffer of the tree's
 size beside it, which drives the clock pin. The gate takes its clock from
-the branch of its unit's clock that brings the macro pin nearest 50 ps
-ahead of the unit's registers, so the gate sees its clock earlier than
-them by that lead, its own delay and that of the wire to the pin, 100 to
-150 ps in all. Its enable (``ce``) is a few gates after the unit's
-registers and has the rest of the cycle. Port flops sit on the ordinary tree, near the mean
+the branch that brings the macro pin nearest 50 ps ahead of the unit's
+registers, either on the core clock ahead of the unit's root gate or on the
+unit's clock, so the gate sees its clock earlier than them by that lead,
+its own delay and that of the wire to the pin, 100 to 150 ps in all. A
+gate behind the root gate would add its own delay, 26 to 31 ps at SS, to
+the macro clock, which the macros nearest the root gates could not make
+up. Its enable (``ce`` and the root gate's enable) is a few gates after the
+unit's registers and has the rest of the cycle. Port flops sit on the ordinary tree, near the mean
 clock arrival. After the tree, a port flop that is clocked more than
 25 ps after its clock's mean arrival is moved to the input of its leaf
 buffer. Sign-off allows 5% of the period (51 ps), and with a limit of
@@ -1260,6 +1266,12 @@ cycles of a node, a stack or gain-table macro once or twice a node, and a
 report buffer about once a matrix. The gates need new base layers, so
 2.0 is a full layout of both outlines from a new netlist, with the pins,
 pin order and die of release 1.1.
+
+Within release 2.0 the gates were then moved ahead of the root gates
+(design review G2). With each gate behind its unit's root gate, the macros
+that already hung on the root gate's output lost the gate's delay from
+their clock lead, and their inputs took the hold buffers that put both
+outlines over release 1.1's count (``runs/013_macro_gates_core_clock.rst``).
 
 Design decisions
 ================

@@ -2,6 +2,8 @@ module cholesky_update #(
   parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
+  input  logic                 core_clk,
+  input  logic                 clock_enable,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -373,6 +375,8 @@ module cholesky_update #(
 
     sram_256x128 u_gain_table (
       .clk   (clk),
+      .core_clk (core_clk),
+      .clock_enable (clock_enable),
       .test_en (scan_en),
       .ce    (ce),
       .we    (we),

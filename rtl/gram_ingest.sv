@@ -1,5 +1,7 @@
 module gram_ingest (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_enable,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -292,6 +294,8 @@ module gram_ingest (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     sram_256x64 u_bank (
       .clk   (clk),
+      .core_clk (core_clk),
+      .clock_enable (clock_enable),
       .test_en (scan_en),
       .ce    (bank_ce[bank]),
       .we    (bank_we[bank]),

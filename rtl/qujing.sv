@@ -317,6 +317,8 @@ module qujing #(
 
   gram_ingest u_gram_ingest (
     .clk              (ingest_clk),
+    .core_clk         (clk_core),
+    .clock_enable     (ingest_enable),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .gram_data        (gram_data),
@@ -337,6 +339,8 @@ module qujing #(
 
   report_assembly u_report_assembly (
     .clk             (assembly_clk),
+    .core_clk        (clk_core),
+    .clock_enable    (assembly_enable),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
@@ -358,6 +362,8 @@ module qujing #(
   // search core
   search_control u_search_control (
     .clk               (search_clk),
+    .core_clk          (clk_core),
+    .clock_enable      (search_enable),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .job_valid         (job_valid),
@@ -438,6 +444,8 @@ module qujing #(
 
   cholesky_update u_cholesky_update (
     .clk            (cholesky_clk),
+    .core_clk       (clk_core),
+    .clock_enable   (cholesky_enable),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .snr_scale      (matrix_snr_scale),

@@ -1,5 +1,7 @@
 module report_assembly (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clock_enable,
   input  logic        rst_n,
   input  logic        scan_en,
 
@@ -153,6 +155,8 @@ module report_assembly (
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
     sram_128x64 u_buffer (
       .clk   (clk),
+      .core_clk (core_clk),
+      .clock_enable (clock_enable),
       .test_en (scan_en),
       .ce    (buffer_ce[slot]),
       .we    (buffer_we[slot]),

@@ -2,6 +2,8 @@ module search_control #(
   parameter int TAG_WIDTH = 13
 ) (
   input  logic                 clk,
+  input  logic                 core_clk,
+  input  logic                 clock_enable,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -172,6 +174,8 @@ module search_control #(
   for (genvar macro_index = 0; macro_index < 4; macro_index++) begin : g_stack
     sram_256x128 u_stack (
       .clk   (clk),
+      .core_clk (core_clk),
+      .clock_enable (clock_enable),
       .test_en (scan_en),
       .ce    (stack_ce),
       .we    (stack_we),

@@ -1,5 +1,7 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         core_clk,
+  input  logic         clock_enable,
   input  logic         test_en,
   input  logic         ce,
   input  logic         we,
@@ -13,9 +15,12 @@ module sram_256x128 (
   logic         macro_clk;
 
   // the macro sees an edge only in a cycle with an access
+  // The gate takes the core clock with the unit's enable in its own, rather
+  // than the unit's gated clock, so the macro clock is not delayed by two
+  // gates in series and keeps its lead over the unit's registers.
   clock_gate u_clock_gate (
-    .clk     (clk),
-    .en      (ce),
+    .clk     (core_clk),
+    .en      (ce & clock_enable),
     .test_en (test_en),
     .gclk    (macro_clk)
   );
