@@ -30,9 +30,11 @@ proc arrival {iterm kind} {
 # A macro clock pin loads like 30 registers and sits at the far end of its
 # channel, so each macro's gate goes to the channel mouth, on the core side
 # of the macro, with one buffer of the tree's size beside it that drives the
-# pin. The gate is hung on the branch of its unit's clock that brings the pin
-# closest to CTS_MACRO_LEAD ahead of the mean of the registers on that clock,
-# at both corners. The branches are tried by timing them.
+# pin. The gate is hung on the branch that brings the pin closest to
+# CTS_MACRO_LEAD ahead of the mean of its unit's registers at both corners,
+# either on the unit's clock or on the core clock ahead of the unit's root
+# gate, whose enable the macro gate repeats. The branches are tried by timing
+# them.
 set lead $::env(CTS_MACRO_LEAD)
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set core [$block getCoreArea]
@@ -42,6 +44,9 @@ foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst clock_net]
   if {$property eq "NULL"} continue
   set root [$block findNet [$property getValue]]
+  odb::dbProperty_destroy $property
+  set property [odb::dbStringProperty_find $inst unit_net]
+  set unit [$block findNet [$property getValue]]
   odb::dbProperty_destroy $property
   set clock_pin [$inst findITerm clk]
   set gated [$clock_pin getNet]
@@ -68,15 +73,16 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth]}] $y
   $gate setPlacementStatus PLACED
-  lappend hung [list $inst $gate $root $buffer]
+  lappend hung [list $inst $gate $root $unit $buffer]
 }
 global_connect
 detailed_placement
 
 set candidates 6
+set trunk_candidates 3
 foreach entry $hung {
-  lassign $entry inst gate root buffer
-  set nets [tree_nets $root]
+  lassign $entry inst gate root unit buffer
+  set nets [tree_nets $unit]
   set late {}
   set early {}
   foreach net $nets {
@@ -106,6 +112,17 @@ foreach entry $hung {
     foreach net $nets { lappend near [list 0 $net] }
   }
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
+
+  # and the nearest branches of the core clock ahead of the unit's root gate
+  set trunk {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [arrival $iterm max] > $late_mean - $lead - 10} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend trunk [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
+    }
+  }
+  lappend near {*}[lrange [lsort -integer -index 0 $trunk] 0 [expr {$trunk_candidates - 1}]]
 
   set clock_pin [$inst findITerm clk]
   set input [$gate findITerm CLK]

@@ -63,13 +63,31 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# macro clock gates
+# Each macro's own gate takes the core clock and is hung on the tree after it
+# is built, so it is told apart here from the root gates.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "macro [$inst getName] has no clock gate of its own"
+  }
+  dict set macro_gates $inst $gate
+}
+
 # root clock gates beside the entry
 # Each gate sees its clock well before the leaves, so its enable flop goes
 # right beside it to keep the enable path short.
 set gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni [dict values $macro_gates]} { lappend gates $inst }
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 set gate_width [[[lindex $gates 0] getMaster] getWidth]
@@ -93,23 +111,40 @@ foreach gate $gates {
   puts "root gate [$gate getName] at [$gate getLocation]"
 }
 
-# macro clock gates
-# Each macro's own gate is taken off the tree here and hung on it after it is
-# built, at a branch that brings the macro pin about CTS_MACRO_LEAD ahead of
-# the registers, which gives the macros their hold margin without buffer
-# chains. The gate's original clock net is kept as a property of the macro.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set gate ""
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
+# macro clock gates off the tree
+# Each gate is hung on the tree once it is built, at a branch that brings the
+# macro pin about CTS_MACRO_LEAD ahead of its unit's registers, which gives the
+# macros their hold margin without buffer chains. The gate's clock net and the
+# unit's clock, the output of the root gate ahead of the wrapper's registers,
+# are kept as properties of the macro.
+proc unit_clock {net gates} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return "" }
+    if {$driver in $gates} { return $net }
+    set net [[$driver findITerm CLK] getNet]
   }
-  if {$gate eq ""} {
-    error "macro [$inst getName] has no clock gate of its own"
+}
+
+dict for {inst gate} $macro_gates {
+  set wrapper [regsub {u_macro$} [$inst getName] {}]
+  set unit_net ""
+  foreach flop [$block getInsts] {
+    if {![string equal -length [string length $wrapper] $wrapper [$flop getName]]} continue
+    if {![[$flop getMaster] isSequential]} continue
+    if {[$flop findITerm CLK] eq "NULL" || [string match ICG* [[$flop getMaster] getName]]} continue
+    set unit_net [unit_clock [[$flop findITerm CLK] getNet] $gates]
+    if {$unit_net ne ""} break
+  }
+  if {$unit_net eq ""} {
+    error "macro [$inst getName]: no register of its wrapper is on a root gate"
   }
   set pin [$gate findITerm CLK]
+  puts "macro [$inst getName]: gate on [[$pin getNet] getName], registers on [$unit_net getName]"
   odb::dbStringProperty_create $inst clock_net [[$pin getNet] getName]
+  odb::dbStringProperty_create $inst unit_net [$unit_net getName]
   $pin disconnect
 }
