@@ -1,4 +1,5 @@
-# every macro clocked by its own wrapper's gate, through one buffer at most
+# every macro clocked by its own wrapper's gate, through one buffer at most,
+# and the gate enabled by the macro's access and its unit's enable
 #   DEF=6_final.def
 source [file join [file dirname [info script]] design.tcl]
 
@@ -25,7 +26,18 @@ proc origin {net} {
   return [list $inst [expr {$inversions % 2}]]
 }
 
+# enables of the root gates, the clock gates outside the wrappers
+set root_enables {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_clock_gate.* [$inst getName]]} continue
+  if {![string match u_*_gate.u_cell [$inst getName]]} continue
+  lappend root_enables [origin [[$inst findITerm ENA] getNet]]
+}
+
 set failures {}
+if {[llength $root_enables] == 0} {
+  lappend failures "no root clock gates"
+}
 set macros 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -40,8 +52,21 @@ foreach inst [$block getInsts] {
     lappend failures "$name: clock not from $gate"
     continue
   }
-  if {[origin [[$source findITerm ENA] getNet]] ne [origin [[$inst findITerm ce_in] getNet]]} {
-    lappend failures "$name: gate enable is not the macro's ce_in"
+  # the enable is the macro's ce_in and the enable of its unit's root gate
+  lassign [origin [[$source findITerm ENA] getNet]] and_gate
+  if {$and_gate eq "" || ![string match AND2* [[$and_gate getMaster] getName]]} {
+    lappend failures "$name: gate enable is not an AND of ce_in and a root gate's enable"
+    continue
+  }
+  set inputs [list [origin [[$and_gate findITerm A] getNet]] [origin [[$and_gate findITerm B] getNet]]]
+  set access [origin [[$inst findITerm ce_in] getNet]]
+  set index [lsearch -exact $inputs $access]
+  if {$index < 0} {
+    lappend failures "$name: gate enable does not take the macro's ce_in"
+    continue
+  }
+  if {[lindex $inputs [expr {1 - $index}]] ni $root_enables} {
+    lappend failures "$name: gate enable does not take a root gate's enable"
   }
 }
 if {$macros != 16} {
