@@ -9,7 +9,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 30
-export CTS_MACRO_LEAD = 50
+# macro clock lead over the unit's registers: the fast corner's sets the hold
+# margin of the macro inputs, and the slow corner's is taken from the setup
+# of the same paths
+export CTS_MACRO_LEAD = 35
+export CTS_MACRO_LEAD_SLOW_MAX = 110
 # the chains are stitched again along the tree; a shift link may capture this
 # much later than it launches (slow corner, placement wires)
 export SCAN_ARRIVAL_WINDOW = 5

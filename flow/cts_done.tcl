@@ -30,12 +30,17 @@ proc arrival {iterm kind} {
 # A macro clock pin loads like 30 registers and sits at the far end of its
 # channel, so each macro's gate goes to the channel mouth, on the core side
 # of the macro, with one buffer of the tree's size beside it that drives the
-# pin. The gate is hung on the branch that brings the pin closest to
-# CTS_MACRO_LEAD ahead of the mean of its unit's registers at both corners,
-# either on the unit's clock or on the core clock ahead of the unit's root
-# gate, whose enable the macro gate repeats. The branches are tried by timing
-# them.
+# pin. The gate is hung on the branch of the core clock, ahead of the root
+# gates, that brings the pin closest to CTS_MACRO_LEAD ahead of the mean of
+# its unit's registers at the fast corner, and no more than
+# CTS_MACRO_LEAD_SLOW_MAX ahead at the slow one. The branches are tried by
+# timing them. A branch of the unit's clock would put the root gate ahead of
+# the macro gate, which is the same clock but no longer the netlist's.
+# The macro branch leaves the registers' tree at the core clock's trunk, so
+# little of its path is common with theirs, and a lead that met the target
+# at both corners left rev2's Gram banks 100 to 240 hold buffers each.
 set lead $::env(CTS_MACRO_LEAD)
+set slow_max $::env(CTS_MACRO_LEAD_SLOW_MAX)
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
@@ -78,8 +83,7 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-set candidates 6
-set trunk_candidates 3
+set candidates 10
 foreach entry $hung {
   lassign $entry inst gate root unit buffer
   set nets [tree_nets $unit]
@@ -96,33 +100,24 @@ foreach entry $hung {
   set late_mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
   set early_mean [expr {[tcl::mathop::+ {*}$early] / double([llength $early])}]
 
-  # the nearest branches that arrive early enough for the gate, buffer and wire
+  # the nearest branches of the core clock that arrive early enough for the
+  # gate, buffer and wire
+  # The core clock's own tree spreads to its port registers at the edges,
+  # and its branches there come as late as the unit's registers.
   lassign [$gate getLocation] gate_x gate_y
+  set trunk [tree_nets $root]
   set near {}
-  foreach net $nets {
+  foreach net $trunk {
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver_arrival [arrival $iterm max]
-      if {$driver_arrival > $late_mean - $lead - 10 || $driver_arrival < $late_mean - $lead - 180} continue
+      if {![$iterm isOutputSignal] || [arrival $iterm max] > $late_mean - 30} continue
       lassign [$iterm getAvgXY] found x y
       lappend near [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
     }
   }
   if {[llength $near] == 0} {
-    foreach net $nets { lappend near [list 0 $net] }
+    foreach net $trunk { lappend near [list 0 $net] }
   }
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
-
-  # and the nearest branches of the core clock ahead of the unit's root gate
-  set trunk {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] || [arrival $iterm max] > $late_mean - $lead - 10} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend trunk [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $net]
-    }
-  }
-  lappend near {*}[lrange [lsort -integer -index 0 $trunk] 0 [expr {$trunk_candidates - 1}]]
 
   set clock_pin [$inst findITerm clk]
   set input [$gate findITerm CLK]
@@ -133,7 +128,7 @@ foreach entry $hung {
     estimate_parasitics -placement
     set late_lead [expr {$late_mean - [arrival $clock_pin max]}]
     set early_lead [expr {$early_mean - [arrival $clock_pin min]}]
-    set score [expr {abs($late_lead - $lead) + abs($early_lead - $lead)}]
+    set score [expr {abs($early_lead - $lead) + 2 * max(0.0, $late_lead - $slow_max)}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $net $late_lead $early_lead]
     }
