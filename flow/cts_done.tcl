@@ -11,7 +11,7 @@ proc tree_nets {net} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]]} continue
-    if {[string match *_clkbuf [$inst getName]]} continue
+    if {[string match *_clkbuf [$inst getName]] || [string match *_clktap [$inst getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend nets {*}[tree_nets [$output getNet]]
@@ -119,11 +119,24 @@ foreach entry $hung {
   }
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
 
+  # A tap buffer beside the branch's driver takes the wire to the gate, which
+  # would otherwise load the trunk net and delay the root gates on it.
   set clock_pin [$inst findITerm clk]
-  set input [$gate findITerm CLK]
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set tap [odb::dbInst_create $block $buffer_master ${name}_clktap]
+  set tap_net [odb::dbNet_create $block ${name}_clktap]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$gate findITerm CLK] connect $tap_net
+  set input [$tap findITerm A]
   set best ""
   foreach candidate $near {
     set net [lindex $candidate 1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
+    }
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
     $input connect $net
     estimate_parasitics -placement
     set late_lead [expr {$late_mean - [arrival $clock_pin max]}]
@@ -135,12 +148,16 @@ foreach entry $hung {
     $input disconnect
   }
   lassign $best score net late_lead early_lead
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
+  }
+  $tap setLocation $x $y
   $input connect $net
-  set_dont_touch [get_cells [list [$gate getName] [$buffer getName]]]
+  set_dont_touch [get_cells [list [$gate getName] [$buffer getName] [$tap getName]]]
   puts [format "macro %s on %s: %.1f ps (slow) and %.1f ps (fast) ahead of its registers" \
     [$inst getName] [$net getName] $late_lead $early_lead]
 }
-
+detailed_placement
 estimate_parasitics -placement
 
 # port budgets from the mean arrival of the built tree, in both modes
