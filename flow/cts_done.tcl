@@ -124,7 +124,7 @@ foreach entry $hung {
   set clock_pin [$inst findITerm clk]
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   set tap [odb::dbInst_create $block $buffer_master ${name}_clktap]
-  set tap_net [odb::dbNet_create $block ${name}_clktap]
+  set tap_net [odb::dbNet_create $block ${name}_tapped]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   [$gate findITerm CLK] connect $tap_net
