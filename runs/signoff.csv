@@ -5,20 +5,20 @@ qujing-base_eco,bench_idle_end_ns,202380
 qujing-base_eco,bench_idle_start_ns,198380
 qujing-base_eco,bench_lanes,2
 qujing-base_eco,bench_node_cycles,38.819
-qujing-base_eco,cell_area_um2,10820.7
+qujing-base_eco,cell_area_um2,10763.5
 qujing-base_eco,core_area_um2,49380.7
 qujing-base_eco,die_area_um2,51358.9
 qujing-base_eco,excepted_endpoints,860
 qujing-base_eco,exceptions,15
-qujing-base_eco,hold_slack_ns,0.015128
+qujing-base_eco,hold_slack_ns,0.013368
 qujing-base_eco,max_delays_ns,1
 qujing-base_eco,node_cost_ratio,1.07831
 qujing-base_eco,period_ns,1.01725
-qujing-base_eco,power_mw,52.2514
-qujing-base_eco,setup_slack_ns,0.03441
-qujing-base_eco,synth_cells,57253
+qujing-base_eco,power_mw,51.8696
+qujing-base_eco,setup_slack_ns,0.037316
+qujing-base_eco,synth_cells,56846
 qujing-base_eco,timed_endpoints,57166
-qujing-base_eco,wire_length_um,487983
+qujing-base_eco,wire_length_um,483884
 qujing-base_eco1,bench_busy_end_ns,197950
 qujing-base_eco1,bench_busy_start_ns,822.545
 qujing-base_eco1,bench_idle_end_ns,202380
@@ -45,20 +45,20 @@ qujing-rev2_eco,bench_idle_end_ns,202380
 qujing-rev2_eco,bench_idle_start_ns,198380
 qujing-rev2_eco,bench_lanes,2
 qujing-rev2_eco,bench_node_cycles,38.819
-qujing-rev2_eco,cell_area_um2,10904.4
+qujing-rev2_eco,cell_area_um2,10769.7
 qujing-rev2_eco,core_area_um2,47372.2
 qujing-rev2_eco,die_area_um2,49304.6
 qujing-rev2_eco,excepted_endpoints,860
 qujing-rev2_eco,exceptions,15
-qujing-rev2_eco,hold_slack_ns,0.014432
+qujing-rev2_eco,hold_slack_ns,0.011664
 qujing-rev2_eco,max_delays_ns,1
 qujing-rev2_eco,node_cost_ratio,1.07831
 qujing-rev2_eco,period_ns,1.01725
-qujing-rev2_eco,power_mw,51.941
-qujing-rev2_eco,setup_slack_ns,0.030286
-qujing-rev2_eco,synth_cells,57253
+qujing-rev2_eco,power_mw,52.4762
+qujing-rev2_eco,setup_slack_ns,0.035933
+qujing-rev2_eco,synth_cells,56846
 qujing-rev2_eco,timed_endpoints,57166
-qujing-rev2_eco,wire_length_um,498963
+qujing-rev2_eco,wire_length_um,498825
 qujing-rev2_eco1,bench_busy_end_ns,197950
 qujing-rev2_eco1,bench_busy_start_ns,822.545
 qujing-rev2_eco1,bench_idle_end_ns,202380
