@@ -317,28 +317,29 @@ where its covering run has not been made.
        tree, and ``flow/cts_done.tcl`` hangs the gate on the branch,
        with the macro's buffer after it.
      - ``make check-macro-clocks`` in ``make signoff`` (every macro
-       clocked through its own gate, enable equal to ``ce_in``; fails on
-       the 1.1 layout). Runs 048 and 049.
+       clocked through its own gate, the gate on the core clock and its
+       enable ``ce_in`` and the root gate's enable; fails on the 1.1
+       layout and on that of commit 36af40f). Runs 054 and 055.
    * - G2
      - Five macros (the stacks, report buffer 0) already hang on their
        unit's root-gate output in 1.1, the earliest point a gate inside
        the wrapper can use, so the gate's 26 to 31 ps come off their lead
        and their hold margin.
      - moderate
-     - The lead each macro reaches is logged by the tree stage and given
-       in record 012. The stacks reach 0 to 22 ps at SS and -22 to -12 ps
-       at FF, and their inputs take hold buffers. Clocking those gates from
-       above the root gate, with the root enable in their enable, was not
-       done in 2.0.
-     - Runs 046 to 049 (tree stage log, hold buffers by macro in record
-       012). Hold buffers stay open in ``tb/pending``.
+     - Every macro gate takes the core clock ahead of the root gates, with
+       the root gate's enable ANDed into the access (commit 6154f0a), and
+       the tree stage hangs it, through a tap buffer, on a branch of the
+       core clock's trunk (record 013). The first build, with the gate behind the root gate,
+       had left the stacks 0 to 22 ps at SS and -22 to -12 ps at FF.
+     - Runs 048 and 049 (first build), 054 and 055 (tree stage log, hold
+       buffers by macro in record 013).
    * - G3
      - The specification gave the gate's early clock as about 100 ps ahead
        of the registers, where the buffer and channel wire after it take
        another 45 to 67 ps.
      - minor
      - The Clock tree section gives 100 to 150 ps.
-     - Sign-off setup of the gate enables in runs 048 and 049.
+     - Sign-off setup of the gate enables in runs 048, 049, 054 and 055.
    * - G4
      - CI proves the netlist after global placement only, and every macro
        clock pin is rewired in the clock-tree stage, so a bypassed gate
@@ -346,7 +347,9 @@ where its covering run has not been made.
      - moderate
      - ``make check-macro-clocks`` on each final layout, and the sign-off
        command's equivalence check of the final netlist against the RTL.
-     - Runs 048 and 049 (``equiv`` and ``check-macro-clocks``).
+     - Runs 054 and 055 (``equiv`` and ``check-macro-clocks``). A layout
+       whose tree stage hung gates on the unit's clock failed ``equiv``
+       on those macros (record 013).
    * - P1
      - Clock edges counted against ``ce_in`` read 0% when the gate enable
        and ``ce_in`` are one signal or ``ce_in`` is tied high.
@@ -364,7 +367,7 @@ where its covering run has not been made.
        from the pin table and the outline. Base is held to it, rev2 keeps
        its table against base, and the supply pins are held by the LEF
        comparison of ``make handoff``.
-     - ``frozen`` in runs 048 and 049. It passes on the 1.1 base layout
+     - ``frozen`` in runs 048, 049, 054 and 055. It passes on the 1.1 base layout
        and fails on a start with one pin moved.
    * - P3
      - The placement and hold targets had no reference and no named
@@ -387,7 +390,8 @@ where its covering run has not been made.
      - moderate
      - The bars (26/30, 14/20) stand, and the figure is reported against
        1.1's 27/30 and 18/20.
-     - ``mutants`` in runs 048 and 049.
+     - ``mutants`` in runs 048, 049, 054 and 055 (26 of 30 and 17 of 20
+       at 054 and 055, against 27 and 18).
    * - E8
      - ``make signoff`` at 5d20762 runs ``synth-eco1`` on the base cores
        while ``layout-base`` runs there.
@@ -401,7 +405,8 @@ where its covering run has not been made.
      - moderate
      - Each chain's sign-off runs 4 jobs, and the README gives the peak
        memory of ``make signoff``.
-     - Runs 048 and 049 (memory sampled every 15 s).
+     - Runs 048 and 049 (memory sampled every 15 s), 054 and 055 (every
+       10 s over the whole run).
    * - E10
      - The README said that every later commit keeps 1.0's RTL and flow.
      - minor

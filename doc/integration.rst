@@ -15,7 +15,7 @@ registers, handshakes and resets in the Qujing-PMI interface specification.
 
 Release 2.0 is delivered. It gates the clock of each SRAM macro (see
 Release 2.0 below) and is a new layout of both outlines from a new
-netlist, built by ``make signoff`` from a clean checkout of commit 36af40f.
+netlist, built by ``make signoff`` at commit b0c6afe.
 Its pins, pin order, pin layers and die are those of releases 1.0 and 1.1.
 Figures of release 2.0 are given in that section and name their run.
 Figures elsewhere in these notes come from the release 1.0 layouts of
@@ -30,18 +30,23 @@ Nothing that the top's logic sees changes: ports, budgets, registers and
 results are those of revision 1.1 of the interface specification, and ID
 still reads version 2. The abstract of each outline equals release 1.1's
 in die, pins and supply pins (``make handoff`` compares it with the 1.1
-LEF kept in ``tests/cases`` and fails on any difference, runs 052 and
-053). The GDS, netlist, SPEF and the timing models change, since the
+LEF kept in ``tests/cases`` and fails on any difference, runs 056 and
+057). The GDS, netlist, SPEF and the timing models change, since the
 layout is new, so the top takes all views of one release together.
 
 Each macro is now clocked through a clock gate of its own, which opens
 only in a cycle with an access and in every cycle of scan shift. The gate
-stands at the mouth of the macro's pin channel with the macro's clock
-buffer beside it. Workload power falls from 91.1 mW to 52.3 mW in
-base and from 91.5 mW to 51.9 mW in rev2 (sign-off figure with the
-29.0 mW that the limits add for the macros, runs 048 and 049, estimates
-because the macro views are typical only). The clock insertion delay is
-given in Insertion delay below, for release 2.0.
+takes the core clock ahead of the root gates, stands at the mouth of the
+macro's pin channel with the macro's clock buffer beside it, and is fed
+from the trunk of the tree through a tap buffer near the clock entry.
+Workload power falls from 91.1 mW to 51.9 mW in base and from 91.5 mW to
+52.5 mW in rev2 (sign-off figure with the 29.0 mW that the limits add for
+the macros, runs 054 and 055, estimates because the macro views are
+typical only). The clock insertion delay is given in Insertion delay
+below, for release 2.0. In base, ``reg_clk`` reaches its registers at a
+mean of 211 ps at SS, 39 ps later than in the first build of 2.0, because
+the tree builder gave it 86 buffers in place of 53. The port budgets count
+from the mean arrival, so the top needs no change for it.
 
 Release 1.1
 ===========
@@ -350,8 +355,8 @@ Insertion delay
 The table gives the latency from the clock pin to the clock pins of the
 registers (12,521 on ``core_clk`` and 308 on ``reg_clk``), without the 5%
 derate of the constraints, measured with OpenSTA on the routed netlist and
-SPEF of the release 2.0 layouts (clean clone of commit 36af40f, runs 048
-and 049). The SPEF is the flow's single extraction and is used at every
+SPEF of the release 2.0 layouts (commit b0c6afe, runs 054 and 055). The
+SPEF is the flow's single extraction and is used at every
 corner. The command, for one outline, is::
 
     make clock-latency VARIANT=base FLOW_RESULTS=<results folder of the flow>
@@ -371,35 +376,35 @@ which runs, for ``CORNER`` of SS, TT and FF::
      - rev2
    * - ``core_clk``
      - SS
-     - 296.0, 313.0, 335.9
-     - 320.6, 339.0, 407.4
+     - 306.1, 329.7, 357.6
+     - 301.9, 321.8, 359.2
    * - ``core_clk``
      - TT
-     - 212.0, 225.0, 241.1
-     - 232.8, 244.7, 283.2
+     - 220.4, 237.2, 257.1
+     - 219.0, 231.5, 256.8
    * - ``core_clk``
      - FF
-     - 164.4, 176.7, 189.1
-     - 181.7, 191.8, 214.3
+     - 172.7, 185.4, 200.8
+     - 169.1, 181.6, 199.7
    * - ``reg_clk``
      - SS
-     - 167.4, 172.4, 175.7
-     - 146.3, 148.1, 149.7
+     - 206.3, 211.2, 213.1
+     - 160.2, 165.3, 170.3
    * - ``reg_clk``
      - TT
-     - 120.2, 128.1, 129.9
-     - 102.7, 106.4, 108.1
+     - 148.3, 152.8, 154.5
+     - 115.6, 119.5, 120.6
    * - ``reg_clk``
      - FF
-     - 92.0, 103.9, 106.2
-     - 78.8, 83.5, 85.4
+     - 114.6, 119.4, 121.7
+     - 89.5, 93.9, 95.1
 
-The 16 macro clock pins on ``core_clk``, each behind its own gate, are
-reached at 210.3 to 287.3 ps (mean 268.2 ps) at SS in base and at 244.8 to
-355.4 ps (mean 305.8 ps) in rev2. The clock tree check (``make
-check-clock-tree``) gives wider ranges, because it applies the derates.
-Release 1.1 reached the registers at 304.6 to 414.3 ps at SS in base and
-314.7 to 414.7 ps in rev2 (runs 030 and 031).
+The 16 macro clock pins on ``core_clk``, each behind its own gate on the
+trunk of the tree, are reached at 185.2 to 282.6 ps (mean 228.6 ps) at SS in
+base and at 169.7 to 278.3 ps (mean 223.8 ps) in rev2. The clock tree check
+(``make check-clock-tree``) gives wider ranges, because it applies the
+derates. Release 1.1 reached the registers at 304.6 to 414.3 ps at SS in
+base and 314.7 to 414.7 ps in rev2 (runs 030 and 031).
 
 Port budgets
 ------------

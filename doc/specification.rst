@@ -1113,14 +1113,17 @@ gate. The macros are clocked about 50 ps before the registers around them,
 which covers their 50 ps hold requirement without buffer chains and adds
 to their read paths. Each macro's gate is placed at the mouth of the
 macro's pin channel, on the core side, and drives one buffer of the tree's
-size beside it, which drives the clock pin. The gate takes its clock from
-the branch that brings the macro pin nearest 50 ps ahead of the unit's
-registers, either on the core clock ahead of the unit's root gate or on the
-unit's clock, so the gate sees its clock earlier than them by that lead,
-its own delay and that of the wire to the pin, 100 to 150 ps in all. A
-gate behind the root gate would add its own delay, 26 to 31 ps at SS, to
-the macro clock, which the macros nearest the root gates could not make
-up. Its enable (``ce`` and the root gate's enable) is a few gates after the
+size beside it, which drives the clock pin. The gate takes its clock
+through a tap buffer from the branch of the core clock's trunk, ahead of
+the root gates, that brings the macro pin nearest 35 ps ahead of the
+unit's registers at FF and no more than 110 ps ahead at SS. The tap buffer
+stands beside the branch's driver and keeps the wire to the gate off the
+trunk nets that feed the root gates. A gate behind the root gate would add
+its own delay, 26 to 31 ps at SS, to the macro clock, which the macros
+nearest the root gates could not make up. The lead is set at FF because
+the trunk shares little of its path with the registers' tree, so the
+derates take a larger share of it there than the placement estimate
+shows. Its enable (``ce`` and the root gate's enable) is a few gates after the
 unit's registers and has the rest of the cycle. Port flops sit on the ordinary tree, near the mean
 clock arrival. After the tree, a port flop that is clocked more than
 25 ps after its clock's mean arrival is moved to the input of its leaf

@@ -18,7 +18,10 @@ netlist. The same build takes record 011's fix of the core reset tree.
 Every figure below comes from ``make -j2 signoff`` in a clean clone of
 commit 36af40f, whose layouts were then signed off by ``signoff run
 --record`` with SIGNOFF PASS on both (runs 048 and 049). Runs 046 and 047
-were layouts of the working tree that chose the tree scripts.
+were layouts of the working tree that chose the tree scripts. This was the
+first build of 2.0. The release was built again with each macro gate on
+the core clock, which closed the hold buffer and clock power targets
+(record ``runs/013_macro_gates_core_clock.rst``).
 
 Clock tree
 ----------

@@ -51,3 +51,7 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 053,36af40f,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 2.9 ps; pass),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
 050,e1efe25,base_eco,make -j2 signoff --release on the clone of runs 048 and 049 brought to e1efe25 (release 2.0; SIGNOFF PASS (release)),34.4,0,15.1,0,0,10821,52.0,012_release_2.0.rst
 051,e1efe25,rev2_eco,make -j2 signoff --release on the clone of runs 048 and 049 brought to e1efe25 (release 2.0; SIGNOFF PASS (release)),30.3,0,14.4,0,0,10904,54.4,012_release_2.0.rst
+054,b0c6afe,base_eco,make -j2 signoff --record in the working tree at b0c6afe (release 2.0 with the macro gates on the core clock; SIGNOFF PASS; power 51.9 mW; clock 6.91 mW; skew 50.2 ps),37.3,0,13.4,0,0,10763,51.9,013_macro_gates_core_clock.rst
+055,b0c6afe,rev2_eco,make -j2 signoff --record in the working tree at b0c6afe (release 2.0 with the macro gates on the core clock; SIGNOFF PASS; power 52.5 mW; clock 7.46 mW; skew 47.5 ps),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
+056,b0c6afe,base_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's; port slacks within 5.8 ps; pass),37.3,0,13.4,0,0,10763,51.9,013_macro_gates_core_clock.rst
+057,b0c6afe,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 3.1 ps; pass),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
