@@ -234,6 +234,12 @@ buffer: the 16 taps stand together beside the trunk drivers near the
 clock entry, switch every cycle and drive the long wires to the gates.
 Rev2's 1.94% is close to the 2% limit.
 
+With that record committed (commit 7f9dc61), ``make -j2 signoff-base
+signoff-rev2 SIGNOFF_FLAGS=--release`` on the same layouts gave SIGNOFF
+PASS on both with the release bars, 30 checks passed each, the record
+check among them (runs 058 and 059). Every own check of the record run's
+make passed on both layouts, and ``tb/pending`` is empty.
+
 Not checked
 -----------
 
@@ -242,3 +248,5 @@ Not checked
 - The five searches were laid out once each. No search was repeated on a
   second placement.
 - The taps were not spread to lower the IR drop.
+- The release runs used the working tree that built the record, not a
+  fresh clone.

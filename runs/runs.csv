@@ -55,3 +55,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 055,b0c6afe,rev2_eco,make -j2 signoff --record in the working tree at b0c6afe (release 2.0 with the macro gates on the core clock; SIGNOFF PASS; power 52.5 mW; clock 7.46 mW; skew 47.5 ps),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
 056,b0c6afe,base_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's; port slacks within 5.8 ps; pass),37.3,0,13.4,0,0,10763,51.9,013_macro_gates_core_clock.rst
 057,b0c6afe,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 3.1 ps; pass),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
+058,7f9dc61,base_eco,make -j2 signoff-base signoff-rev2 --release on the layouts of runs 054 and 055 (release 2.0; SIGNOFF PASS; 30 passed; record within 2%),37.3,0,13.4,0,0,10763,51.9,013_macro_gates_core_clock.rst
+059,7f9dc61,rev2_eco,make -j2 signoff-base signoff-rev2 --release on the layouts of runs 054 and 055 (release 2.0; SIGNOFF PASS; 30 passed; record within 2%),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
