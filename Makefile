@@ -1,4 +1,9 @@
-# make synth | floorplan | place [VARIANT=base|rev2] [LANES=N] | equivalence | early
+# make synth | floorplan | place [VARIANT=base|rev2] [LANES=N] [GRADE=1106|983] | equivalence | early
+
+# the speed grade, read by the constraints (constraints/func.sdc): 1106 builds
+# release 3.0 at 1105.92 MHz, 983 the standard grade at 983.04 MHz
+GRADE ?= 1106
+export GRADE
 include tools/flow.mk
 include tools/backend.mk
 

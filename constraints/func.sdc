@@ -1,7 +1,17 @@
 # times in ps, loads in fF
 
+# the speed grade is the one setting of these constraints (doc/specification.rst,
+# Clocking): GRADE=1106 is release 3.0 at 1105.92 MHz, GRADE=983 the standard
+# grade at 983.04 MHz; each gives the core period and the crossing bound of one
+# core period
+set grades {983 {1017.25 1000} 1106 {904.22 900}}
+if {![info exists ::env(GRADE)] || ![dict exists $grades $::env(GRADE)]} {
+  error "the environment variable GRADE must be one of: [dict keys $grades]"
+}
+lassign [dict get $grades $::env(GRADE)] core_period crossing_bound
+
 # clocks
-create_clock -name core_clk -period 1017.25 [get_ports clk_core]
+create_clock -name core_clk -period $core_period [get_ports clk_core]
 create_clock -name reg_clk -period 16276 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -54,14 +64,14 @@ set_output_delay {*}$reg_edge -min 0 $reg_out
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 set_input_delay {*}$reg_edge 0 [get_ports rst_reg_n]
 # both resets assert asynchronously and are released through synchronizers
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 
 # clock domain crossings
 # the two clocks are asynchronous; every crossing is a synchronizer or data held
 # stable across a four-phase handshake, so only its wire length is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

@@ -60,8 +60,9 @@ set_output_delay {*}$reg_edge -min 0 $reg_out
 
 # clock domain crossings
 # the two clocks are asynchronous; every crossing is a synchronizer or data held
-# stable across a four-phase handshake, so only its wire length is bounded
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# stable across a four-phase handshake, so only its wire length is bounded, by
+# one core period of the faster grade (func.sdc), which serves both grades
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]

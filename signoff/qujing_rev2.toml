@@ -45,10 +45,12 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "983" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "983" }
 
 [[extra_bench]]
 top = "qujing_macro_tb"
