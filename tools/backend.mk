@@ -5,7 +5,7 @@
 BACKEND_DIR ?= build/backend
 STAMPS = $(BACKEND_DIR)/stamps/$(VARIANT)
 STAGE_LOGS = $(BACKEND_DIR)/logs/$(VARIANT)
-STAGE_SETTINGS := flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/stage_report.tcl \
+STAGE_SETTINGS := $(GRADE_SETTING) flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/stage_report.tcl \
 	flow/utilization.tcl constraints/func.sdc
 
 # The tree builder spends skew on data paths unless -max_skew bounds it, and

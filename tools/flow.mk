@@ -7,6 +7,9 @@ SYNTH_DIR ?= $(FLOW_DIR)/synth
 STAMPS := $(FLOW_DIR)/stamps
 # one synthesis serves both outlines, so its stamp and lock are shared
 SYNTH_STAMPS := $(FLOW_DIR)/stamps
+# the speed grade is an input of every stage, through the constraints it selects
+GRADE_SETTING := $(FLOW_DIR)/grade.settings
+$(shell mkdir -p $(FLOW_DIR) && { echo 'GRADE=$(GRADE)' | cmp -s - $(GRADE_SETTING) || echo 'GRADE=$(GRADE)' > $(GRADE_SETTING); })
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -23,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/qujing.v \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS := constraints/func.sdc flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS := $(GRADE_SETTING) constraints/func.sdc flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/floorplan_done.tcl flow/utilization.tcl
 PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/reset_placement.tcl flow/spares.tcl \
 	flow/scan_stitch.tcl flow/scan_links.tcl flow/placed.tcl
@@ -36,7 +39,7 @@ PLACE_INPUTS := constraints/shift.sdc flow/global_placed.tcl flow/reset_placemen
 # $(call synthesize,STAMP,FOLDER,RTL)
 define synthesize
 	@mkdir -p $(SYNTH_STAMPS)
-	@echo "LANES=$(LANES) SYNTH_DIR=$(2)" > $(1).settings.$$$$ && \
+	@echo "LANES=$(LANES) SYNTH_DIR=$(2) GRADE=$(GRADE)" > $(1).settings.$$$$ && \
 	  { cmp -s $(1).settings.$$$$ $(1).settings && rm $(1).settings.$$$$ || \
 	    mv $(1).settings.$$$$ $(1).settings; }
 	@tools/stage.sh $(1) $(2)/qujing.v \
