@@ -14,6 +14,8 @@ export CTS_MAX_SKEW = 30
 # of the same paths
 export CTS_MACRO_LEAD = 35
 export CTS_MACRO_LEAD_SLOW_MAX = 110
+# share of the way from the trunk driver to the macro gate where its tap goes
+export CTS_MACRO_TAP_FRACTION = 0.25
 # the chains are stitched again along the tree; a shift link may capture this
 # much later than it launches (slow corner, placement wires)
 export SCAN_ARRIVAL_WINDOW = 5

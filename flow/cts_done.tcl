@@ -84,6 +84,15 @@ global_connect
 detailed_placement
 
 set candidates 10
+set ::tap_fraction $::env(CTS_MACRO_TAP_FRACTION)
+proc tap_site {net gate_x gate_y} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
+  }
+  set fraction $::tap_fraction
+  return [list [expr {round($x + $fraction * ($gate_x - $x))}] [expr {round($y + $fraction * ($gate_y - $y))}]]
+}
+
 foreach entry $hung {
   lassign $entry inst gate root unit buffer
   set nets [tree_nets $unit]
@@ -119,8 +128,11 @@ foreach entry $hung {
   }
   set near [lrange [lsort -integer -index 0 $near] 0 [expr {$candidates - 1}]]
 
-  # A tap buffer beside the branch's driver takes the wire to the gate, which
-  # would otherwise load the trunk net and delay the root gates on it.
+  # A tap buffer on the way from the branch's driver to the gate takes the
+  # wire to the gate, which would otherwise load the trunk net and delay the
+  # root gates on it. Beside the drivers, the 16 taps stood together at the
+  # clock entry and made the worst point of the static IR drop, so each goes
+  # CTS_MACRO_TAP_FRACTION of the way towards its own gate.
   set clock_pin [$inst findITerm clk]
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   set tap [odb::dbInst_create $block $buffer_master ${name}_clktap]
@@ -132,9 +144,7 @@ foreach entry $hung {
   set best ""
   foreach candidate $near {
     set net [lindex $candidate 1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
-    }
+    lassign [tap_site $net $gate_x $gate_y] x y
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
     $input connect $net
@@ -148,9 +158,7 @@ foreach entry $hung {
     $input disconnect
   }
   lassign $best score net late_lead early_lead
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] found x y }
-  }
+  lassign [tap_site $net $gate_x $gate_y] x y
   $tap setLocation $x $y
   $input connect $net
   set_dont_touch [get_cells [list [$gate getName] [$buffer getName] [$tap getName]]]
