@@ -23,6 +23,28 @@ commit b769081 (runs 030 and 031), which release 1.1 kept cell for cell,
 and say so. Releases 1.0 and 1.1 are rebuilt at commit 5d20762 (README,
 Releases).
 
+Release 3.0
+===========
+
+Release 3.0 is the faster speed grade of the block. Its function, ports,
+budgets, registers, pins, pin order, pin layers and die are those of
+release 2.0, and the top changes three things:
+
+- ``clk_core`` is driven at 1105.92 MHz (904.22 ps, nine times the
+  122.88 Msps NR rate) in place of 983.04 MHz. ``clk_reg`` stays at
+  61.44 MHz, so the ratio of the two clocks is 18:1 in place of 16:1. The
+  port budgets keep their values in ps (Port budgets below).
+- The crossings between the two clocks, and the paths from ``rst_core_n``
+  and ``rst_reg_n`` to their synchronizers, are bounded at one core
+  period, 0.9 ns in place of 1.0 ns. A top that times the block flat, or
+  constrains these paths itself, takes the new bound.
+- The minimum length of ``rst_core_n`` is derived at the 18:1 ratio
+  (interface specification, section Minimum lengths), and the top's reset
+  controller must hold the reset for at least that length.
+
+The layout is new, so the top takes all views of release 3.0 together. A
+top that keeps the 983.04 MHz clock takes release 2.0.
+
 Release 2.0
 ===========
 

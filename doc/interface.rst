@@ -616,3 +616,11 @@ reads version 2.
    * - 1.1 (release 2.0)
      - No port, budget or register changes. ID still reads version 2.
      - As above.
+   * - 3.0
+     - ``core_clk`` runs at 1105.92 MHz (904.22 ps). Crossings are bounded
+       at one core period (0.9 ns), and the minimum length of
+       ``rst_core_n`` is derived at the 18:1 ratio of ``core_clk`` to
+       ``reg_clk`` (Minimum lengths). No port, budget, register or
+       behaviour changes. ID still reads version 2.
+     - ``core_clk`` at 983.04 MHz, crossings bounded at 1.0 ns and the
+       minimum derived at 16:1.

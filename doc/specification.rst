@@ -782,11 +782,41 @@ at most one child for the entry it removes. The depth is thus at most
 Clocks, resets and modes
 ========================
 
-``core_clk`` on ``clk_core`` has a period of 1017.25 ps (983.04 MHz, eight
-times the 122.88 Msps NR rate). ``reg_clk`` on ``clk_reg`` has a period of
-16.276 ns (61.44 MHz) and is asynchronous to it. In mode ``shift`` both run
-at 10 ns from their own ports with ``scan_en`` and ``test_mode`` at 1. In
-mode ``func`` both are 0.
+The block is built in two speed grades, which differ only in the frequency
+of ``core_clk`` on ``clk_core`` and in the crossing bound that follows
+from it. ``core_clk`` runs at 1105.92 MHz, nine times the 122.88 Msps NR
+rate, in release 3.0, and at 983.04 MHz, eight times that rate, in the
+standard grade of releases 1.0 to 2.0. ``reg_clk`` on ``clk_reg`` has a
+period of 16.276 ns (61.44 MHz) in both grades and is asynchronous to
+``core_clk``. The constraints take the grade as one setting, ``GRADE``,
+which sets the core period and the crossing bound.
+
+.. list-table:: Speed grades in mode ``func``
+   :header-rows: 1
+   :widths: 14 18 18 18 16 16
+
+   * - ``GRADE``
+     - release
+     - ``core_clk``
+     - period
+     - crossing bound
+     - ratio to ``reg_clk``
+   * - 1106 (default)
+     - 3.0
+     - 1105.92 MHz
+     - 904.22 ps
+     - 0.9 ns
+     - 18:1
+   * - 983
+     - 1.0, 1.1, 2.0
+     - 983.04 MHz
+     - 1017.25 ps
+     - 1.0 ns
+     - 16:1
+
+In mode ``shift`` both clocks run at 10 ns from their own ports with
+``scan_en`` and ``test_mode`` at 1, in either grade. In mode ``func``
+``scan_en`` and ``test_mode`` are 0.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. Datapath registers have no reset, and
@@ -794,8 +824,10 @@ control registers take the synchronized reset synchronously, so that every
 flop but the synchronizers and four port flops is a scan flop. The
 crossings between the two domains are four-phase handshakes with two-stage
 synchronizers, and the data they carry is held stable from acknowledge
-until the request falls. Their paths are bounded by a maximum delay of
-1.0 ns.
+until the request falls. In mode ``func`` their paths, and those from the
+two reset pins to their synchronizers, are bounded by the crossing bound
+of the grade, which is one core period rounded down to 0.1 ns. In mode
+``shift`` the crossings are bounded at 0.9 ns in both grades.
 
 Every unit has a root clock gate that stops it when it has no work, and
 every macro a gate of its own that opens only for an access (Memories).
@@ -1162,44 +1194,64 @@ Qujing-PMI integration notes.
 Timing budget
 -------------
 
-.. list-table:: core_clk stage at SS, 0.63 V, 100 C
+The logic and wire of one ``core_clk`` stage get what is left of the
+period after the setup uncertainty, the clock variation that pessimism
+removal leaves, the scan flop's clock to output and setup, and the 5% late
+derate on the logic and wire themselves. Both grades are derived the same
+way, with the slowest scan flop.
+
+.. list-table:: core_clk stage at SS, 0.63 V, 100 C, in ps
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 25 25
 
    * - item
-     - ps
+     - 983.04 MHz
+     - 1105.92 MHz
    * - period
      - 1017
+     - 904
    * - setup uncertainty
+     - -30
      - -30
    * - clock on-chip variation after pessimism removal
      - about -25
+     - about -25
    * - scan flop clock to output and setup
+     - -133 to -158
      - -133 to -158
    * - 5% derate on the rest
      - about -40
+     - about -35
    * - logic and wire of one stage
      - about 760
+     - about 655
 
 A macro read takes 218 ps clock to output, 240 ps with the derate that the
 typical-only macro views are given, so its data is registered next to the
-macro. The west inputs leave about 575 ps to the first flop after their
-410 ps input delay, and the south outputs about 475 ps from the last flop
-before their 510 ps output delay. ``rpt_ready`` drives the load enable of
-the south output register directly and has about 470 ps. The register port
-has about 8.9 ns on each side of its 7.3 ns budgets. Figures on macro
-paths rest on typical-only timing views and are estimates.
+macro. At 983.04 MHz the west inputs leave about 575 ps to the first flop
+after their 410 ps input delay, and the south outputs about 475 ps from
+the last flop before their 510 ps output delay. ``rpt_ready`` drives the
+load enable of the south output register directly and has about 470 ps.
+The port budgets are the same in both grades, so at 1105.92 MHz each of
+these is 113 ps shorter, about 460, 360 and 355 ps. The register port is
+on ``reg_clk`` in both grades and has about 8.9 ns on each side of its
+7.3 ns budgets. Figures on macro paths rest on typical-only timing views
+and are estimates.
 
 Search control keeps the stack pointer, the pointer minus one and a
 registered empty flag, so that a push or pop is a plain select, and the
 four stack macros take their address from a second copy of the pointer pair
 placed beside them. Each Gram bank's address mux selects on the bank's own
 drain enable, so the read enable of the array drives two gates a bank.
-Routed and signed off, the worst setup slack at SS is +41.9 ps in base and
-+31.5 ps in rev2, both estimates because macro paths take part, and the
-worst hold slack at FF is +13.9 ps and +9.0 ps (runs 030 and 031). The run
-record *Timing closure history* gives the paths that set these structures
-and the figures of each stage.
+Routed and signed off at 983.04 MHz (release 1.0), the worst setup slack
+at SS is +41.9 ps in base and +31.5 ps in rev2, both estimates because
+macro paths take part, and the worst hold slack at FF is +13.9 ps and
++9.0 ps (runs 030 and 031). The run record *Timing closure history* gives
+the paths that set these structures and the figures of each stage.
+
+The worst routed paths of release 3.0 at 1105.92 MHz, with its setup and
+hold slack in both outlines, are given in the run record of its timing
+closure.
 
 Test
 ====
