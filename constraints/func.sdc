@@ -1,9 +1,9 @@
 # times in ps, loads in fF
 
-# the speed grade is the one setting of these constraints (doc/specification.rst,
-# Clocking): GRADE=1106 is release 3.0 at 1105.92 MHz, GRADE=983 the standard
-# grade at 983.04 MHz; each gives the core period and the crossing bound of one
-# core period
+# the speed grade is the one setting of these constraints (specification,
+# Clocks, resets and modes): GRADE=1106 is release 3.0 at 1105.92 MHz and
+# GRADE=983 the standard grade at 983.04 MHz, each with its core period and a
+# crossing bound of one core period
 set grades {983 {1017.25 1000} 1106 {904.22 900}}
 if {![info exists ::env(GRADE)] || ![dict exists $grades $::env(GRADE)]} {
   error "the environment variable GRADE must be one of: [dict keys $grades]"
