@@ -485,14 +485,17 @@ Minimum lengths
      - minimum
      - derivation
    * - ``rst_core_n``
-     - 64 ``core_clk`` cycles (65.1 ns)
+     - 64 ``core_clk`` cycles (65.1 ns at 1017.25 ps, 57.9 ns at
+       904.22 ps)
      - The first edge in reset sets the root gate enables, and the second
        clears the gated flops, the core's crossing requests among them.
        The register domain sees a dropped request within 3 ``reg_clk``
-       cycles (48 ``core_clk`` cycles) and drops its acknowledge, which the
-       core sees 2 cycles later. 64 cycles cover these 52, so every
-       crossing is idle when the core leaves reset. The logic alone needs
-       2 edges, or 3 from an unknown state.
+       cycles and drops its acknowledge, which the core sees 2 cycles
+       later. The 3 ``reg_clk`` cycles are 48 ``core_clk`` cycles at the
+       16:1 ratio of 983.04 MHz and 54 at the 18:1 ratio of 1105.92 MHz,
+       so the crossings are idle 52 or 58 cycles after the reset asserts.
+       64 cycles cover both, so every crossing is idle when the core leaves
+       reset. The logic alone needs 2 edges, or 3 from an unknown state.
    * - ``rst_reg_n``
      - 8 ``reg_clk`` cycles (130.2 ns)
      - The first edge in reset clears the registers and the acknowledges.

@@ -61,6 +61,16 @@ plusargs = [
   "+test=random +seed=11",
 ]
 
+[[extra_bench]]
+top = "qujing_idle_tb"
+files = ["tb/qujing_idle_tb.sv"]
+plusargs = [
+  "+test=idle +seed=1",
+  "+test=idle +seed=4 +verilator+rand+reset+2",
+  "+test=reset_sweep +seed=2",
+  "+test=reset_sweep +seed=3 +verilator+rand+reset+2",
+]
+
 [power]
 mode = "func"
 workload = "test=workload"
