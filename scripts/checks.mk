@@ -1,5 +1,23 @@
 # own checks, beside signoff
 
+# speed grades: the core period in ns, the standard-cell power limits of base
+# and rev2 on the workload in mW, and the sign-off configurations of base and rev2
+PERIOD_NS_1106 := 0.90422
+PERIOD_NS_983 := 1.01725
+CELL_LIMITS_1106 := 23.0 23.7
+CELL_LIMITS_983 := 18.8 19.2
+CONFIGS_1106 := signoff/qujing_1106.toml signoff/qujing_1106_rev2.toml
+CONFIGS_983 := signoff/qujing.toml signoff/qujing_rev2.toml
+ifeq ($(PERIOD_NS_$(GRADE)),)
+$(error GRADE must be 1106 or 983, not '$(GRADE)')
+endif
+CORE_PERIOD_NS := $(PERIOD_NS_$(GRADE))
+CORE_PERIOD_PS := $(shell awk 'BEGIN { printf "%.2f", 1000 * $(CORE_PERIOD_NS) }')
+CELL_LIMIT_base := $(word 1,$(CELL_LIMITS_$(GRADE)))
+CELL_LIMIT_rev2 := $(word 2,$(CELL_LIMITS_$(GRADE)))
+SIGNOFF_CONFIG_base := $(word 1,$(CONFIGS_$(GRADE)))
+SIGNOFF_CONFIG_rev2 := $(word 2,$(CONFIGS_$(GRADE)))
+
 CHECKS_DIR ?= build/checks
 FLOW_RESULTS ?= build/flow/orfs/results/asap7/qujing
 # _eco picks the layouts that the ECO stage delivers
@@ -15,13 +33,15 @@ DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
 	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
-	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks
+	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks check-design-grade checks-both
 
-checks: check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree check-scan check-reset-x \
-	check-idle-power check-cells report-hold-buffers check-macro-clocks
+checks: checks-outline check-gated checks-both
 
-# the checks that read one outline at a time, for the second
+# the checks that read one outline at a time
 checks-outline: check-clock-tree check-scan check-reset-x check-idle-power check-cells check-macro-clocks
+
+# the checks that read both outlines
+checks-both: check-floorplan check-utilization check-slvt check-rev2 report-hold-buffers
 
 # the kit models only its RVT cells, so the LVT and SLVT names are copied from
 # them; its sequential cells give way to tests/models/asap7_seq_cells.v
@@ -40,11 +60,13 @@ check-utilization:
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
 # the core reset's tree rebuilt from its synchronizer's place: placed setup
-# within 5% of the period, and every path behind the synchronizer at +50 ps
+# within 5% of the grade's period, and every path behind the synchronizer at +50 ps
+RESET_TREE_MIN_WNS := $(shell awk 'BEGIN { printf "%.1f", -0.05 * $(CORE_PERIOD_PS) }')
 check-reset-tree:
 	@mkdir -p $(CHECKS_DIR)
 	@for variant in base rev2; do \
-	  DEF=$(FLOW_RESULTS)/$$variant/3_place.def SDC=$(FLOW_RESULTS)/$$variant/3_place.sdc MIN_SLACK=50 MIN_WNS=-50.9 PATHS=1 \
+	  DEF=$(FLOW_RESULTS)/$$variant/3_place.def SDC=$(FLOW_RESULTS)/$$variant/3_place.sdc \
+	    CORE_PERIOD_PS=$(CORE_PERIOD_PS) MIN_SLACK=50 MIN_WNS=$(RESET_TREE_MIN_WNS) PATHS=1 \
 	    FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CHECK_OPENROAD) scripts/reset_tree.tcl \
 	    > $(CHECKS_DIR)/reset_tree_$$variant.log 2>&1; status=$$?; \
 	  grep -h '^PASS\|^FAIL\|^  setup wns\|^  worst path' $(CHECKS_DIR)/reset_tree_$$variant.log | sed "s/^/$$variant: /"; \
@@ -110,10 +132,17 @@ check-reset-x: $(CELL_MODELS)
 	  SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/reset_$(STAGE).v SIM_CELLS="$(CELL_MODELS)"
 
 # The workload runs on the layout's netlist, once for each window, since a
-# dump of the whole run would not fit. The windows lie inside the bench's own
-# full-load and idle phases (822 to 197,950 ns and 198,380 to 202,380 ns).
-BUSY_WINDOW_NS ?= 100000
-IDLE_WINDOW_NS ?= 199000
+# dump of the whole run would not fit. Each window opens a fixed number of core
+# cycles into the run, inside the bench's own full-load and idle phases:
+#
+#   period        full load               idle                    windows
+#   1.01725 ns    822 to 197,950 ns       198,380 to 202,380 ns   100,000 and 199,000 ns
+#   0.90422 ns    822 to 175,880 ns       176,310 to 180,310 ns   88,888 and 176,888 ns
+#
+# The idle phase lasts 4,000 ns at both grades, and each window 2,000 ns.
+# scripts/idle_power.py refuses a window that leaves its phase.
+BUSY_WINDOW_NS ?= $(shell awk 'BEGIN { printf "%.0f", 98304 * $(CORE_PERIOD_NS) }')
+IDLE_WINDOW_NS ?= $(shell awk 'BEGIN { printf "%.0f", 195625 * $(CORE_PERIOD_NS) }')
 check-idle-power: $(CELL_MODELS)
 	mkdir -p $(CHECKS_DIR)/$(VARIANT)
 	DEF=$(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).def OUT=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
@@ -124,6 +153,11 @@ check-idle-power: $(CELL_MODELS)
 	  --windows $(CHECKS_DIR)/$(VARIANT)/windows/busy.log $(CHECKS_DIR)/$(VARIANT)/windows/busy.vcd \
 	  $(CHECKS_DIR)/$(VARIANT)/windows/idle.log $(CHECKS_DIR)/$(VARIANT)/windows/idle.vcd \
 	  $(addprefix --spef ,$(or $(SPEF),$(wildcard $(FLOW_RESULTS)/$(VARIANT)$(RESULTS_SUFFIX)/$(STAGE).spef)))
+
+# the benches of release 3.0 take design_1106.json, which must be design.json
+# with only the core clock at the 3.0 period
+check-design-grade:
+	python3 scripts/design_grade.py design.json design_1106.json --period $(PERIOD_NS_1106)
 
 # placed cells by kind, of the layout that VARIANT, RESULTS_SUFFIX and STAGE
 # pick, or of any DEF given as LAYOUT_DEF
@@ -177,6 +211,10 @@ check-scripts-selftest: $(CELL_MODELS)
 	  $(CASES)/workload_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
 	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45
+	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/window_idle_early.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
+	$(EXPECT) error python3 scripts/idle_power.py --windows $(CASES)/window_busy_late.txt $(CASES)/workload_trace.vcd \
+	  $(CASES)/window_idle_gated.txt $(CASES)/workload_trace.vcd --design $(CASES)/floorplan_base.def --sdc $(CASES)/clocks.sdc --limit 45 --min-annotated 0
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_good.v CHAIN_FILE=$(SELFTEST)/chains_good.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_good.v \
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_good.txt
@@ -184,6 +222,10 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) pass env NETLIST=$(CASES)/scan_bad.v CHAIN_FILE=$(SELFTEST)/chains_bad.txt $(CHECK_OPENROAD) scripts/scan_chains.tcl
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CASES)/scan_bad.v \
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(SELFTEST)/chains_bad.txt
+	$(EXPECT) pass python3 scripts/design_grade.py design.json design_1106.json --period $(PERIOD_NS_1106)
+	sed 's/16\.276/16.000/' design_1106.json > $(SELFTEST)/design_1106_reg_clock.json
+	$(EXPECT) fail python3 scripts/design_grade.py design.json $(SELFTEST)/design_1106_reg_clock.json --period $(PERIOD_NS_1106)
+	$(EXPECT) fail python3 scripts/design_grade.py design.json design.json --period $(PERIOD_NS_1106)
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS= SCAN_WIDTH=8
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS= SCAN_WIDTH=8
 

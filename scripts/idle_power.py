@@ -67,6 +67,20 @@ def figures(log, needed=("busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_
     return values
 
 
+def inside_phase(name, log, start_ns, end_ns):
+    # The bench prints a phase's start and end as they pass, and the busy
+    # phase's start only at its end, so a line that is missing is not yet due.
+    phase = figures(log, ())
+    begin = phase.get(f"{name}_start_ns")
+    end = phase.get(f"{name}_end_ns")
+    if name == "idle" and begin is None:
+        raise PowerError(f"{log}: the idle phase has not begun when its window closes at {end_ns:g} ns")
+    if begin is not None and begin > start_ns:
+        raise PowerError(f"{log}: the {name} window opens at {start_ns:g} ns, before its phase at {begin:g} ns")
+    if end is not None and end < end_ns:
+        raise PowerError(f"{log}: the {name} window closes at {end_ns:g} ns, after its phase at {end:g} ns")
+
+
 def slice_vcd(source, target, start_ns, end_ns):
     # the window opens with a full dump of the values at its start
     header = []
@@ -188,6 +202,7 @@ def main():
                     window = figures(log, ("window_start_ns", "window_end_ns"))
                     times[f"{name}_start_ns"] = window["window_start_ns"]
                     times[f"{name}_end_ns"] = window["window_end_ns"]
+                    inside_phase(name, log, window["window_start_ns"], window["window_end_ns"])
                 else:
                     times.update(figures(log))
             with tempfile.TemporaryDirectory() as scratch:

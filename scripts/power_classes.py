@@ -300,6 +300,13 @@ def main():
     print(f"  {'combinational_power_mw':<24} {report['combinational_power_mw']:9.3f}   hold buffers and logic {hold + logic:.3f}")
     print(f"  {'macro_power_mw':<24} {report['macro_power_mw']:9.3f}   macros {liberty:.3f} + power.macro_mw {added:.3f}")
 
+    # The macro power that the limits add must be the run's own: the limits of
+    # the other grade would shift every class against the run's power_mw.
+    if abs(total - report["power_mw"]) > 0.05:
+        print(f"FAIL {CHECK}: cannot run: power_mw {report['power_mw']:.3f} of the run is not the {total:.3f} mW "
+              f"that the classes and power.macro_mw of {options.limits} add up to")
+        return 2
+
     if options.limit_cells is None:
         print(f"{CHECK}: standard cells {cells:.3f} mW, macros {liberty:.3f} mW (no cell limit given)")
         return 0

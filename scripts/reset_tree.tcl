@@ -2,6 +2,7 @@
 # placement parasitics, and the worst setup paths through it.
 #   DEF=3_place.def (or ODB=) SDC=3_place.sdc [RESET=u_core_reset] [PATHS=10]
 #   [MIN_SLACK=ps MIN_WNS=ps] fail below these
+#   [CORE_PERIOD_PS=ps] the period that the bounds were set for
 source [file join [file dirname [info script]] design.tcl]
 
 set reset [env_or RESET u_core_reset]
@@ -12,6 +13,10 @@ need_file [env_or SDC ""]
 read_design
 read_kit_liberty SS
 read_sdc $::env(SDC)
+set period [get_property [get_clocks core_clk] period]
+if {[env_or CORE_PERIOD_PS ""] ne "" && abs($period - $::env(CORE_PERIOD_PS)) > 0.01} {
+  cannot_run reset-tree [format "the layout's core clock has a period of %.2f ps, the bounds are for %s ps" $period $::env(CORE_PERIOD_PS)]
+}
 set ::env(PLATFORM_DIR) [platform_dir]
 source [file join [file dirname [info script]] .. flow wire_rc.tcl]
 estimate_parasitics -placement

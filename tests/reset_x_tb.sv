@@ -4,10 +4,10 @@ module reset_x_tb #(
   parameter int SCAN_WIDTH = 22,
   parameter int CORE_RESET_CYCLES = 64,
   parameter int REG_RESET_CYCLES = 8,
-  parameter int CHECK_CYCLES = 400
+  parameter int CHECK_CYCLES = 400,
+  parameter real CORE_PERIOD
 );
 
-  localparam real CORE_PERIOD = 1.01725;
   localparam real REG_PERIOD = 16.276;
 
   logic         clk_core = 1'b0;
