@@ -13,7 +13,7 @@ sim-scan-shift:
 
 sim-reset-x:
 	poppy sim tests/reset_x_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top reset_x_tb \
-	  -nospecify --threads $(SIM_THREADS) -G SCAN_WIDTH=$(SCAN_WIDTH)
+	  -nospecify --threads $(SIM_THREADS) -G SCAN_WIDTH=$(SCAN_WIDTH) -G CORE_PERIOD=$(CORE_PERIOD_NS)
 
 # One run of the design's bench (BENCH_ARGS) on RTL or a netlist. poppy
 # exits 0 on a BENCH FAIL, so the verdict is the bench's own last line, and a
@@ -40,7 +40,7 @@ sim-workload-windows:
 	  tests/power_windows_tb.sv $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(WINDOW_DIR)/build.log 2>&1 \
 	  || { tail -20 $(WINDOW_DIR)/build.log; exit 1; }
 	for window in busy:$(BUSY_WINDOW_NS) idle:$(IDLE_WINDOW_NS); do \
-	  $(WINDOW_DIR)/obj/Vpower_windows_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
+	  $(WINDOW_DIR)/obj/Vpower_windows_tb +verilator+rand+reset+2 +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	    +window_from_ns=$${window#*:} +dump=$(WINDOW_DIR)/$${window%%:*}.vcd > $(WINDOW_DIR)/$${window%%:*}.log 2>&1 & \
 	done; wait
 
@@ -52,7 +52,7 @@ GATING_BENCH := tb/qujing_gating_tb.sv
 sim-gating:
 	@mkdir -p $(dir $(GATING_LOG))
 	$(PIN) poppy sim $(GATING_BENCH) $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_gating_tb \
-	  --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) +test=workload > $(GATING_LOG) 2>&1 \
+	  --timescale 1ns/1ps -nospecify --threads $(SIM_THREADS) +test=workload +period_ns=$(CORE_PERIOD_NS) > $(GATING_LOG) 2>&1 \
 	  || { tail -5 $(GATING_LOG); echo "sim-gating cannot run, log in $(GATING_LOG)"; exit 2; }
 
 sim-gating-compiled:
@@ -61,5 +61,5 @@ sim-gating-compiled:
 	  --x-initial unique --x-assign unique --timescale 1ns/1ps --top-module qujing_gating_tb -Mdir $(dir $(GATING_LOG))obj \
 	  $(GATING_BENCH) $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) > $(dir $(GATING_LOG))build.log 2>&1 \
 	  || { tail -20 $(dir $(GATING_LOG))build.log; echo "sim-gating-compiled cannot build"; exit 2; }
-	$(PIN) $(dir $(GATING_LOG))obj/Vqujing_gating_tb +verilator+rand+reset+2 +test=workload +period_ns=1.01725 \
+	$(PIN) $(dir $(GATING_LOG))obj/Vqujing_gating_tb +verilator+rand+reset+2 +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	  > $(GATING_LOG) 2>&1 || { tail -5 $(GATING_LOG); echo "sim-gating-compiled cannot run, log in $(GATING_LOG)"; exit 2; }
