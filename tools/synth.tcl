@@ -36,6 +36,12 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 
 read_rtl -top qujing -parameter LANES=$lanes $sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The synchronized core reset reaches some 12,000 registers through a buffer
+# tree that layout builds from the synchronizer beside its pin, up to 430 ps
+# at SS in rev2. Synthesis sees none of it and had merged the reset into deep
+# cones, so the paths behind the synchronizer are held to what the tree leaves
+# of the period with the placement target of +50 ps.
+set_max_delay 400 -through [get_pins u_core_reset.u_bypass/Y]
 # port budgets count from the mean clock arrival at the registers, so no tree
 # delay comes off the port paths
 set_propagated_clock [all_clocks]
