@@ -1,11 +1,14 @@
 # own checks, beside signoff
 
 # speed grades: the core period in ns, the standard-cell power limits of base
-# and rev2 on the workload in mW, and the sign-off configurations of base and rev2
+# and rev2 on the workload in mW, the most hold buffers in base and rev2, and
+# the sign-off configurations of base and rev2
 PERIOD_NS_1106 := 0.90422
 PERIOD_NS_983 := 1.01725
 CELL_LIMITS_1106 := 23.0 23.7
 CELL_LIMITS_983 := 18.8 19.2
+HOLD_LIMITS_1106 := 2600 2650
+HOLD_LIMITS_983 := 2789 3419
 CONFIGS_1106 := signoff/qujing_1106.toml signoff/qujing_1106_rev2.toml
 CONFIGS_983 := signoff/qujing.toml signoff/qujing_rev2.toml
 ifeq ($(PERIOD_NS_$(GRADE)),)
@@ -85,7 +88,8 @@ check-gated:
 
 # hold buffers of both outlines by the load that their chain ends on
 report-hold-buffers:
-	python3 scripts/hold_buffers.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def
+	python3 scripts/hold_buffers.py $(FLOW_RESULTS)/base$(RESULTS_SUFFIX)/$(STAGE).def $(FLOW_RESULTS)/rev2$(RESULTS_SUFFIX)/$(STAGE).def \
+	  --limits $(HOLD_LIMITS_$(GRADE))
 
 # fast-corner hold slack near the limit on the placement estimate and on the
 # flow's extraction against a sign-off run's parasitics (SIGNOFF_SPEF), in
@@ -181,6 +185,7 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) pass python3 scripts/cell_count.py $(CASES)/cells_good.def
 	$(EXPECT) fail python3 scripts/cell_count.py $(CASES)/cells_bad_kind.def
 	$(EXPECT) pass python3 scripts/hold_buffers.py $(CASES)/hold_buffers_good.def
+	$(EXPECT) fail python3 scripts/hold_buffers.py $(CASES)/hold_buffers_good.def --limits 0
 	$(EXPECT) error python3 scripts/hold_buffers.py $(CASES)/hold_buffers_bad.def
 	$(EXPECT) error python3 scripts/cell_count.py $(CASES)/missing.def
 	$(EXPECT) pass env BASE_DEF=$(CASES)/floorplan_base.def REV2_DEF=$(CASES)/floorplan_rev2.def $(CHECK_OPENROAD) scripts/utilization.tcl

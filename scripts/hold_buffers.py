@@ -108,8 +108,14 @@ def classify(cells, nets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("defs", nargs="+", help="layouts as DEF")
+    parser.add_argument("--limits", type=int, nargs="+", default=[],
+                        help="most hold buffers allowed in each layout, in the order given")
     options = parser.parse_args()
-    for path in options.defs:
+    if options.limits and len(options.limits) != len(options.defs):
+        print(f"FAIL {CHECK}: cannot run: {len(options.limits)} limits for {len(options.defs)} layouts")
+        return 2
+    failed = False
+    for index, path in enumerate(options.defs):
         try:
             cells, nets = read_def(path)
             found, total = classify(cells, nets)
@@ -119,8 +125,13 @@ def main():
         print(f"{path}:")
         for kind, label in CLASSES:
             print(f"  {found[kind]:6d}  {label}")
-        print(f"PASS {CHECK}: {total} hold buffers")
-    return 0
+        if options.limits and total > options.limits[index]:
+            print(f"FAIL {CHECK}: {total} hold buffers, at most {options.limits[index]}")
+            failed = True
+        else:
+            bound = f" (at most {options.limits[index]})" if options.limits else ""
+            print(f"PASS {CHECK}: {total} hold buffers{bound}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
