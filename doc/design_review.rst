@@ -12,7 +12,11 @@ are the findings of the review of the release 2.0 macro clock gates, which
 a reviewer with no part in the plan worked through against the
 requirements and the specification. Rows P1 to P5 are the findings on the
 definition of release 2.0, and rows E8 to E10 those of the release 1.1
-review. All were reviewed the same way. Each row gives the case that
+review. Rows S1 to S6 are the findings on the definition of release 3.0,
+the speed grade at 1105.92 MHz, and rows T1 to T14 those of the review of
+its plan, which scaled the release 2.0 sign-off reports to the 904.22 ps
+period. Where a feared miss did not come about, the row gives the measured
+figure. All were reviewed the same way. Each row gives the case that
 failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
@@ -413,3 +417,254 @@ where its covering run has not been made.
      - The Releases table gives each release's build commit and how to
        rebuild it.
      - README.
+   * - S1
+     - The lock check requires only the locked limits of a configuration's
+       own name. A rev2 configuration for 3.0 made from 2.0's, which still
+       included ``qujing.limits.toml`` and its standard period, passed the
+       check and signed rev2 off at 983.04 MHz.
+     - serious
+     - ``signoff/qujing_1106_rev2.toml`` includes the locked
+       ``signoff/qujing_1106_rev2.limits.toml``, which holds the limits of
+       base with rev2's clock power, and the lock check requires it of that
+       configuration. The clock power bound of each outline (7.78 and
+       8.39 mW) stands in its own locked limits.
+     - ``lock`` with each 1106 configuration. The configuration made from
+       2.0's fails it.
+   * - S2
+     - Every locked file must be in the project, so an older release could
+       not pass the lock check when rebuilt. Commit b0c6afe has no 1106
+       limits, and the bench of 5d20762 differs from the locked one.
+     - serious
+     - The README's Releases table says how each older release's rebuild
+       meets the lock check (commit 3299f70). Release 2.0 is rebuilt in a
+       fresh clone at 7f9dc61 with the current lock copied in first, which
+       adds only files that no configuration of b0c6afe includes. Releases
+       1.0 and 1.1 are rebuilt with no lock beside the checkout, where the
+       check does not apply.
+     - README, section Releases.
+   * - S3
+     - The own checks were fixed to 983.04 MHz. ``make
+       report-power-classes`` held standard cells to 18.8 and 19.2 mW,
+       which 9/8 of 2.0's 18.20 and 18.81 mW exceeds. The idle power
+       windows ran at 1.01725 ns and at fixed times that fall after a 3.0
+       workload ends, and ``make check-reset-tree`` accepted -50.9 ps where
+       5% of the new period is 45.2 ps. The hold buffer bound, taken from
+       1.1's counts, let rev2 add 62% over 2.0.
+     - serious
+     - Every own check takes the period and its bounds from the grade
+       (commits a5a34fa, 6672186 and a2a5479). At 1105.92 MHz
+       ``make report-power-classes`` holds standard cells to 23.0 and
+       23.7 mW, and ``make check-reset-tree`` holds placed setup to
+       -45.2 ps. The idle power windows open 98,304 and 195,625 core cycles
+       into the workload, and the macro gating bench runs at 0.90422 ns.
+       ``make report-hold-buffers`` allows 2.0's counts plus about a
+       quarter, 2,600 in base and 2,650 in rev2.
+     - Each check fails on a bad input, among them a limit below the
+       figure, the other grade's macro power and a placement timed at the
+       other period. The own checks of ``make signoff`` in runs 070 and 071
+       (release 3.0 sign-off).
+   * - S4
+     - A draft cut the port budgets to 365, 409 and 454 ps on the
+       assumption of faster neighbours, which the requirements do not
+       support. ``rpt_ready``, at +49.4 ps against 460 ps at 983.04 MHz,
+       reads about -63.6 ps at 904.22 ps but only -12.6 ps against 409 ps,
+       so the cut hid most of the miss.
+     - serious
+     - The budgets stay 410, 460 and 510 ps at 1105.92 MHz, in the
+       functional constraints and in the locked limits.
+     - ``sdc`` with each 1106 configuration in runs 062 and 063, and in
+       runs 070 and 071 (release 3.0 sign-off). ``rpt_ready`` meets the
+       460 ps budget (row T3).
+   * - S5
+     - The macro power of the limits (``power.macro_mw``, 29.0 mW in all)
+       stayed at its 983.04 MHz figure while every other power figure
+       scaled by 9/8, so the workload power and the drop near the macros
+       were understated.
+     - serious
+     - Macro power in the locked limits is 9/8 of the specification's,
+       32.6 mW in all. The ceiling of 62 mW is derived from 2.0's figures
+       at 9/8 (about 58.4 and 59.1 mW) and is less energy a cycle than
+       2.0's 60 mW.
+     - ``power`` and ``ir`` with each 1106 configuration. Runs 062 and 063
+       read 58.81 and 59.50 mW. Final figures in runs 070 and 071
+       (release 3.0 sign-off).
+   * - S6
+     - The benches, mutants, reset tests and workload power of the 3.0
+       configurations ran at the 983.04 MHz period, and the core reset
+       minimum of 64 cycles was derived at the 16:1 ratio only.
+     - minor
+     - The 1106 configurations give the benches the 0.90422 ns clock
+       (``design_1106.json``), which differs from ``design.json`` in the
+       core clock alone. The minimum is derived again at 18:1 (row T12).
+     - ``make check-design-grade`` (CI). ``mutants`` at 0.90422 ns on
+       commit 8f8f010, with no new survivor.
+   * - T1
+     - The routed slack of release 2.0, less the 113.03 ps by which the
+       period shrinks, gave 787 failing endpoints in base (WNS -75.7 ps,
+       TNS -23.5 ns) and 834 in rev2, in the factor unit, the lanes and
+       the array. The plan's stage budget and class list did not show it.
+     - serious
+     - That did not come about. Placed at 904.22 ps, the 2.0 netlist
+       failed at 20 endpoints in base and 9 in rev2 on the placement
+       estimate (runs 060 and 061). Synthesized at 904.22 ps with RVT and
+       LVT cells, both outlines meet setup at sign-off with +33.4 and
+       +36.4 ps (runs 062 and 063), with no SLVT, no pipeline change and
+       no RTL change. The specification's Timing budget gives the stage at
+       904.22 ps.
+     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+       3.0 sign-off).
+   * - T2
+     - The macro inputs pay the slow-corner lead in full. Scaled to
+       904.22 ps, the worst macro input keeps +82.9 ps in base and
+       +64.5 ps in rev2, but the gate enable of Gram bank 1 only +16.7 ps
+       in base, so the 110 ps ceiling at SS cannot rise to buy hold. Rev2's
+       stacks already reached 118.2 ps at SS in 2.0.
+     - minor
+     - The lead stays aimed at 35 ps at FF and at most 110 ps at SS. Setup
+       at SS, macro inputs and gate enables included, is +33.4 ps in base
+       and +36.4 ps in rev2 at sign-off (runs 062 and 063, estimates on
+       typical-only macro views).
+     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+       3.0 sign-off).
+   * - T3
+     - ``rpt_ready`` reaches ``queue_count`` and ``queue_read`` through
+       388.1 ps of logic as well as the load enable, and the port path
+       loses 62.6 ps of clock against the budget's reference pin. That
+       leaves 317.8 ps at 904.22 ps, and the scaled 2.0 paths read
+       -70.3 ps in base and -29.7 ps in rev2.
+     - serious
+     - That did not come about, and the RTL is unchanged. Synthesized at
+       904.22 ps, the worst ``rpt_ready`` path at sign-off is +43.1 ps in
+       base (``queue_read[1]``) and +37.9 ps in rev2 (``queue_count[2]``).
+     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+       3.0 sign-off).
+   * - T4
+     - Scaled to 904.22 ps, the other ports keep at least +110.7 ps
+       (``rpt_valid``), the crossings +692.2 ps and the reset pins
+       +193.1 ps. Port skew is allowed 45.2 ps, where the specification
+       still gave 51 ps, and the estimator's and the encoder's shares of
+       the cycle grow to 45% and 56%.
+     - note
+     - No change beyond the documents. Port skew at sign-off is 31.0 ps in
+       base and 35.6 ps in rev2 (runs 062 and 063).
+     - Sign-off ``slack`` and ``clocks`` in runs 062 and 063. Runs 070 and
+       071 (release 3.0 sign-off).
+   * - T5
+     - The plan's gate enables left out the 1,572 synthesis clock gates.
+       Scaled, 16 of them fail in base (-5.4 ps) and 32 in rev2
+       (-29.5 ps), all from ``u_projection_array.result_tag[3]``.
+     - minor
+     - Synthesis at 904.22 ps closes them with no RTL change. Sign-off
+       ``slack``, which includes every clock gate enable, passes in runs
+       062 and 063.
+     - Sign-off ``slack`` in runs 062 and 063. ``make check-gated`` and
+       ``make check-idle-power`` in runs 070 and 071 (release 3.0
+       sign-off).
+   * - T6
+     - A register in each of the six failing groups of the factor unit
+       would take the node update to at least 28 cycles against 24. The
+       plan's pivot and correction registers use the 3 spare cycles, and
+       exposed in every pop they would raise the node cost ratio to about
+       1.129 against 1.10.
+     - serious
+     - The RTL is unchanged (row T1), so the node update stays 21 cycles,
+       the running-best compare one cycle and the node cost ratio 1.078.
+     - ``+test=workload`` (goal ``node_cost_ratio``) and the Cholesky
+       unit's assertions. Runs 070 and 071 (release 3.0 sign-off).
+   * - T7
+     - SLVT cells shorten min paths at FF by about 15 ps, more than the
+       16 ps repair margin hides. With 605 D pins in base and 654 in rev2
+       within 30 ps, they could use the 540 buffers left under the bounds
+       of 2,600 and 2,650.
+     - minor
+     - No SLVT cell is used (row T11), so the cells are those on which the
+       16 ps margin was measured. Hold repair added 2,517 buffers in base and
+       2,453 in rev2, and sign-off hold is +11.2 and +13.1 ps (runs 062
+       and 063).
+     - ``make report-hold-buffers`` and sign-off ``slack`` at SS and FF in
+       runs 070 and 071 (release 3.0 sign-off).
+   * - T8
+     - At the SLVT limit, 21,000 SLVT cells would add about 0.26 mW of idle
+       leakage at TT and about 1.5 mW at SS and 100 C, so idle power would
+       reach about 11% of full load at the hot corner against 15%.
+     - minor
+     - No SLVT cell is used, so that leakage does not arise. Idle power is
+       judged at TT on the workload at 0.90422 ns (row S3).
+     - ``make check-idle-power`` on both outlines in runs 070 and 071
+       (release 3.0 sign-off).
+   * - T9
+     - 2.0's worst drop lay at the 16 macro tap buffers, which stood
+       together at the clock entry (rev2 VSS 1.94%). At 9/8 it becomes
+       2.19% in rev2, with 8 terminals over 2% and no share left for the
+       top.
+     - serious
+     - Each macro tap buffer goes a quarter of the way from its trunk
+       driver towards its gate (commit 80f08aa). The drop is 0.95% (VDD)
+       and 0.91% (VSS) in base and 1.09% and 1.28% in rev2 (runs 062 and
+       063), against 1.52% in base and 1.94% in rev2 for release 2.0 at
+       983.04 MHz.
+     - Sign-off ``ir`` with macro power at 9/8 in runs 062 and 063. Runs
+       070 and 071 (release 3.0 sign-off).
+   * - T10
+     - The clock power limits are 2.0's figures times 9/8 exactly (7.78
+       and 8.39 mW), while 2.0's own builds differed by 6 to 10%. Base's
+       first 2.0 build (7.334 mW) would read 8.25 mW, and no step of the
+       plan held the tree to 2.0's clock energy a cycle.
+     - serious
+     - Base's first layout read 7.853 mW against 7.78 mW (run 062). The
+       change to the tree that answers it is described in the run record
+       of release 3.0 (``runs/014_release_3.0.rst``).
+     - Sign-off goal ``clock_power_mw`` in runs 070 and 071 (release 3.0
+       sign-off).
+   * - T11
+     - The Vt lists of synthesis, the flow, the equivalence proof and
+       sign-off name RVT and LVT only, and 2.0 already held 32.0% LVT
+       logic cells. SLVT has the same area, so moving those cells to SLVT
+       would bring the share within a few hundred cells of the 32% limit.
+     - minor
+     - SLVT is not used, because synthesis at 904.22 ps with RVT and LVT
+       cells meets setup (row T1). The lists stay as they are, and the SLVT
+       share is 0%.
+     - ``make check-slvt`` in runs 070 and 071 (release 3.0 sign-off).
+   * - T12
+     - At 18:1 the core reset minimum is 2 + 54 + 2 = 58 core cycles, not
+       the plan's 56, so 64 cycles leave 6 to spare and last 57.9 ns. The
+       locked bench resets the core in every fifth cycle of the first 55 of
+       a snapshot transfer, which lasts up to about 114 core cycles, and in
+       no cycle of a status transfer.
+     - minor
+     - The interface specification derives 58 cycles at 18:1 and 52 at
+       16:1, which 64 cover (57.9 ns at 904.22 ps). A new bench
+       (``tb/qujing_idle_tb.sv``, ``+test=reset_sweep``) resets the core
+       for 64 cycles in every cycle of a snapshot and of a status transfer
+       (commit 8f8f010).
+     - ``+test=reset_sweep`` at both grades (``tb/README.rst``, Reset at
+       its minimum). Built with a reset of 50 cycles, it fails at
+       904.22 ps.
+   * - T13
+     - ``make check-reset-tree`` held the paths behind the core reset
+       synchronizer to +50 ps and placed WNS to -50.9 ps. Scaled to 904.22 ps, 2.0's
+       placement reads -20.6 ps there and a WNS of -62.9 and -56.5 ps
+       against -45.2 ps.
+     - minor
+     - The check takes -45.2 ps from the grade and keeps +50 ps. Synthesis
+       bounds the paths behind the synchronizer to 400 ps
+       (``tools/synth.tcl``), because layout adds a buffer tree of up to
+       430 ps at SS that synthesis does not see. Rev2's worst path there
+       went from +4.9 to +87.2 ps at placement (run 066).
+     - ``make check-reset-tree`` (CI and ``make signoff``). Runs 070 and
+       071 (release 3.0 sign-off).
+   * - T14
+     - The functional constraints cited the specification by file name and
+       a section that no longer exists. The specification's port rows and
+       port skew, the interface's reset minimum and ``rpt_ready`` paths,
+       and the integration notes' share of the drop were still written for
+       983.04 MHz or release 1.0.
+     - note
+     - The constraints cite the specification's section by its title
+       (commit ba01367). The Timing budget gives the port rows at
+       1105.92 MHz, and the interface specification's Minimum lengths give
+       58 cycles and 57.9 ns (commit 8f8f010).
+     - The specification, interface specification and integration notes.
+       The 45 ps port skew, the registers that ``rpt_ready`` reaches and
+       the top's share of the drop are not yet written for release 3.0.
