@@ -5,9 +5,14 @@ export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/wire_rc.tcl
 # LVT buffers keep the insertion delay, and with it the derated part of the
 # clock paths, short. The skew bound leaves room for routing under the 5% of
 # the period that sign-off allows between port registers.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
+# Clock power is held to release 2.0's energy a cycle, which the tree of
+# 2.0's settings missed in base by 1 to 4% from build to build. Clusters of
+# 32 sinks within 50 um need fewer leaf buffers, and BUFx2 drives the small
+# banks behind the synthesis clock gates; together they took base from
+# 7.92 to 7.63 mW (record 014).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SKEW = 30
 # macro clock lead over the unit's registers: the fast corner's sets the hold
 # margin of the macro inputs, and the slow corner's is taken from the setup

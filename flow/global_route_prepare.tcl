@@ -1,6 +1,20 @@
 source $::env(FLOW_ROOT)/flow/modes.tcl
 time_both_modes
 
+# clock nets at double spacing
+# Most of the clock power is the charge of the tree's pins and wires, and at
+# minimum spacing most of a wire's capacitance is to its neighbours. The tree
+# builder spaces only the nets near the root, so every other clock net gets
+# the same spacing here.
+create_ndr -name clock_spacing -spacing {M2:M7 *2}
+set spaced 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  assign_ndr -ndr clock_spacing -net [$net getName]
+  incr spaced
+}
+puts "clock spacing: $spaced nets"
+
 # raw resets at double spacing
 # A glitch coupled onto a reset ahead of its synchronizer clears the whole
 # domain, so the nets from each reset pin to its synchronizer are kept apart
