@@ -57,3 +57,18 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 057,b0c6afe,rev2_eco,make handoff (2.0 views read as a top; LEF equal to 1.1's and pins to base; within 3.1 ps; pass),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
 058,7f9dc61,base_eco,make -j2 signoff-base signoff-rev2 --release on the layouts of runs 054 and 055 (release 2.0; SIGNOFF PASS; 30 passed; record within 2%),37.3,0,13.4,0,0,10763,51.9,013_macro_gates_core_clock.rst
 059,7f9dc61,rev2_eco,make -j2 signoff-base signoff-rev2 --release on the layouts of runs 054 and 055 (release 2.0; SIGNOFF PASS; 30 passed; record within 2%),35.9,0,11.7,0,0,10770,54.1,013_macro_gates_core_clock.rst
+060,a50ff19,base,placement of the release 2.0 netlist at 904.22 ps (synthesis at GRADE=983; placement estimate with ideal clocks; 20 failing endpoints),-20.2,-184.7,,,,,,014_release_3.0.rst
+061,a50ff19,rev2,placement of the release 2.0 netlist at 904.22 ps (synthesis at GRADE=983; placement estimate with ideal clocks; 9 failing endpoints),-18.2,-66.6,,,,,,014_release_3.0.rst
+062,80f08aa,base_eco,synthesis at 904.22 ps and layout with the taps spread then signoff --only slack clocks electrical sdc constrained exceptions power ir goals (clock power 7.853 mW against 7.78; power 58.81 mW; IR 0.95%; 2517 hold buffers; reset tree +50.2 ps),33.4,0,11.2,,,,,014_release_3.0.rst
+063,80f08aa,rev2_eco,synthesis at 904.22 ps and layout with the taps spread then signoff --only slack clocks electrical sdc constrained exceptions power ir goals (clock power 8.339 mW against 8.39; power 59.50 mW; IR 1.28%; 2453 hold buffers; reset tree +4.9 ps against +50),36.4,0,13.1,,,,,014_release_3.0.rst
+064,ba01367+,base,layout with synthesis bound 500 ps behind the core reset synchronizer and clock nets at double spacing then signoff --only slack and power (WNS at placement; reset tree +63.6 ps; clock power 8.015 mW against 7.78; 2387 hold buffers),11.9,0,,,,,,014_release_3.0.rst
+065,ba01367+,rev2,layout with synthesis bound 500 ps behind the core reset synchronizer and clock nets at double spacing then signoff --only slack and power (WNS at placement; reset tree +45.9 ps against +50; clock power 7.687 mW; 2380 hold buffers),-27.9,,,,,,,014_release_3.0.rst
+066,fa81845,rev2,placement with synthesis bound 400 ps behind the core reset synchronizer (working tree committed as fa81845; WNS from the flow log and +15.1 ps by check-reset-tree; reset tree +87.2 ps),3.1,0,,,,,,014_release_3.0.rst
+067,a2a5479+,base,e1 layout with the buffers behind the synthesis clock gates removed then signoff --only power (flow final report; clock power 8.077 mW; skew 115.3 ps; 2462 hold buffers; dropped),21.2,0,15.5,,,,,014_release_3.0.rst
+068,a2a5479+,rev2,e1 layout with the buffers behind the synthesis clock gates removed then signoff --only power (flow final report; clock power 7.921 mW; 2332 hold buffers; dropped),26.4,0,14.5,,,,,014_release_3.0.rst
+069,a2a5479+,base,e2 layout with BUFx2 in the tree then signoff --only power (flow final report; clock power 7.916 mW against 7.78; 2320 hold buffers; idle power 3.7%),27.3,0,15.2,,,,,014_release_3.0.rst
+070,,base,e3 layout with sink clusters of 32 within 50 um alone (working tree; clock cell estimate 7.01 mW against 6.85 for e2; rev2 layout stopped; dropped),,,,,,,,014_release_3.0.rst
+071,894635a,base,e4 layout with sink clusters of 32 within 50 um and BUFx2 then signoff --only power (working tree committed as 894635a; flow final report; clock power 7.632 mW; power 58.61 mW; 2568 hold buffers),28.9,0,15.0,,,,,014_release_3.0.rst
+072,894635a,rev2,e4 layout with sink clusters of 32 within 50 um and BUFx2 then signoff --only power (working tree committed as 894635a; flow final report; clock power 7.708 mW; power 58.88 mW; 2478 hold buffers; utilization as routed),15.7,0,13.8,,,,55.4,014_release_3.0.rst
+073,,base,e5 layout with a 50 ps clock slew aim (clock cell estimate 6.26 mW; 3292 hold buffers against 2600; dropped),16.4,0,,,,,,014_release_3.0.rst
+074,,base,e6 layout of e4 with the HB delay cells freed for the tree stage's hold repair (2315 hold buffers; sign-off electrical fails on 16 slew pins at 0.49 ns against 0.32; dropped),,,,,,,,014_release_3.0.rst

@@ -1,0 +1,554 @@
+Release 3.0: timing and power closure at 1105.92 MHz
+====================================================
+
+Release 3.0 is the faster speed grade of the same RTL, with the core clock
+at 1105.92 MHz (904.22 ps) in place of 983.04 MHz (1017.25 ps).
+``GRADE=1106`` sets the period in the functional constraints and in every
+stage from synthesis on (commit a50ff19). The review of its plan scaled
+the release 2.0 sign-off reports to the new period and expected 787
+failing setup endpoints in base and 834 in rev2, a static IR drop over 2%
+in rev2 and a clock power limit with no margin (design review, rows T1,
+T9 and T10). This record gives runs 060 to 074, which closed setup, the
+reset tree, the IR drop, clock power and hold. Figures on macro paths,
+power and IR drop rest on typical-only macro views and are estimates.
+
+First placement at 904.22 ps
+----------------------------
+
+The release 2.0 netlist (synthesis at 1017.25 ps, 56,862 cells) was placed
+at 904.22 ps with commit a50ff19, synthesized at ``GRADE=983`` and placed
+at ``GRADE=1106`` (runs 060 and 061). ``scripts/timing_classes.tcl`` sorts
+the failing setup endpoints at SS by the class of their endpoint, on the
+placement estimate with ideal clocks. No timing repair runs at placement.
+
+.. list-table:: Failing setup endpoints at SS after placement of the 2.0 netlist (count, worst slack)
+   :header-rows: 1
+
+   * - class
+     - base (run 060)
+     - rev2 (run 061)
+   * - projection lanes
+     - 16, -20.2 ps
+     - 7, -18.2 ps
+   * - factor unit
+     - 4, -10.9 ps
+     - 0
+   * - macro inputs
+     - 0
+     - 0
+   * - macro outputs
+     - 0
+     - 0
+   * - ports
+     - 0
+     - 0
+   * - crossings
+     - 0
+     - 0
+   * - gate enables
+     - 0
+     - 0
+   * - other
+     - 0
+     - 2, -11.4 ps
+   * - all (TNS)
+     - 20 (-184.7 ps)
+     - 9 (-66.6 ps)
+
+The worst base path runs through a lane multiplier (``g_lane[1]``,
+``v_im`` to ``re_low``), and the worst in the factor unit a correction
+product (``correction_k1_low`` to ``correction_raw_re``). Rev2's two
+others run from the core reset synchronizer to
+``gram_ingest.overflow_event`` through the synchronous reset fan-out.
+Nothing failed on the macro pins, the ports, the crossings or the gate
+enables. The specification's Timing budget derives the stage again at
+904.22 ps from the same items as at 1017.25 ps, and leaves about 105 ps
+less for logic and wire.
+
+Synthesis at 904.22 ps
+----------------------
+
+Synthesis at 904.22 ps with the RVT and LVT libraries, as in release 2.0,
+gave 61,043 cells and an area of 23,790 um2, and its estimate of the
+layout met the clock with 17 ps to spare. No SLVT cell was used. Sizing
+was left to synthesis and to the flow's repair. Runs 062 and 063 laid out
+this netlist with the tap buffers spread (commit 80f08aa, see Static IR
+drop) and ran ``signoff run --only
+slack,clocks,electrical,sdc,constrained,exceptions,power,ir,goals`` with
+the 1106 configurations. After placement the failing endpoints fell to
+six in each outline::
+
+   -24.4  projection lanes   u_projection_array.lane_position[0][3]$_DFF_P_/QN -> u_projection_array.g_lane[0].u_lane.x_im[16]$_DFF_P_/D
+   -11.2  macro input        u_cholesky_update.push_valid$_SDFF_PP0_/QN -> u_search_control.g_stack[3].u_stack.u_macro/addr_in[4]
+
+.. list-table:: Setup at SS before and after synthesis at 904.22 ps
+   :header-rows: 1
+
+   * - figure
+     - base, 2.0 netlist (060)
+     - base (062)
+     - rev2, 2.0 netlist (061)
+     - rev2 (063)
+   * - placed WNS, failing endpoints
+     - -20.2 ps, 20
+     - -24.4 ps, 6
+     - -18.2 ps, 9
+     - -11.2 ps, 6
+   * - worst placed path
+     - lane multiplier, ``g_lane[1]`` ``v_im`` to ``re_low``
+     - lane position to ``g_lane[0]`` ``x_im``
+     - projection lanes
+     - ``push_valid`` to stack 3 ``addr_in``
+   * - flow's final report, setup and hold at FF
+     - not routed
+     - +27.5 ps, +10.0 ps
+     - not routed
+     - +24.6 ps, +14.8 ps
+   * - sign-off setup at SS
+     - not run
+     - +33.4 ps
+     - not run
+     - +36.4 ps
+   * - sign-off hold
+     - not run
+     - +11.2 ps
+     - not run
+     - +13.1 ps
+   * - worst ``rpt_ready`` path at sign-off
+     - not run
+     - +43.1 ps (``queue_read[1]``)
+     - not run
+     - +37.9 ps (``queue_count[2]``)
+
+.. list-table:: Sign-off figures of runs 062 and 063
+   :header-rows: 1
+
+   * - figure
+     - base
+     - rev2
+     - limit
+   * - ``power_mw``
+     - 58.81 mW
+     - 59.50 mW
+     -
+   * - ``clock_power_mw``
+     - 7.853 mW (fail)
+     - 8.339 mW
+     - 7.78 and 8.39 mW
+   * - static IR drop, VDD and VSS
+     - 0.95%, 0.91%
+     - 1.09%, 1.28%
+     - 2%
+   * - clock skew
+     - 60.8 ps
+     - 58.4 ps
+     -
+   * - port skew
+     - 31.0 ps
+     - 35.6 ps
+     - 45.2 ps
+   * - clock latency
+     - 332 ps
+     - 306 ps
+     -
+
+Among the last lines of base's sign-off log are these::
+
+   FAIL  goals        1 of 4 items passed, 0 s
+           fail clock_power_mw: 7.853 (at most 7.78)
+   figures: power_mw=58.807 period_ns=0.90422 setup_slack_ns=0.033392 hold_slack_ns=0.011243 timed_endpoints=57166 exceptions=15 excepted_endpoints=860 max_delays_ns=0.9
+
+The goals check also reported ``node_cost_ratio`` and ``die_area_um2`` as
+errors in both outlines, because this partial run measures neither.
+
+No threshold-voltage change, no RTL change and no pipeline register was
+made. Placed WNS stayed within the -45.2 ps that ``make check-reset-tree``
+allows at this grade before the tree was built, in both outlines in runs
+060 to 066 (-27.9 ps at worst, run 065), and the repair after the tree
+closed it, with +33.4 and +36.4 ps at sign-off. ``rpt_ready``, which the
+review expected at -70.3 and -29.7 ps, reads +43.1 and +37.9 ps, and the
+synthesis clock gate enables pass in the slack check. The SLVT cells, the
+factor unit's pipeline registers and the ``rpt_ready`` change of the
+review (design review, rows T1, T3, T5, T6 and T11) were therefore not
+needed, and the node update stays 21 cycles.
+
+Reset tree behind the core synchronizer
+---------------------------------------
+
+``make check-reset-tree`` holds every path behind the core reset
+synchronizer (``u_core_reset.u_bypass``) to +50 ps at placement. In run
+063 rev2 read +4.9 ps, at ``matrices_written[4]``, after an eight-level
+reset tree and cones that the repair had rebuffered. Base passed at
++50.2 ps. Synthesis does not see the tree, which layout builds
+from the synchronizer beside its pin and which reached 430 ps at SS, and
+it had merged the reset into deep logic cones. The fix is a maximum delay
+through the synchronizer's bypass output in synthesis
+(``tools/synth.tcl``). A period of 904 ps less the 430 ps of the tree and
+the +50 ps target leaves about 424 ps. A bound of 500 ps proved too
+loose, and 400 ps was kept.
+
+.. list-table:: Placement behind the core reset synchronizer (SS, placement parasitics)
+   :header-rows: 1
+
+   * - run
+     - bound in synthesis
+     - base, placed WNS
+     - base, reset paths
+     - rev2, placed WNS
+     - rev2, reset paths
+   * - 062, 063
+     - none
+     - -24.4 ps
+     - +50.2 ps
+     - -11.2 ps
+     - +4.9 ps (fail)
+   * - 064, 065
+     - 500 ps
+     - +11.9 ps
+     - +63.6 ps
+     - -27.9 ps
+     - +45.9 ps (fail)
+   * - 066
+     - 400 ps
+     - not placed
+     - not placed
+     - +3.1 ps
+     - +87.2 ps
+
+In run 065 rev2's two failing endpoints were macro inputs (the search
+control's state to stack 3 ``ce_in``), and its reset tree still had eight
+levels of slew buffers and 430 ps. In run 066 the flow's log reads
++3.1 ps placed WNS for rev2 and ``make check-reset-tree`` +15.1 ps on its
+own timing of the same placement. The 400 ps bound was committed as
+fa81845 (design review, row T13).
+
+Static IR drop
+--------------
+
+In release 2.0 the worst drop lay at the macro tap buffers (1.52% in
+base and 1.94% in rev2 at 983.04 MHz). Commit c55ae35 had put the 16 tap
+buffers beside the trunk drivers at the clock entry, where they switch
+every cycle and drive the long wires to the macro gates, and they drew
+about 55% of the current within 5 um of the worst point. At 9/8 of the
+current rev2 would have read 2.19% (design review, row T9). Commit 80f08aa
+places each tap a quarter of the way from its trunk driver towards its
+own gate (``CTS_MACRO_TAP_FRACTION``).
+
+.. list-table:: Static IR drop, workload at TT (sign-off ``ir``)
+   :header-rows: 1
+
+   * - build
+     - base, VDD and VSS
+     - rev2, VDD and VSS
+   * - release 2.0 at 983.04 MHz (runs 054 and 055)
+     - 1.52%, 1.40%
+     - 1.64%, 1.94%
+   * - taps spread, runs 062 and 063
+     - 0.95%, 0.91%
+     - 1.09%, 1.28%
+
+Runs 064 and 065 read 1.04% and 1.13% on the two rails of one outline,
+and which outline it was is not recorded.
+
+Clock power
+-----------
+
+The clock power limits are release 2.0's figures times 9/8 exactly
+(6.912 and 7.456 mW become 7.78 and 8.39 mW), so the 3.0 tree may spend no
+more energy a cycle than 2.0's. Base failed in both of the first two
+builds.
+
+.. list-table:: ``clock_power_mw`` of the first builds
+   :header-rows: 1
+
+   * - build
+     - base (limit 7.78 mW)
+     - rev2 (limit 8.39 mW)
+   * - runs 062 and 063
+     - 7.853 mW (fail)
+     - 8.339 mW
+   * - runs 064 and 065, clock nets at double spacing
+     - 8.015 mW (fail)
+     - 7.687 mW
+
+Rev2 moved by 0.65 mW between the two builds, which is the build-to-build
+spread that the review feared. Runs 064 and 065 put every clock net below
+the root at double spacing (3,932 nets in base and 3,825 in rev2), which
+lowered base's clock wire capacitance from 3.366 to 3.247 pF (-3.5%), but
+their new tree still came out higher in base.
+
+.. list-table:: Base clock power by cell, sign-off, release 2.0 (run 054) against run 062
+   :header-rows: 1
+
+   * - cells
+     - 2.0, count
+     - 2.0, mW
+     - 3.0, count
+     - 3.0, mW
+   * - BUFx12f
+     - 300
+     - 4.074
+     - 324
+     - 4.655
+   * - BUFx4f
+     - 1,868
+     - 1.760
+     - 1,858
+     - 1.777
+   * - ICGx1 (synthesis gates)
+     - 1,572
+     - 0.618
+     - 1,572
+     - 0.694
+   * - BUFx8
+     - 102
+     - 0.213
+     - 80
+     - 0.472
+   * - taps and macro clock buffers
+     -
+     - 0.226
+     - 32
+     - 0.227
+   * - ``clock_power_mw``, all clock cells
+     -
+     - 6.912
+     -
+     - 7.853
+
+.. list-table:: Base clock power by position in the tree, sign-off, run 064
+   :header-rows: 1
+
+   * - cells
+     - count
+     - mW
+   * - leaf BUFx12f
+     - 225
+     - 3.51
+   * - leaf BUFx4f
+     - 308
+     - 1.76
+   * - upper BUFx12f
+     - 98
+     - 1.12
+   * - ICGx1 (synthesis gates)
+     - 1,572
+     - 0.70
+   * - BUFx4f behind the synthesis gates
+     - 1,613
+     - 0.35
+   * - taps and macro clock buffers
+     -
+     - 0.24
+
+The leaf buffers take 5.27 of base's 8.015 mW. The synthesis gates draw
+what they did in 2.0 at 9/8, and the growth is in the BUFx12f and BUFx8
+cells. A clock cell estimate on the flow's SPEF and placement showed that
+1,571 of the 1,572 synthesis gates drive a single tree buffer, 1,554 of
+them a BUFx4f, which then drives five flops behind 366 gates and six
+behind 1,189. Six attempts were laid out, all from the
+synthesis with the 400 ps reset bound.
+
+.. list-table:: Clock tree attempts, base unless stated
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+     - taken
+   * - 067, 068 (e1)
+     - buffers behind the 1,571 synthesis gates removed, flops on the gate
+       output
+     - tree-stage estimate 7.559 mW (run 064: 7.914), sign-off 8.077 mW
+       in base and 7.921 mW in rev2, base skew 115.3 ps (latency 253.8 to
+       416.9 ps) against 54.1 ps in 2.0, hold buffers 2,462 and 2,332
+     - dropped
+   * - 069 (e2)
+     - BUFx2 allowed in the tree
+     - tree-stage estimate 7.664 mW, sign-off 7.916 mW (fail), hold
+       buffers 2,320
+     - into e4
+   * - 070 (e3)
+     - sink clusters of 32 within 50 um (were 24 within 40) alone
+     - clock cell estimate 7.01 mW against e2's 6.85 mW, rev2 layout
+       stopped
+     - dropped
+   * - 071, 072 (e4)
+     - clusters of 32 within 50 um and BUFx2
+     - sign-off 7.632 mW in base and 7.708 mW in rev2, hold buffers 2,568
+       and 2,478
+     - commit 894635a
+   * - 073 (e5)
+     - clock slew aimed at 50 ps
+     - lowest clock cell estimate (6.26 mW), but 3,292 hold buffers
+       against 2,600 and setup +16.4 ps
+     - dropped
+   * - 074 (e6)
+     - e4 with the HB delay cells freed for the tree stage's hold repair
+     - 2,315 hold buffers, but 16 slew violations at sign-off
+     - dropped
+
+Removing the buffers behind the synthesis gates (e1) gained little,
+because those buffers toggle only when their gate is open. About 0.1 mW
+came off, while the tree around them came out with more BUFx12f cells and
+twice the skew. Its tree-stage estimate had promised 0.36 mW less than
+run 064, and sign-off read 0.06 mW more. BUFx2 (e2) drives the few flops
+behind each synthesis gate with a smaller cell but alone left base at
+7.916 mW. Its layout passed the own checks that were run: idle power 3.7%
+(0.823 of 22.150 mW, windows at 88,888 and 176,888 ns), ``make
+check-macro-clocks``, ``make check-scan`` (22 chains, 6,011 bits) and
+``make check-reset-x``. Larger clusters alone (e3) read higher than e2
+on the clock cell estimate, and the 50 ps slew aim (e5) took the hold
+buffers far over their bound. e6 tried to win back hold buffers on top of
+e4, and sign-off's electrical check failed on a stack gate's scan
+enable::
+
+   fail slew/func/SS: 16 pins over; worst u_search_control.g_stack[1].u_stack.u_clock_gate.u_cell/SE 0.4917 ns (at most 0.32), rebuffer2757/Y 0.4851 ns (at most 0.32)
+
+Commit 894635a keeps e4, clusters of 32 within 50 um with BUFx2 in the
+tree's cells, and the double spacing on clock nets.
+
+.. list-table:: Clock power before and after commit 894635a (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - base, run 062
+     - base, run 071
+     - rev2, run 063
+     - rev2, run 072
+   * - ``clock_power_mw``
+     - 7.853 mW
+     - 7.632 mW
+     - 8.339 mW
+     - 7.708 mW
+   * - ``power_mw``
+     - 58.81 mW
+     - 58.61 mW
+     - 59.50 mW
+     - 58.88 mW
+   * - flow's final report, setup and hold at FF
+     - +27.5 ps, +10.0 ps
+     - +28.9 ps, +15.0 ps
+     - +24.6 ps, +14.8 ps
+     - +15.7 ps, +13.8 ps
+
+Rev2's routed utilization in run 072 is 55.4% against the 56% limit.
+
+Hold repair
+-----------
+
+``make report-hold-buffers`` holds the hold buffers at 1105.92 MHz to
+2,600 in base and 2,650 in rev2, release 2.0's 2,060 and 2,113 plus about
+a quarter (commit a2a5479). No SLVT cell is used, and the 16 ps repair
+margin was measured on layouts of the same cells (design review, row T7).
+
+.. list-table:: Hold buffers by the pin they serve (``make report-hold-buffers``)
+   :header-rows: 1
+
+   * - class
+     - base 2.0
+     - base 062
+     - base 071
+     - rev2 2.0
+     - rev2 063
+     - rev2 072
+   * - scan input of a flop
+     - 365
+     - 313
+     - 372
+     - 243
+     - 247
+     - 378
+   * - data or reset pin of a flop
+     - 1,349
+     - 1,791
+     - 1,671
+     - 1,213
+     - 1,596
+     - 1,243
+   * - macro input
+     - 34
+     - 41
+     - 189
+     - 281
+     - 158
+     - 269
+   * - output port
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - other logic
+     - 312
+     - 372
+     - 336
+     - 376
+     - 452
+     - 588
+   * - total (bound 2,600 and 2,650)
+     - 2,060
+     - 2,517
+     - 2,568
+     - 2,113
+     - 2,453
+     - 2,478
+
+.. list-table:: Hold buffers of the other runs (totals only)
+   :header-rows: 1
+
+   * - run
+     - base
+     - rev2
+   * - 064, 065 (t2)
+     - 2,387
+     - 2,380
+   * - 067, 068 (e1)
+     - 2,462
+     - 2,332
+   * - 069 (e2)
+     - 2,320
+     - not laid out
+   * - 073 (e5)
+     - 3,292
+     - not laid out
+   * - 074 (e6)
+     - 2,315
+     - not laid out
+
+The new netlist took most of its extra buffers on the data pins of flops.
+The e4 tree moved buffers onto the macro inputs in both outlines (41 to
+189 in base, 158 to 269 in rev2). Rev2's macro inputs, the class that
+took 281 buffers in 2.0, stay below that in runs 063 and 072, the two
+rev2 runs split by class. In runs 071 and 072 base is 32 buffers under
+its bound and rev2 172.
+
+Not checked
+-----------
+
+- The experiments laid out their layouts at 5 threads and the sign-off
+  builds at 7, so their layouts differ, and the figures of runs 071 and
+  072 are not those of the record layouts.
+- e3 was judged by the clock cell estimate and e5 by its hold buffers
+  and that estimate, with no sign-off power run. The estimates did not
+  track sign-off (e1 above), and e3's rev2 layout was stopped.
+- e6's slew failure on the stack gate's scan enable was not traced
+  further.
+- The e4 layouts ran only the sign-off power check. Their setup and hold
+  are the flow's final report, and their IR drop was not run.
+- Which outline gave the 1.04% and 1.13% drop of runs 064 and 065 was not
+  recorded.
+- Run 066 placed rev2 only. The base layouts with the 400 ps reset bound
+  (runs 067 to 074) give no figure behind the synchronizer here.
+- The placement figures of runs 060 to 066 use ideal clocks and placement
+  parasitics, and cannot be set against the review's scaling of routed
+  slack.
+- No macro clock lead table was made for release 3.0. Setup on the macro
+  inputs and gate enables is covered by sign-off slack only.
+
+Sign-off of release 3.0
+-----------------------
+
+The figures of the record run (runs 080 and 081) and of the release run
+(runs 082 and 083) are given in the section below.
