@@ -461,7 +461,7 @@ where its covering run has not been made.
        quarter, 2,600 in base and 2,650 in rev2.
      - Each check fails on a bad input, among them a limit below the
        figure, the other grade's macro power and a placement timed at the
-       other period. The own checks of ``make signoff`` in runs 070 and 071
+       other period. The own checks of ``make signoff`` in runs 080 to 083
        (release 3.0 sign-off).
    * - S4
      - A draft cut the port budgets to 365, 409 and 454 ps on the
@@ -473,7 +473,7 @@ where its covering run has not been made.
      - The budgets stay 410, 460 and 510 ps at 1105.92 MHz, in the
        functional constraints and in the locked limits.
      - ``sdc`` with each 1106 configuration in runs 062 and 063, and in
-       runs 070 and 071 (release 3.0 sign-off). ``rpt_ready`` meets the
+       runs 080 to 083 (release 3.0 sign-off). ``rpt_ready`` meets the
        460 ps budget (row T3).
    * - S5
      - The macro power of the limits (``power.macro_mw``, 29.0 mW in all)
@@ -486,7 +486,7 @@ where its covering run has not been made.
        at 9/8 (about 58.4 and 59.1 mW) and is less energy a cycle than
        2.0's 60 mW.
      - ``power`` and ``ir`` with each 1106 configuration. Runs 062 and 063
-       read 58.81 and 59.50 mW. Final figures in runs 070 and 071
+       read 58.81 and 59.50 mW. Final figures in runs 080 to 083
        (release 3.0 sign-off).
    * - S6
      - The benches, mutants, reset tests and workload power of the 3.0
@@ -511,7 +511,7 @@ where its covering run has not been made.
        +36.4 ps (runs 062 and 063), with no SLVT, no pipeline change and
        no RTL change. The specification's Timing budget gives the stage at
        904.22 ps.
-     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
        3.0 sign-off).
    * - T2
      - The macro inputs pay the slow-corner lead in full. Scaled to
@@ -524,7 +524,7 @@ where its covering run has not been made.
        at SS, macro inputs and gate enables included, is +33.4 ps in base
        and +36.4 ps in rev2 at sign-off (runs 062 and 063, estimates on
        typical-only macro views).
-     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
        3.0 sign-off).
    * - T3
      - ``rpt_ready`` reaches ``queue_count`` and ``queue_read`` through
@@ -536,7 +536,7 @@ where its covering run has not been made.
      - That did not come about, and the RTL is unchanged. Synthesized at
        904.22 ps, the worst ``rpt_ready`` path at sign-off is +43.1 ps in
        base (``queue_read[1]``) and +37.9 ps in rev2 (``queue_count[2]``).
-     - Sign-off ``slack`` in runs 062 and 063. Runs 070 and 071 (release
+     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
        3.0 sign-off).
    * - T4
      - Scaled to 904.22 ps, the other ports keep at least +110.7 ps
@@ -547,8 +547,8 @@ where its covering run has not been made.
      - note
      - No change beyond the documents. Port skew at sign-off is 31.0 ps in
        base and 35.6 ps in rev2 (runs 062 and 063).
-     - Sign-off ``slack`` and ``clocks`` in runs 062 and 063. Runs 070 and
-       071 (release 3.0 sign-off).
+     - Sign-off ``slack`` and ``clocks`` in runs 062 and 063. Runs 080 to
+       083 (release 3.0 sign-off).
    * - T5
      - The plan's gate enables left out the 1,572 synthesis clock gates.
        Scaled, 16 of them fail in base (-5.4 ps) and 32 in rev2
@@ -558,7 +558,7 @@ where its covering run has not been made.
        ``slack``, which includes every clock gate enable, passes in runs
        062 and 063.
      - Sign-off ``slack`` in runs 062 and 063. ``make check-gated`` and
-       ``make check-idle-power`` in runs 070 and 071 (release 3.0
+       ``make check-idle-power`` in runs 080 to 083 (release 3.0
        sign-off).
    * - T6
      - A register in each of the six failing groups of the factor unit
@@ -570,7 +570,7 @@ where its covering run has not been made.
      - The RTL is unchanged (row T1), so the node update stays 21 cycles,
        the running-best compare one cycle and the node cost ratio 1.078.
      - ``+test=workload`` (goal ``node_cost_ratio``) and the Cholesky
-       unit's assertions. Runs 070 and 071 (release 3.0 sign-off).
+       unit's assertions. Runs 080 to 083 (release 3.0 sign-off).
    * - T7
      - SLVT cells shorten min paths at FF by about 15 ps, more than the
        16 ps repair margin hides. With 605 D pins in base and 654 in rev2
@@ -582,7 +582,7 @@ where its covering run has not been made.
        2,453 in rev2, and sign-off hold is +11.2 and +13.1 ps (runs 062
        and 063).
      - ``make report-hold-buffers`` and sign-off ``slack`` at SS and FF in
-       runs 070 and 071 (release 3.0 sign-off).
+       runs 080 to 083 (release 3.0 sign-off).
    * - T8
      - At the SLVT limit, 21,000 SLVT cells would add about 0.26 mW of idle
        leakage at TT and about 1.5 mW at SS and 100 C, so idle power would
@@ -590,7 +590,7 @@ where its covering run has not been made.
      - minor
      - No SLVT cell is used, so that leakage does not arise. Idle power is
        judged at TT on the workload at 0.90422 ns (row S3).
-     - ``make check-idle-power`` on both outlines in runs 070 and 071
+     - ``make check-idle-power`` on both outlines in runs 080 to 083
        (release 3.0 sign-off).
    * - T9
      - 2.0's worst drop lay at the 16 macro tap buffers, which stood
@@ -604,7 +604,7 @@ where its covering run has not been made.
        063), against 1.52% in base and 1.94% in rev2 for release 2.0 at
        983.04 MHz.
      - Sign-off ``ir`` with macro power at 9/8 in runs 062 and 063. Runs
-       070 and 071 (release 3.0 sign-off).
+       080 to 083 (release 3.0 sign-off).
    * - T10
      - The clock power limits are 2.0's figures times 9/8 exactly (7.78
        and 8.39 mW), while 2.0's own builds differed by 6 to 10%. Base's
@@ -614,7 +614,7 @@ where its covering run has not been made.
      - Base's first layout read 7.853 mW against 7.78 mW (run 062). The
        change to the tree that answers it is described in the run record
        of release 3.0 (``runs/014_release_3.0.rst``).
-     - Sign-off goal ``clock_power_mw`` in runs 070 and 071 (release 3.0
+     - Sign-off goal ``clock_power_mw`` in runs 080 to 083 (release 3.0
        sign-off).
    * - T11
      - The Vt lists of synthesis, the flow, the equivalence proof and
@@ -625,7 +625,7 @@ where its covering run has not been made.
      - SLVT is not used, because synthesis at 904.22 ps with RVT and LVT
        cells meets setup (row T1). The lists stay as they are, and the SLVT
        share is 0%.
-     - ``make check-slvt`` in runs 070 and 071 (release 3.0 sign-off).
+     - ``make check-slvt`` in runs 080 to 083 (release 3.0 sign-off).
    * - T12
      - At 18:1 the core reset minimum is 2 + 54 + 2 = 58 core cycles, not
        the plan's 56, so 64 cycles leave 6 to spare and last 57.9 ns. The
@@ -652,8 +652,8 @@ where its covering run has not been made.
        (``tools/synth.tcl``), because layout adds a buffer tree of up to
        430 ps at SS that synthesis does not see. Rev2's worst path there
        went from +4.9 to +87.2 ps at placement (run 066).
-     - ``make check-reset-tree`` (CI and ``make signoff``). Runs 070 and
-       071 (release 3.0 sign-off).
+     - ``make check-reset-tree`` (CI and ``make signoff``). Runs 080 to
+       083 (release 3.0 sign-off).
    * - T14
      - The functional constraints cited the specification by file name and
        a section that no longer exists. The specification's port rows and
