@@ -14,6 +14,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L B
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SKEW = 30
+# Rev2's tree is built with the slew aim given to the builder, the 37.5 ps
+# that it otherwise takes from the libraries. Rev2 then came out 35 ps
+# shorter (304 to 321 ps against 340 to 358 ps) and took 2,478 hold buffers
+# in place of 2,716, over its bound of 2,650. Base keeps the libraries' aim,
+# with which its hold buffers and clock power were measured (record 014).
+export CTS_MAX_SLEW = 37.5
 # macro clock lead over the unit's registers: the fast corner's sets the hold
 # margin of the macro inputs, and the slow corner's is taken from the setup
 # of the same paths
