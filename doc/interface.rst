@@ -6,14 +6,16 @@ Qujing-PMI has three interfaces in normal operation: a Gram stream from
 the channel estimator on the west edge, a report stream with its start and
 done signals to the CSI report encoder on the south edge, and a register
 port on the north edge. The Gram and report streams and ``rpt_start`` run
-on ``core_clk`` (983.04 MHz). The register port runs on ``reg_clk``
-(61.44 MHz), which is asynchronous to ``core_clk``. Every port is sampled
-or driven by a flop on the rising edge of its clock, except ``rpt_ready``
-(see Report stream). The function and the result word are defined in the
-Qujing-PMI specification.
+on ``core_clk``, at 1105.92 MHz in release 3.0 and at 983.04 MHz in
+releases 1.0 to 2.0. The register port runs on ``reg_clk`` (61.44 MHz),
+which is asynchronous to ``core_clk``. Every port is sampled or driven by
+a flop on the rising edge of its clock, except ``rpt_ready`` (see Report
+stream). The function and the result word are defined in the Qujing-PMI
+specification.
 
-This is revision 1.1, which releases 1.1 and 2.0 of the block implement.
-Release 1.0 differs only where the table in Revisions says.
+This is revision 3.0, which release 3.0 of the block implements. Releases
+1.1 and 2.0 implement revision 1.1 and release 1.0 revision 1.0, and they
+differ only where the table in Revisions says.
 
 Ports
 =====
@@ -39,7 +41,8 @@ in ``func`` and on the scan ports in ``shift``.
      - 1
      - 
      - north
-     - ``core_clk``, 1017.25 ps (10 ns in ``shift``)
+     - ``core_clk``, 904.22 ps in release 3.0 and 1017.25 ps in releases
+       1.0 to 2.0 (10 ns in ``shift``)
    * - ``rst_core_n``
      - in
      - 1
@@ -107,7 +110,8 @@ in ``func`` and on the scan ports in ``shift``.
      - 1
      - core_clk
      - south
-     - input 0.460 ns, drives the load enable of the output register
+     - input 0.460 ns, drives the load enable of the output register and
+       the count and read pointer of the report queue (see Report stream)
    * - ``rpt_start``
      - in
      - 1
@@ -354,7 +358,19 @@ report follow one a cycle while ``rpt_ready`` is high.
 
 ``rpt_ready`` drives the load enable of the south output register directly,
 so the encoder may change it in any cycle and no word is lost or repeated.
-It is the only port without a flop between the pin and the logic.
+It is the only port without a flop between the pin and the logic. In the
+same cycle it reaches these registers:
+
+- ``rpt_data``, ``rpt_valid`` and ``rpt_last``, through the load enable
+- the count and the read pointer of the report queue, which advance when a
+  queued word is loaded
+- ``rpt_done`` and the state of the report assembly, on the last word of
+  a report
+
+The paths to the queue count and read pointer are the longest, and at
+1105.92 MHz they make ``rpt_ready`` the tightest input path of the block
+(specification, Timing budget). The behaviour at the port is the same in
+every release.
 
 Crossings
 =========
@@ -596,7 +612,8 @@ Release 1.1 is a change of the 1.0 layouts in the metal layers alone. The
 ports, budgets, other registers, search and result words are those of 1.0.
 Release 2.0 gates the clock of each SRAM macro and changes no port,
 budget, register or result, so it implements revision 1.1, and ID still
-reads version 2.
+reads version 2. Release 3.0 runs ``core_clk`` faster and implements
+revision 3.0, whose changes follow from the clock alone.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +621,7 @@ reads version 2.
 
    * - revision
      - change
-     - release 1.0
+     - earlier releases
    * - 1.0
      - First release.
      -

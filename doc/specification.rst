@@ -4,10 +4,13 @@ Qujing-PMI specification
 
 Qujing-PMI selects the transmission rank and the Type I single-panel
 precoder (PMI) of every subband of a CSI report in the 5G NR modem. It is
-one flat block on ASAP7, clocked at 983.04 MHz, with 16 SRAM macros and two
-projection lanes. The frozen RTL (commit 11c14a8) synthesizes to 56,965
-cells, 12,829 of them registers, and its delivered layouts hold 69,933
-placed standard cells in the base outline and 69,931 in rev2, taps and
+one flat block on ASAP7 with 16 SRAM macros and two projection lanes, built
+in two speed grades from the same RTL. Release 3.0, which the flow builds
+by default, clocks the core at 1105.92 MHz, and release 2.0 is the
+standard grade at 983.04 MHz. The frozen RTL (commit 11c14a8) synthesized
+to 56,965 cells at 983.04 MHz, 12,829 of them registers, and its release
+1.0 layouts hold 69,933 placed standard cells in the base outline and
+69,931 in rev2, taps and
 spare cells included and decaps and fill not counted (runs 030 and 031,
 commit b769081). The base die is 276.48 x 185.76 um (51,359 um2) with a
 272.16 x 181.44 um core, at 50.2% utilization at the floorplan and 52.0%
@@ -582,7 +585,7 @@ exceed 1.10.
    * - cycles outside the array a matrix
      - about 160
    * - report of 20 unpruned matrices, derived
-     - about 493 us
+     - about 438 us at 1105.92 MHz, 493 us at 983.04 MHz
 
 The 160 cycles a matrix cover the bulk items of the last group, the loads
 of parent contexts that no other parent hides, the drain of the last
@@ -1125,7 +1128,8 @@ usual size in control logic, a changed condition of up to four terms with
 its register, and the 35 groups let each unit take several fixes without
 borrowing a group across the block. The pitch bounds the wire of a fix. No
 register is more than about 45 um (half the pitch in each direction) from a
-group, and a 45 um wire on M3 adds about 6 ps and 7 fF to a path of 1017 ps.
+group, and a 45 um wire on M3 adds about 6 ps and 7 fF to a path, under 1%
+of the core period in either grade.
 The gates are kept from repair by ``dont_touch``; the flop is left free,
 because the clock tree builder stops on a ``dont_touch`` flop. The flops'
 clock pins are tied low, so the timer reports them as unclocked, and the
@@ -1149,23 +1153,49 @@ size beside it, which drives the clock pin. The gate takes its clock
 through a tap buffer from the branch of the core clock's trunk, ahead of
 the root gates, that brings the macro pin nearest 35 ps ahead of the
 unit's registers at FF and no more than 110 ps ahead at SS. The tap buffer
-stands beside the branch's driver and keeps the wire to the gate off the
-trunk nets that feed the root gates. A gate behind the root gate would add
-its own delay, 26 to 31 ps at SS, to the macro clock, which the macros
-nearest the root gates could not make up. The lead is set at FF because
-the trunk shares little of its path with the registers' tree, so the
-derates take a larger share of it there than the placement estimate
-shows. Its enable (``ce`` and the root gate's enable) is a few gates after the
-unit's registers and has the rest of the cycle. Port flops sit on the ordinary tree, near the mean
-clock arrival. After the tree, a port flop that is clocked more than
-25 ps after its clock's mean arrival is moved to the input of its leaf
-buffer. Sign-off allows 5% of the period (51 ps), and with a limit of
-35 ps a report register came out 51.0 ps late on sign-off's parasitics.
-A register that only takes an input port is then moved up its
-branch, through buffers but never past a clock gate, until it is clocked
-at least 15 ps ahead of the mean at SS, but no more than 25 ps, because
-the input budgets give no hold time (minimum input delay 0 at the mean
-arrival).
+keeps the wire to the gate off the trunk nets that feed the root gates. It
+is placed a quarter of the way from the branch's driver towards the gate
+(``CTS_MACRO_TAP_FRACTION``, ``flow/cts_done.tcl``), because beside the
+drivers the 16 taps stood together at the clock entry and drew about 55%
+of the current within 5 um of the worst point of the static IR drop
+(1.94% in rev2 in release 2.0). Spread, they left a worst drop of 1.28% in
+the first rev2 layout of release 3.0 (run 063). A gate behind the root gate
+would add its own delay, 26 to 31 ps at SS, to the macro clock, which the
+macros nearest the root gates could not make up. The lead is set at FF
+because the trunk shares little of its path with the registers' tree, so
+the derates take a larger share of it there than the placement estimate
+shows. Its enable (``ce`` and the root gate's enable) is a few gates after
+the unit's registers and has the rest of the cycle. Port flops sit on the
+ordinary tree, near the mean clock arrival. After the tree, a port flop
+that is clocked more than 25 ps after its clock's mean arrival is moved to
+the input of its leaf buffer. Sign-off allows a port register at most 5% of
+the period from the mean, 45.2 ps at 904.22 ps (50.9 ps at 1017.25 ps), and
+with a limit of 35 ps in place of 25 ps a report register came out 51.0 ps
+late on sign-off's parasitics. A register that only takes an input port is
+then moved up its branch, through buffers but never past a clock gate,
+until it is clocked at least 15 ps ahead of the mean at SS, but no more
+than 25 ps, because the input budgets give no hold time (minimum input
+delay 0 at the mean arrival).
+
+The tree is built from LVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``
+and ``BUFx2``) over clusters of 32 sinks within 50 um (``flow/backend.mk``).
+Release 3.0 must spend no more clock energy a cycle than release 2.0,
+since its clock power limits are 2.0's figures times 9/8 (7.78 mW in base
+and 8.39 mW in rev2), and the tree of 2.0's settings, clusters of 24
+within 40 um without ``BUFx2``, read 7.853 mW in base (run 062). The leaf
+buffers draw most of the clock power, and larger clusters need fewer of
+them. ``BUFx2`` drives the five or six flops behind each synthesis clock
+gate with a smaller cell. With both changes base read 7.632 mW and rev2
+7.708 mW (runs 071 and 072), where ``BUFx2`` alone left base at 7.916 mW.
+Every clock net below the root is routed at double spacing on M2 to M7
+(``flow/global_route_prepare.tcl``), because at minimum spacing most of a
+wire's capacitance is to its neighbours and the tree builder spaces only
+the nets near the root. It lowered base's clock wire capacitance from
+3.366 to 3.247 pF. Rev2's tree is built with a slew aim of 37.5 ps given
+to the builder, the value that the builder otherwise takes from the
+libraries, because without it rev2's tree came out with a longer insertion
+delay and took more hold buffers than its bound of 2,650. Base keeps the
+libraries' aim, with which its hold buffers and clock power were measured.
 
 Hold repair after the tree works to a margin of 16 ps above the 8 ps
 uncertainty. The margin covers the optimism of the placement estimate, on
@@ -1183,7 +1213,7 @@ found about 520 endpoints within 60 ps. The flow's extraction was at most
 3.1 ps better than sign-off there, and the placement estimate at most
 33.5 ps better in base and 25.3 ps in rev2 (record 010).
 
-In the delivered base layout at SS, with the 5% derates of the
+In the release 1.0 base layout at SS, with the 5% derates of the
 constraints, ``core_clk`` reaches the registers 278 to 435 ps after its
 port and the macros 222 to 323 ps after it, and ``reg_clk`` reaches its
 registers at 175 to 209 ps (``make check-clock-tree``, run 030). Sign-off
@@ -1228,15 +1258,49 @@ way, with the slowest scan flop.
 
 A macro read takes 218 ps clock to output, 240 ps with the derate that the
 typical-only macro views are given, so its data is registered next to the
-macro. At 983.04 MHz the west inputs leave about 575 ps to the first flop
-after their 410 ps input delay, and the south outputs about 475 ps from
-the last flop before their 510 ps output delay. ``rpt_ready`` drives the
-load enable of the south output register directly and has about 470 ps.
-The port budgets are the same in both grades, so at 1105.92 MHz each of
-these is 113 ps shorter, about 460, 360 and 355 ps. The register port is
-on ``reg_clk`` in both grades and has about 8.9 ns on each side of its
-7.3 ns budgets. Figures on macro paths rest on typical-only timing views
-and are estimates.
+macro. The port budgets are the same in both grades, so every
+``core_clk`` port path is 113 ps shorter at 1105.92 MHz.
+
+.. list-table:: core_clk port paths at SS, in ps
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - budget
+     - 983.04 MHz
+     - 1105.92 MHz
+   * - west inputs to the first flop
+     - 410 input
+     - about 575
+     - about 460
+   * - last flop to the south outputs
+     - 510 output
+     - about 475
+     - about 360
+   * - ``rpt_ready`` to its registers, after the clock lost at the port
+     - 460 input
+     - about 430
+     - about 318
+
+The budgets are counted from a reference pin at the mean clock arrival, and
+a port path gets no pessimism removal between that pin and its own
+register, so it also loses the difference of their derated clock arrivals.
+For ``rpt_ready`` the reference pin is clocked at 349.2 ps late-derated and
+the capture register at 286.6 ps early-derated, about 19 ps ahead of the
+mean, so about 62.6 ps of clock is lost at the port in place of the 25 ps
+of the stage. With the setup uncertainty and 33.8 ps of flop setup,
+904.22 + 286.6 - 349.2 - 460 - 30 - 33.8 = 317.8 ps is left for the data
+path (design review, row T3). ``rpt_ready`` drives the load enable of the
+south output register directly and, through the pop of the report queue,
+the queue's count and read pointer (``rtl/report_assembly.sv``), as well as
+``rpt_done`` and the state of the report assembly on the last word. The
+adder of the count makes its longest path, 388.1 ps of logic to
+``queue_count[2]`` in release 2.0. The west and south rows do not count the
+clock lost at their ports. Sign-off does, and release 2.0's paths on those
+ports, scaled to 904.22 ps, kept at least +110.7 ps (design review, row
+T4). The register port is on ``reg_clk`` in both grades and has about
+8.9 ns on each side of its 7.3 ns budgets. Figures on macro paths rest on
+typical-only timing views and are estimates.
 
 Search control keeps the stack pointer, the pointer minus one and a
 registered empty flag, so that a push or pop is a plain select, and the
@@ -1274,7 +1338,7 @@ so each chain inverts at every link. The last flop of a chain reaches
 ``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is 0 in
 mode ``func``. No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains of the delivered layouts (runs 030 and 031)
+.. list-table:: Scan chains of the release 1.0 layouts (runs 030 and 031)
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -1327,6 +1391,21 @@ Within release 2.0 the gates were then moved ahead of the root gates
 that already hung on the root gate's output lost the gate's delay from
 their clock lead, and their inputs took the hold buffers that put both
 outlines over release 1.1's count (``runs/013_macro_gates_core_clock.rst``).
+
+Release 3.0 changes no RTL. Synthesis runs at the period of the grade, and
+at 904.22 ps it gives 61,043 cells (23,790 um2) from the RVT and LVT cells
+of release 2.0, with no SLVT cell. The node update stays 21 cycles, the
+running-best compare one cycle and the node cost ratio 1.078. The only
+other change to what synthesis builds is a bound of 400 ps on the paths
+behind the core reset synchronizer (``tools/synth.tcl``). Layout builds the
+reset's buffer tree from the synchronizer beside its pin, up to 430 ps at
+SS, and synthesis, which does not see it, had merged the reset into deep
+logic cones. Without the bound, rev2's worst path behind the synchronizer
+read +4.9 ps at placement against the +50 ps that ``make check-reset-tree``
+requires. The period less the tree and that target leaves about 424 ps. A
+bound of 500 ps left +45.9 ps, and 400 ps gives +87.2 ps (run 066). The run
+record *Release 3.0: timing and power closure at 1105.92 MHz* gives the
+runs.
 
 Design decisions
 ================
