@@ -5,21 +5,23 @@ export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/wire_rc.tcl
 # LVT buffers keep the insertion delay, and with it the derated part of the
 # clock paths, short. The skew bound leaves room for routing under the 5% of
 # the period that sign-off allows between port registers.
-# Clock power is held to release 2.0's energy a cycle, which the tree of
-# 2.0's settings missed in base by 1 to 4% from build to build. Clusters of
-# 32 sinks within 50 um need fewer leaf buffers, and BUFx2 drives the small
-# banks behind the synthesis clock gates; together they took base from
-# 7.92 to 7.63 mW (record 014).
+export CTS_MAX_SKEW = 30
+# Rev2's tree is held to release 2.0's clock energy a cycle by clusters of 32
+# sinks within 50 um, which need fewer leaf buffers, BUFx2 for the small banks
+# behind the synthesis clock gates, and the slew aim of 37.5 ps given to the
+# builder. In base the same tree clocked the report assembly about 50 ps late,
+# which broke the port register window, so base keeps the settings of
+# release 2.0 (record 014).
+ifneq ($(filter rev2%,$(FLOW_VARIANT)),)
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 50
-export CTS_MAX_SKEW = 30
-# Rev2's tree is built with the slew aim given to the builder, the 37.5 ps
-# that it otherwise takes from the libraries. Rev2 then came out 35 ps
-# shorter (304 to 321 ps against 340 to 358 ps) and took 2,478 hold buffers
-# in place of 2,716, over its bound of 2,650. Base keeps the libraries' aim,
-# with which its hold buffers and clock power were measured (record 014).
 export CTS_MAX_SLEW = 37.5
+else
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+endif
 # macro clock lead over the unit's registers: the fast corner's sets the hold
 # margin of the macro inputs, and the slow corner's is taken from the setup
 # of the same paths
