@@ -6,22 +6,24 @@ Qujing-PMI is one hard block on ASAP7, delivered in two outlines from one
 netlist. The ``base`` outline is 276.48 x 185.76 um. The ``rev2`` outline
 gives the east 11.06 um (4% of the base width) to the LDPC decoder and is
 265.42 x 185.76 um. It keeps the netlist of the base, and its macros and
-pins are where the base has them. In the layouts of commit b769081 (runs
-030 and 031) the block contains 16 SRAM macros and 69,933 placed standard
-cells in base (69,931 in rev2), tap and spare cells included and decap and
+pins are where the base has them. In the layouts of release 3.0 the block
+contains 16 SRAM macros and 73,738 placed standard cells in base (run 080)
+and 74,817 in rev2 (run 081), tap and spare cells included and decap and
 fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
-Release 2.0 is delivered. It gates the clock of each SRAM macro (see
-Release 2.0 below) and is a new layout of both outlines from a new
-netlist, built by ``make signoff`` at commit b0c6afe.
-Its pins, pin order, pin layers and die are those of releases 1.0 and 1.1.
-Figures of release 2.0 are given in that section and name their run.
-Figures elsewhere in these notes come from the release 1.0 layouts of
-commit b769081 (runs 030 and 031), which release 1.1 kept cell for cell,
-and say so. Releases 1.0 and 1.1 are rebuilt at commit 5d20762 (README,
-Releases).
+Release 3.0 is delivered. It runs the core clock at 1105.92 MHz (see
+Release 3.0 below) and is a new layout of both outlines. Base is built
+at commit 4ac40fc (run 080) and rev2 at commit f7c8a81 (run 081), whose
+flow settings for rev2 equal those of 4ac40fc. Its pins, pin order, pin layers
+and die are those of releases 1.0 to 2.0. Figures in these notes are
+release 3.0's and name their run. Release 2.0's figures stand in its own
+section only, and where no run of release 3.0 gives a figure, the figure
+of release 1.0 (runs 030 and 031, commit b769081) is given and named as
+such. Figures on macro paths, power and static IR drop rest on the
+macros' typical-only views and are estimates. The older releases are
+rebuilt as the README gives in section Releases.
 
 Release 3.0
 ===========
@@ -45,6 +47,59 @@ release 2.0, and the top changes three things:
 The layout is new, so the top takes all views of release 3.0 together. A
 top that keeps the 983.04 MHz clock takes release 2.0.
 
+The RTL is that of release 2.0, synthesized again at 904.22 ps. The top
+sees the new layout in its clock insertion delay, its power and its static
+IR drop. Each macro's tap buffer, which takes the macro's clock from the
+trunk of the tree, is now placed a quarter of the way from its trunk
+driver towards the macro's clock gate, where release 2.0 placed all 16
+beside their drivers at the clock entry (commit 80f08aa). This takes the
+worst point of the static drop away from the clock entry. Every clock net
+below the root is routed at double spacing in both outlines.
+
+The two outlines build their trees with different settings.
+
+.. list-table:: Clock tree settings of release 3.0 (``flow/backend.mk``)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - setting
+     - base (run 080)
+     - rev2 (run 081)
+   * - sink clusters
+     - 24 sinks within 40 um
+     - 32 sinks within 50 um
+   * - tree buffers
+     - ``BUFx12f``, ``BUFx8``, ``BUFx4f``
+     - ``BUFx12f``, ``BUFx8``, ``BUFx4f``, ``BUFx2``
+   * - slew aim of the tree builder
+     - taken from the libraries
+     - 37.5 ps, given
+   * - hold buffers (``make report-hold-buffers``, bound 2,600 and 2,650)
+     - 2,029
+     - 2,478
+
+Rev2 signed off with its settings, at a clock power of 7.708 mW against
+its limit of 8.39 mW (run 081). Base keeps the settings of release 2.0.
+With clusters of 32 and ``BUFx2``, base clocked the report assembly about
+50 ps late. A port register was then clocked 48.9 ps after the mean
+arrival, against the 45.2 ps that sign-off allows, and one register clock
+pin slewed 62.8 ps at TT against 60 ps (run 077). With the slew aim given
+as well, base took 2,695 hold buffers against its bound of 2,600 (run
+078).
+
+With release 2.0's settings base's clock power is 8.159 mW against its
+limit of 7.78 mW, and its sign-off fails on that goal alone (run 080,
+SIGNOFF FAIL). The other checks of base's sign-off pass. Base is
+therefore not signed off at release 3.0, while rev2 is (run 081, SIGNOFF
+PASS).
+
+The mean arrival of ``core_clk`` at the registers at SS is 318.2 ps in
+base and 320.1 ps in rev2, and the table of Insertion delay below is
+measured on these layouts. Power at the workload is 59.24 mW in base and
+58.88 mW in rev2, and the worst static drop 1.61% (``VSS``) in base and
+1.44% (``VDD``) in rev2, against the specification's limit of 2% a rail
+(see Supply).
+
 Release 2.0
 ===========
 
@@ -63,12 +118,49 @@ macro's pin channel with the macro's clock buffer beside it, and is fed
 from the trunk of the tree through a tap buffer near the clock entry.
 Workload power falls from 91.1 mW to 51.9 mW in base and from 91.5 mW to
 52.5 mW in rev2 (sign-off figure with the 29.0 mW that the limits add for
-the macros, runs 054 and 055, estimates because the macro views are
-typical only). The clock insertion delay is given in Insertion delay
-below, for release 2.0. In base, ``reg_clk`` reaches its registers at a
-mean of 211 ps at SS, 39 ps later than in the first build of 2.0, because
-the tree builder gave it 86 buffers in place of 53. The port budgets count
-from the mean arrival, so the top needs no change for it.
+the macros, runs 054 and 055). In base, ``reg_clk`` reaches its registers
+at a mean of 211 ps at SS, 39 ps later than in the first build of 2.0,
+because the tree builder gave it 86 buffers in place of 53. The port
+budgets count from the mean arrival, so the top needs no change for it.
+The table gives the insertion delay of the release 2.0 layouts (commit
+b0c6afe, runs 054 and 055), measured as in Insertion delay below.
+
+.. list-table:: Insertion delay to the registers in ps (minimum, mean, maximum), release 2.0
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - clock
+     - corner
+     - base
+     - rev2
+   * - ``core_clk``
+     - SS
+     - 306.1, 329.7, 357.6
+     - 301.9, 321.8, 359.2
+   * - ``core_clk``
+     - TT
+     - 220.4, 237.2, 257.1
+     - 219.0, 231.5, 256.8
+   * - ``core_clk``
+     - FF
+     - 172.7, 185.4, 200.8
+     - 169.1, 181.6, 199.7
+   * - ``reg_clk``
+     - SS
+     - 206.3, 211.2, 213.1
+     - 160.2, 165.3, 170.3
+   * - ``reg_clk``
+     - TT
+     - 148.3, 152.8, 154.5
+     - 115.6, 119.5, 120.6
+   * - ``reg_clk``
+     - FF
+     - 114.6, 119.4, 121.7
+     - 89.5, 93.9, 95.1
+
+The 16 macro clock pins of release 2.0 are reached at 185.2 to 282.6 ps
+(mean 228.6 ps) at SS in base and at 169.7 to 278.3 ps (mean 223.8 ps) in
+rev2.
 
 Release 1.1
 ===========
@@ -128,9 +220,9 @@ The GDS holds the 16 macros as instances of the cells ``fakeram_256x64``,
 because the kit has no layout of its fakeram macros. The chip's GDS must
 take them from the memories' own layout. Pin shapes are on datatype 251 of
 M4, M5 and M9 (GDS layers 40, 50 and 90), with their labels on datatype 2
-and one label for each supply net. This holds in the GDS of both outlines
-written in runs 030 and 031, which have 131 pin shapes on M4, 194 on M5 and
-one on M9 for every supply strap.
+and one label for each supply net. The shapes were counted in the GDS of
+release 1.0 (runs 030 and 031), which has 131 pin shapes on M4, 194 on M5
+and one on M9 for every supply strap.
 
 Each timing model holds one mode at one corner and is written in a session
 of its own, because with several corners loaded the fast model took the
@@ -149,11 +241,11 @@ driving cells (``views_func.sdc`` and ``views_shift.sdc``), since the top
 sets its own drivers at its ports. Their arcs include the clock insertion
 delay of the block. The output ``rpt_valid`` is a port flop outside the
 chains, so it has the same arcs in both modes. The table gives its clock to
-output in the base views written from the layout of run 030, at the first
-entry of each table (clock slew 0 and a load of 2.9 fF, the smallest of
-the table).
+output in the base views of release 1.0, written from the layout of run
+030, at the first entry of each table (clock slew 0 and a load of 2.9 fF,
+the smallest of the table). It has not been tabulated for release 3.0.
 
-.. list-table:: Clock to output of ``rpt_valid`` in ps, base, run 030
+.. list-table:: Clock to output of ``rpt_valid`` in ps, base, release 1.0 (run 030)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -172,8 +264,8 @@ the table).
 
 The macros have a typical view only, so every arc through a macro is an
 estimate at SS and FF. The area in the models is not the die area (25,259
-against 51,359 um2 in every model of the base of run 030), so the footprint
-must be taken from the LEF.
+against 51,359 um2 in every model of the base of release 1.0, run 030), so
+the footprint must be taken from the LEF.
 
 The two SDC files are written at TT from ``constraints/func.sdc`` and
 ``constraints/shift.sdc``, with every port budget written against the
@@ -202,9 +294,10 @@ views.
        two supply pins included. Obstructions cover the whole die on M1 to
        M7. For rev2 a second run holds every west, north and south pin of
        the rev2 LEF to the base LEF and finds no pin on the east edge or in
-       the strip given up. A third run holds the LEF of release 1.1 equal
-       to that of release 1.0 of the same outline: die, every pin with its
-       use and shapes, and the obstructions of each layer.
+       the strip given up. A third run holds the LEF equal to that of
+       release 1.1 of the same outline, kept in ``tests/cases``, in die,
+       every pin with its use and shapes, and the obstructions of each
+       layer.
    * - ``scripts/handoff_reads.py``
      - OpenSTA reads each of the six Liberty views with no warning and
        finds the cell ``qujing``. Each SDC file reads on the routed netlist
@@ -227,30 +320,45 @@ bound is a maximum delay without clock latency, which a model holds as a
 check against the clock. ``scan_en`` and ``test_mode`` have no arcs (see
 Views). ``make check-handoff-selftest`` runs the three scripts on bad copies
 of the base views and expects each to fail: a pin moved in the LEF by 0.216
-um, the same moved LEF against the 1.0 abstract, a rev2 pin moved against
+um, the same moved LEF against the 1.1 abstract, a rev2 pin moved against
 the base, a Liberty view whose arc names a pin
 that does not exist, an SDC that sources a file, a Liberty view with the
 setup arc of ``rpt_ready`` removed, and an FF view that holds the SS delays.
 
-.. list-table:: Port slacks, top against block, views of the layouts of runs 030 and 031
+The hand-off of release 3.0 is ``make handoff`` on the layout of each
+outline, base from commit 4ac40fc (run 084) and rev2 from commit f7c8a81
+(run 085). In both outlines the abstract equals the layout and the LEF of
+release 1.1, and the six Liberty views and the two SDC files read without
+a warning. Every west, north and south pin of rev2 equals the base's, and
+rev2 passes every check.
+
+Base fails ``scripts/handoff_ports.py``, and no other check. At SS, in
+mode ``func`` and in mode ``shift``, the setup slack of ``rpt_ready`` at
+the top is 10.06 ps below the block's (41.11 against 51.17 ps in mode
+``func``), and the bound is 10 ps. The model is pessimistic there, so a
+top timed with the base views sees ``rpt_ready`` 10.06 ps tighter than the
+block is, and never looser. In every other mode, corner and check of base
+the largest difference is 4.11 ps (setup of ``rpt_ready`` at TT).
+
+.. list-table:: Port slacks, top against block, release 3.0
    :header-rows: 1
    :widths: 24 38 38
 
    * - figure
-     - base
-     - rev2
+     - base (run 084)
+     - rev2 (run 085)
    * - worst setup at SS, mode ``func``, block and top
-     - +49.4 and +50.9 ps (``rpt_ready``)
-     - +130.9 and +131.7 ps (``rpt_ready``)
+     - +51.17 and +41.11 ps (``rpt_ready``)
+     - +25.23 and +17.60 ps (``rpt_ready``)
    * - worst hold at FF, mode ``func``, block and top
-     - +13.9 and +14.1 ps
-     - +12.2 and +10.8 ps
+     - +17.16 and +17.47 ps (``reg_wdata[0]``)
+     - +13.77 and +13.31 ps (``reg_wdata[1]``)
    * - worst hold of a scan port at FF, mode ``shift``, block and top
-     - +22.5 and +22.0 ps
-     - +6.2 and +4.3 ps (``scan_in[19]``)
+     - +20.19 and +20.03 ps
+     - +23.53 and +22.63 ps
    * - largest difference over all ports, modes and corners
-     - 8.1 ps (hold of ``rpt_ready`` at SS)
-     - 6.5 ps (hold of ``rpt_ready`` at TT)
+     - 10.06 ps (setup of ``rpt_ready`` at SS, over the bound)
+     - 7.63 ps (setup of ``rpt_ready`` at SS)
 
 The models leave out path exceptions given with ``-through`` or ``-to``,
 as the tool that writes them warns, so a model can be tighter than the
@@ -263,7 +371,7 @@ The signal pins lie on the west edge (M4) and on the north and south edges
 (M5), where the interface specification places their ports. The east edge
 faces the LDPC decoder and has none. Positions are those of the delivered
 layouts, and ``make pin-table`` writes the tables below again from their
-DEFs.
+DEFs. Written from the layouts of release 3.0, they are unchanged.
 
 .. include:: pins.rst
 
@@ -310,41 +418,53 @@ both nets. M8 and M9 over the block carry only the block's own grid.
      - 1.6
      - one pair every 10.8 um, the supply pins
 
-The figures below are those of the README, from the sign-off runs 030 and
-031 at the typical corner and the idle check (``make check-idle-power``) on
-the same layouts. They rest on the macros' typical-only views and are
-estimates. The drop counts each macro's own power plus the 1.5, 2.5 and 1.0
-mW that the specification adds to ``fakeram_256x64``, ``fakeram_256x128``
-and ``fakeram7_128x64``.
+The figures below are from the sign-off of the release 3.0 layouts (runs
+080 and 081), on the workload at 904.22 ps at TT. Power counts each
+macro's own power plus the 32.6 mW in all that the limits add for the 16
+macros at 1105.92 MHz, 9/8 of the specification's 1.5, 2.5 and 1.0 mW for
+``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_128x64``, and the
+drop counts the same power.
 
-.. list-table:: Power and static drop at the workload
+.. list-table:: Power and static drop at the workload, release 3.0
    :header-rows: 1
    :widths: 46 27 27
 
    * - figure
-     - base
-     - rev2
-   * - power, all of it
-     - 91.1 mW
-     - 91.5 mW
+     - base (run 080)
+     - rev2 (run 081)
+   * - power, all of it (limit 62 mW)
+     - 59.24 mW
+     - 58.88 mW
    * - of which macros
-     - 72.3 mW
-     - 72.3 mW
+     - 37.62 mW
+     - 37.61 mW
+   * - of which clock (limit 7.78 and 8.39 mW)
+     - 8.159 mW (over the limit)
+     - 7.708 mW
    * - supply current, derived at 0.7 V
-     - about 130 mA
-     - about 131 mA
-   * - static drop, worst rail
-     - 1.18% (8.2 mV)
-     - 1.21% (8.5 mV)
-   * - standard-cell power in idle, against full load
-     - 0.66 of 19.59 mW (3.4%)
-     - 0.57 of 19.99 mW (2.8%)
+     - about 85 mA
+     - about 84 mA
+   * - static drop, ``VDD``
+     - 1.44% (10.1 mV)
+     - 1.44% (10.0 mV)
+   * - static drop, ``VSS``
+     - 1.61% (11.3 mV)
+     - 1.19% (8.3 mV)
+   * - share of the 2% left to the top, ``VDD`` and ``VSS``
+     - 0.56% (3.9 mV), 0.39% (2.7 mV)
+     - 0.56% (3.9 mV), 0.81% (5.7 mV)
 
 Sign-off feeds each net at its M9 pins, so the block's drop is counted from
 those pins. The drop of the top's grid up to those pins adds to it, and the
-specification's limit of 2% a rail is shared between the two levels. At the
-figures above the top may lose up to 0.82% (5.8 mV) in base and 0.79% (5.5
-mV) in rev2 before the pins.
+specification's limit of 2% a rail is shared between the two levels. The
+top may therefore lose no more than the share in the table on each rail
+before the block's pins, 0.56% on ``VDD`` in both outlines and 0.39% on
+``VSS`` in base (0.81% in rev2).
+
+No idle power figure of the release 3.0 layouts is given here. On the
+release 1.0 layouts (runs 030 and 031) standard cells drew 0.66 of
+19.59 mW (3.4%) in idle against full load in base and 0.57 of 19.99 mW
+(2.8%) in rev2 (``make check-idle-power``).
 
 Keep-outs
 =========
@@ -352,9 +472,10 @@ Keep-outs
 Signals are routed on M2 to M7, and M1 is used inside the cells only. The
 supply uses M1, M2 and M5 to M9. The LEF abstract, as ``make handoff``
 writes it, covers every layer from M1 to M9 with one obstruction over the
-whole die, the pin shapes lying inside it (checked on the base abstract
-written from the layout of run 030), so the top routes no signal over the
-block below V9.
+whole die, the pin shapes lying inside it, so the top routes no signal
+over the block below V9. This was checked on the base abstract of release
+1.0 (run 030), which the abstracts of release 3.0 equal in die, pins and
+obstructions (runs 084 and 085).
 Only V9 and the Pad layer are free, and the top can bring its supply straps
 across the block on Pad and drop V9 vias onto the M9 pins.
 
@@ -364,22 +485,24 @@ from the west, and M5 from the north and south.
 Clocks
 ======
 
-``clk_core`` (``core_clk``, 983.04 MHz) and ``clk_reg`` (``reg_clk``, 61.44
-MHz) are asynchronous to each other and enter on the north edge. Each drives
-its own tree down to the registers, and the root clock gates of ``core_clk``
-stand beside its entry. The macros are clocked about 50 ps ahead of the
-registers around them, which gives them their hold margin (specification,
+``clk_core`` (``core_clk``, 1105.92 MHz in release 3.0) and ``clk_reg``
+(``reg_clk``, 61.44 MHz) are asynchronous to each other and enter on the
+north edge. Each drives its own tree down to the registers, and the root
+clock gates of ``core_clk`` stand beside its entry. Each macro is clocked
+ahead of its unit's registers, by an aim of 35 ps at FF and no more than
+110 ps at SS, which gives its inputs their hold margin (specification,
 section Clock tree).
 
 Insertion delay
 ---------------
 
 The table gives the latency from the clock pin to the clock pins of the
-registers (12,521 on ``core_clk`` and 308 on ``reg_clk``), without the 5%
-derate of the constraints, measured with OpenSTA on the routed netlist and
-SPEF of the release 2.0 layouts (commit b0c6afe, runs 054 and 055). The
-SPEF is the flow's single extraction and is used at every
-corner. The command, for one outline, is::
+registers (12,521 on ``core_clk`` and 308 on ``reg_clk``) and of the 16
+macros, without the 5% derate of the constraints. It is measured with
+OpenSTA on the routed netlist and SPEF of the release 3.0 layouts, base
+from commit 4ac40fc (run 080) and rev2 from commit f7c8a81 (run 081). The
+SPEF is the flow's single extraction and is used at every corner. The
+command, for one outline, is::
 
     make clock-latency VARIANT=base FLOW_RESULTS=<results folder of the flow>
 
@@ -388,45 +511,54 @@ which runs, for ``CORNER`` of SS, TT and FF::
     CORNER=SS NETLIST=<results>/base_eco/6_final.v SPEF=<results>/base_eco/6_final.spef \
       sta -no_init -no_splash -threads 1 -exit scripts/clock_latency.tcl
 
-.. list-table:: Insertion delay in ps (minimum, mean, maximum), release 2.0
+.. list-table:: Insertion delay in ps (minimum, mean, maximum), release 3.0
    :header-rows: 1
-   :widths: 16 10 37 37
+   :widths: 26 10 32 32
 
-   * - clock
+   * - clock, sinks
      - corner
-     - base
-     - rev2
-   * - ``core_clk``
+     - base (run 080)
+     - rev2 (run 081)
+   * - ``core_clk``, registers
      - SS
-     - 306.1, 329.7, 357.6
-     - 301.9, 321.8, 359.2
-   * - ``core_clk``
+     - 296.7, 318.2, 351.6
+     - 298.1, 320.1, 366.6
+   * - ``core_clk``, registers
      - TT
-     - 220.4, 237.2, 257.1
-     - 219.0, 231.5, 256.8
-   * - ``core_clk``
+     - 215.2, 228.1, 251.8
+     - 213.1, 229.1, 261.0
+   * - ``core_clk``, registers
      - FF
-     - 172.7, 185.4, 200.8
-     - 169.1, 181.6, 199.7
-   * - ``reg_clk``
+     - 167.9, 178.5, 197.1
+     - 165.6, 178.8, 203.9
+   * - ``core_clk``, macros
      - SS
-     - 206.3, 211.2, 213.1
-     - 160.2, 165.3, 170.3
-   * - ``reg_clk``
+     - 179.4, 221.1, 271.5
+     - 171.0, 228.4, 286.2
+   * - ``core_clk``, macros
      - TT
-     - 148.3, 152.8, 154.5
-     - 115.6, 119.5, 120.6
-   * - ``reg_clk``
+     - 132.2, 162.1, 197.8
+     - 126.6, 166.5, 205.4
+   * - ``core_clk``, macros
      - FF
-     - 114.6, 119.4, 121.7
-     - 89.5, 93.9, 95.1
+     - 107.2, 129.8, 156.4
+     - 102.9, 132.4, 160.1
+   * - ``reg_clk``, registers
+     - SS
+     - 150.0, 175.8, 177.5
+     - 150.5, 153.2, 155.8
+   * - ``reg_clk``, registers
+     - TT
+     - 109.4, 127.5, 128.7
+     - 107.6, 111.2, 113.0
+   * - ``reg_clk``, registers
+     - FF
+     - 86.8, 100.7, 102.3
+     - 83.6, 88.0, 90.2
 
-The 16 macro clock pins on ``core_clk``, each behind its own gate on the
-trunk of the tree, are reached at 185.2 to 282.6 ps (mean 228.6 ps) at SS in
-base and at 169.7 to 278.3 ps (mean 223.8 ps) in rev2. The clock tree check
-(``make check-clock-tree``) gives wider ranges, because it applies the
-derates. Release 1.1 reached the registers at 304.6 to 414.3 ps at SS in
-base and 314.7 to 414.7 ps in rev2 (runs 030 and 031).
+Each macro clock pin is reached through its own gate on the trunk of the
+tree. The clock tree check (``make check-clock-tree``) gives wider ranges,
+because it applies the derates.
 
 Port budgets
 ------------
@@ -437,12 +569,13 @@ ask sign-off's helper for the register clock pin whose latency lies nearest
 the mean of its clock at every corner loaded, and give each budget with that
 pin as its reference (``-reference_pin``). The SDC files of the hand-off
 name the pin. They are written in a session of the TT corner alone, so
-their pin is the one nearest the TT mean. In both SDC files of the base,
-written from the layout of run 030, the pins are the clock pins of the
+their pin is the one nearest the TT mean. The pins of release 3.0 are
+those named in its own SDC files. In both SDC files of the base of release
+1.0, written from the layout of run 030, they were the clock pins of the
 registers ``u_gram_ingest.port_data[10]$_DFF_P_`` (``core_clk``) and
 ``u_register_port.applied_nodes[14]$_DFFE_PP_`` (``reg_clk``).
 
-.. list-table:: Clock arrival at the reference pins of the base SDC files in ps, against the mean of the insertion delay table
+.. list-table:: Clock arrival at the reference pins of the base SDC files of release 1.0 (run 030) in ps, against the mean arrival of that layout
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -459,16 +592,51 @@ registers ``u_gram_ingest.port_data[10]$_DFF_P_`` (``core_clk``) and
      - 143.1 (mean 143.1)
      - 112.8 (mean 112.5)
 
-Note that the ``core_clk`` pin is 11.4 ps ahead of the mean at SS and
-5.8 ps behind it at FF, so a top that times its ports with these SDC files
-at SS or FF takes the budgets against a clock that much off the mean.
+There the ``core_clk`` pin was 11.4 ps ahead of the mean at SS and 5.8 ps
+behind it at FF, so a top that timed its ports with those SDC files at SS
+or FF took the budgets against a clock that much off the mean. The offset
+of the release 3.0 pins has not been tabulated.
 
 A neighbour therefore has the budget of the interface specification when its
 registers are clocked at the same time as the block's mean arrival, that is,
 when the top's tree delivers ``clk_core`` (or ``clk_reg``) to the block's
 pin one mean insertion delay ahead of the neighbour's registers. A top that
 is timed with the block's timing models needs no latency figure, because the
-models carry it. The figures above serve to balance the top's tree.
+models carry it. The figures of Insertion delay serve to balance the top's
+tree.
+
+The budgets keep their values in ps at 1105.92 MHz, so the neighbours
+take a larger share of the shorter cycle.
+
+.. list-table:: Share of the ``core_clk`` cycle taken by the neighbour
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - budget
+     - at 904.22 ps (1105.92 MHz)
+     - at 1017.25 ps (983.04 MHz)
+   * - ``gram_data``, ``gram_valid``, ``gram_last`` and ``gram_ready``
+       (west)
+     - 410 ps
+     - 45%
+     - 40%
+   * - ``rpt_ready`` and ``rpt_start`` (south inputs)
+     - 460 ps
+     - 51%
+     - 45%
+   * - ``rpt_data``, ``rpt_valid``, ``rpt_last`` and ``rpt_done`` (south
+       outputs)
+     - 510 ps
+     - 56%
+     - 50%
+
+At 1105.92 MHz the tightest port of the block is ``rpt_ready``, with a
+setup slack at SS of +51.17 ps in base and +25.23 ps in rev2 on the
+block's own timing (runs 084 and 085, see Checks of the views). The
+release 3.0 layouts have not yet been timed at 983.04 MHz (``make
+signoff-983``, runs 086 and 087), so no port slack of theirs is given for
+that grade.
 
 Resets
 ======
@@ -478,7 +646,10 @@ asynchronously and are released through a synchronizer in the block, so in
 mode ``func`` the top may release them at any time. Their order, their
 minimum lengths and the first usable cycle after each are given in the
 interface specification, sections Resets, Minimum lengths and First usable
-cycle.
+cycle. In release 3.0 the minimum of ``rst_core_n`` is derived at the 18:1
+ratio of the two clocks, where the crossings are idle 58 core cycles after
+the reset asserts. The 64 cycles of the interface specification cover it,
+and last 57.9 ns at 904.22 ps.
 
 A core reset abandons the reports in flight. The channel estimator and the
 CSI report encoder must then follow the rule of section Core reset alone of
@@ -495,7 +666,10 @@ specification, section Ports. In mode ``func`` both pins are 0, which also
 holds every ``scan_out`` at 0. ``test_mode`` makes each synchronized reset
 follow its pin (interface specification, section Test mode).
 
-.. list-table:: Flops in each scan chain (``scripts/scan_chains.tcl`` on the routed netlists of runs 030 and 031)
+The table gives the chains of release 1.0. Those of release 3.0 are not
+tabulated here, and are given by the routed netlist of each outline.
+
+.. list-table:: Flops in each scan chain, release 1.0 (``scripts/scan_chains.tcl`` on the routed netlists of runs 030 and 031)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -595,10 +769,10 @@ follow its pin (interface specification, section Test mode).
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop
 has only an inverting output, so each chain inverts once for every flop, and
 its output is inverted when its length is odd. The other inverters on the
-chains of runs 030 and 031 are of an even number on every chain and do not
-change this. Eight flops are outside the chains: the two flops of each reset
-synchronizer and the port flops of ``gram_ready``, ``rpt_valid``,
-``rpt_done`` and ``reg_ack``.
+chains of release 1.0 (runs 030 and 031) are of an even number on every
+chain and do not change this. Eight flops are outside the chains: the two
+flops of each reset synchronizer and the port flops of ``gram_ready``,
+``rpt_valid``, ``rpt_done`` and ``reg_ack``.
 
 The chains are first stitched by location after placement, and then
 stitched again along the built clock tree (``flow/scan_restitch.tcl``), so
@@ -620,19 +794,20 @@ input of the group low, the flop's clock and data included. The cells are
 named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``, for
 example), with the tie cell as ``spare_<column>_<row>_tie``. Column 0 is at
 the west and row 0 at the south. Both outlines have the same 420 cells under
-the same names, and rev2 spreads the same grid over its narrower core. The
-use of each cell is given in the Qujing-PMI specification, section Spare
-cells.
+the same names (``make check-cells``, runs 080 and 081), and rev2 spreads
+the same grid over its narrower core. The use of each cell is given in the
+Qujing-PMI specification, section Spare cells.
 
-Release 1.1 uses three of them in each outline, ``spare_1_1_inv0``,
-``spare_1_1_nor0`` and ``spare_2_1_mux0``, whose inputs no longer go to
-their group's tie cell. The other 417 are free.
+Release 1.1 used three of them in each outline, ``spare_1_1_inv0``,
+``spare_1_1_nor0`` and ``spare_2_1_mux0``, whose inputs no longer went to
+their group's tie cell, and left the other 417 free.
 
 The tables give the origin (lower left corner) of each group's tie cell in
-the layouts of runs 030 and 031. The other cells of a group lie within 5 um
-east or west and 1.1 um north or south of it.
+the layouts of release 1.0 (runs 030 and 031). The other cells of a group
+lie within 5 um east or west and 1.1 um north or south of it. The
+positions in the release 3.0 layouts are not tabulated here.
 
-.. list-table:: Spare groups of base (run 030), tie cell x, y in um
+.. list-table:: Spare groups of base, release 1.0 (run 030), tie cell x, y in um
    :header-rows: 1
    :widths: 9 13 13 13 13 13 13 13
 
@@ -685,7 +860,7 @@ east or west and 1.1 um north or south of it.
      - 217.0, 20.0
      - 255.7, 20.0
 
-.. list-table:: Spare groups of rev2 (run 031), tie cell x, y in um
+.. list-table:: Spare groups of rev2, release 1.0 (run 031), tie cell x, y in um
    :header-rows: 1
    :widths: 9 13 13 13 13 13 13 13
 
@@ -754,39 +929,40 @@ Differences in rev2
    * - core
      - 272.16 x 181.44 um
      - 261.10 x 181.44 um
-   * - utilization, routed (runs 030 and 031, ``make check-utilization``)
-     - 52.0%
-     - 54.4%
-   * - placed standard cells (runs 030 and 031)
-     - 69,933
-     - 69,931
-   * - of which hold buffers (runs 030 and 031)
-     - 2,789
-     - 3,419
-   * - supply straps on M9, each net (runs 030 and 031)
+   * - utilization, routed (runs 080 and 081, sign-off)
+     - 52.94%
+     - 55.35%
+   * - placed standard cells (runs 080 and 081)
+     - 73,738
+     - 74,817
+   * - of which hold buffers (runs 080 and 081)
+     - 2,029
+     - 2,478
+   * - supply straps on M9, each net (runs 084 and 085)
      - 25
      - 24
-   * - setup slack at SS (an estimate), hold slack at FF (runs 030 and 031)
-     - +41.9 ps, +13.9 ps
-     - +31.5 ps, +9.0 ps
-   * - clock skew and port skew at sign-off (runs 030 and 031)
-     - 105.4 ps, 72.0 ps
-     - 94.2 ps, 65.8 ps
-   * - mean ``core_clk`` insertion delay at SS (runs 030 and 031)
-     - 343.1 ps
-     - 347.2 ps
-   * - flops in a ``core_clk`` scan chain (runs 030 and 031)
+   * - setup slack at SS, hold slack at FF (runs 080 and 081)
+     - +34.1 ps, +15.0 ps
+     - +25.5 ps, +13.9 ps
+   * - clock skew and port skew at sign-off (runs 080 and 081)
+     - 51.6 ps, 33.0 ps
+     - 63.0 ps, 44.9 ps
+   * - mean ``core_clk`` insertion delay at SS (runs 080 and 081)
+     - 318.2 ps
+     - 320.1 ps
+   * - flops in a ``core_clk`` scan chain (release 1.0, runs 030 and 031)
      - 587 to 604
      - 582 to 605
-   * - power and static drop at the workload (runs 030 and 031, estimates)
-     - 91.1 mW, 1.18%
-     - 91.5 mW, 1.21%
+   * - power and worst static drop at the workload (runs 080 and 081)
+     - 59.24 mW, 1.61%
+     - 58.88 mW, 1.44%
 
 Both outlines come from the same synthesized netlist, and rev2 gives up the
 east strip only. The macros are in the same place in both, and every signal
-pin keeps its base position. The sign-off configuration of rev2
-(``signoff/qujing_rev2.toml``) holds its pins and their order to the
-delivered base layout in its ``[frozen]`` table. Placement, the clock tree,
-repair buffers, the scan order and routing are each outline's own, so the
-routed netlist, the SPEF and the timing models differ, and the top uses the
-views of the outline that it builds.
+pin keeps its base position. The sign-off configuration of rev2 for
+release 3.0 (``signoff/qujing_1106_rev2.toml``) holds its pins and their
+order to the delivered base layout in its ``[frozen]`` table. Placement,
+the clock tree and its settings (see Release 3.0), repair buffers, the
+scan order and routing are each outline's own, so the routed netlist, the
+SPEF and the timing models differ, and the top uses the views of the
+outline that it builds.
