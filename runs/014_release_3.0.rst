@@ -524,12 +524,153 @@ took 281 buffers in 2.0, stay below that in runs 063 and 072, the two
 rev2 runs split by class. In runs 071 and 072 base is 32 buffers under
 its bound and rev2 172.
 
+Record runs
+-----------
+
+The first record run, ``make -j2 signoff-base signoff-rev2
+SIGNOFF_FLAGS=--record`` in a fresh clone of 894635a (runs 075 and 076),
+was stopped once its layouts were built. Base equalled run 071, but rev2
+took 2,716 hold buffers against its bound of 2,650. The only difference to
+run 072 was that e4 had given the tree builder its slew aim of 37.5 ps as
+``-max_slew``, the value it otherwise takes from the libraries. With the
+aim given, rev2's tree came out 35 ps shorter:
+
+.. list-table:: Rev2 tree stage, release 3.0 settings
+   :header-rows: 1
+
+   * - slew aim
+     - latency at SS
+     - tree skew
+     - hold buffers
+   * - from the libraries (run 076)
+     - 339.5 to 357.8 ps
+     - 18.3 ps
+     - 2,716
+   * - given, 37.5 ps (run 072)
+     - 304.3 to 320.7 ps
+     - 16.4 ps
+     - 2,478
+
+Commit f7c8a81 gives rev2 the aim, and the record run was made again in a
+fresh clone of that commit. Rev2 signed off (run 081). Base's sign-off
+failed the ``clocks`` check (run 077)::
+
+    fail port_skew/func/SS/core_clk: 0.048887 ns (at most 0.045211), u_report_assembly.rpt_data[54]$_DFFE_PP_/CLK at 0.3645, mean 0.3156; 67 of 206 port registers over
+    fail slew/func/TT: 62.774 ps (at most 60), start_q$_DFF_P_/CLK; 1 of 12829 pins over
+
+With the release 3.0 tree settings, base's report assembly and report
+sequencer were clocked late: 894 registers arrived later than 370 ps at
+SS, against none in release 2.0's settings. The port registers of the
+report stream sit in that branch. Given the slew aim as well (run 078),
+base still had 885 late registers and took 2,695 hold buffers. Commit
+4ac40fc therefore keeps the release 3.0 tree settings for rev2 alone and
+gives base release 2.0's (clusters of 24 within 40 um, no BUFx2, the
+libraries' slew aim), with which base had met the port window in run 062
+and missed the clock power goal by 1 to 3%.
+
+Sign-off of release 3.0
+-----------------------
+
+Base's record run is ``make signoff-base SIGNOFF_FLAGS=--record`` in the
+working tree at 4ac40fc (run 080). Rev2's is the record run in the fresh
+clone of f7c8a81 (run 081), whose rev2 flow settings equal 4ac40fc's.
+Both wrote ``runs/signoff.csv``.
+
+.. list-table:: Sign-off of release 3.0 against release 2.0 (runs 054 and 055)
+   :header-rows: 1
+
+   * - figure
+     - base 2.0
+     - base 3.0
+     - rev2 2.0
+     - rev2 3.0
+   * - verdict
+     - PASS
+     - FAIL on ``goals`` (clock power), 28 passed
+     - PASS
+     - PASS, 29 passed
+   * - setup at SS
+     - +37.3 ps
+     - +34.1 ps
+     - +35.9 ps
+     - +25.5 ps
+   * - hold at FF
+     - +13.4 ps
+     - +15.0 ps
+     - +11.7 ps
+     - +13.9 ps
+   * - power (goal 62 mW; 2.0: 60 mW)
+     - 51.87 mW
+     - 59.24 mW
+     - 52.48 mW
+     - 58.88 mW
+   * - clock power (7.78 and 8.39 mW)
+     - 6.912 mW
+     - 8.159 mW
+     - 7.456 mW
+     - 7.708 mW
+   * - static IR drop, worst rail
+     - 1.52%
+     - 1.61%
+     - 1.94%
+     - 1.44%
+   * - clock skew, sign-off
+     - 50.2 ps
+     - 51.6 ps
+     - 47.5 ps
+     - 63.0 ps
+   * - port register window (45.2 ps)
+     - 21.3 ps
+     - 33.0 ps
+     - 15.3 ps
+     - 44.9 ps
+   * - hold buffers (2,600 and 2,650)
+     - 2,060
+     - 2,029
+     - 2,113
+     - 2,478
+   * - mutants, all benches
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - same RTL
+     - same RTL
+
+Power and IR drop rest on typical-only macro views and are estimates. At
+1105.92 MHz the limits add 37.6 mW for the macros, 9/8 of the 2.0 figure.
+Base's rails read 1.44% and 1.61%, rev2's 1.44% and 1.19%. With release
+2.0's tree settings, base's taps spread and every clock net spaced, base's
+IR drop is higher than in run 062 (0.95%), whose tree differed.
+
+The 3.0 layouts timed at 983.04 MHz with the standard configurations
+(``signoff run --only timing``, runs 086 and 087) are given in the README.
+
+The hand-off views of both layouts were built and read as a top level
+would (``make handoff``, runs 084 and 085). Rev2 passed. Base's abstract
+equals the 1.1 LEF and its views read clean, but ``rpt_ready`` has 10.06
+ps less setup slack at SS through the views than in the block, over the
+10 ps the check allows, on the pessimistic side.
+
+Base's placement misses the placed-setup target of -45.2 ps, which CI's
+``make check-reset-tree`` holds. One path in the search control reads
+-421.6 ps at SS::
+
+     3   43.3  695.3  241.9  492.3 ^ _065893_/Y (INVx1_ASAP7_75t_R)
+     2   40.6  657.3  428.3  920.6 ^ _077608_/Y (OR3x1_ASAP7_75t_R)
+                            1253.4   data arrival time
+                            -421.6   slack (VIOLATED)
+
+The inverter and the OR gate stand 150 um apart and drive 43 and 41 fF at
+695 ps of slew, which the placement repair left (it reported no slew
+violation remaining). Repair after the clock tree closes it. The same
+netlist placed in rev2 has no such path. A path behind the core reset
+synchronizer reads -31.9 ps against the +50 ps target.
+
 Not checked
 -----------
 
-- The experiments laid out their layouts at 5 threads and the sign-off
-  builds at 7, so their layouts differ, and the figures of runs 071 and
-  072 are not those of the record layouts.
+- The experiments ran at 5 threads and the sign-off builds at 7. Base
+  came out the same at both (run 075 equals run 071), but rev2's record
+  differed from run 072 until its slew aim was given (see Record runs).
 - e3 was judged by the clock cell estimate and e5 by its hold buffers
   and that estimate, with no sign-off power run. The estimates did not
   track sign-off (e1 above), and e3's rev2 layout was stopped.
@@ -546,9 +687,8 @@ Not checked
   slack.
 - No macro clock lead table was made for release 3.0. Setup on the macro
   inputs and gate enables is covered by sign-off slack only.
-
-Sign-off of release 3.0
------------------------
-
-The figures of the record run (runs 080 and 081) and of the release run
-(runs 082 and 083) are given in the section below.
+- The release run in a fresh clone with the release bars was not made.
+- Base's record run was made in the working tree, not in a fresh clone.
+- Why the placement repair left base's 695 ps slews was not found.
+- Why base's tree with release 2.0's settings draws more clock power than
+  2.0's was not traced beyond the cell counts above.

@@ -72,3 +72,11 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 072,894635a,rev2,e4 layout with sink clusters of 32 within 50 um and BUFx2 then signoff --only power (working tree committed as 894635a; flow final report; clock power 7.708 mW; power 58.88 mW; 2478 hold buffers; utilization as routed),15.7,0,13.8,,,,55.4,014_release_3.0.rst
 073,,base,e5 layout with a 50 ps clock slew aim (clock cell estimate 6.26 mW; 3292 hold buffers against 2600; dropped),16.4,0,,,,,,014_release_3.0.rst
 074,,base,e6 layout of e4 with the HB delay cells freed for the tree stage's hold repair (2315 hold buffers; sign-off electrical fails on 16 slew pins at 0.49 ns against 0.32; dropped),,,,,,,,014_release_3.0.rst
+075,894635a,base,first record run in a fresh clone of 894635a stopped after its layouts (base equal to run 071),28.9,0,15.0,,,,,014_release_3.0.rst
+076,894635a,rev2,first record run in a fresh clone of 894635a stopped after its layouts (rev2 with the libraries' slew aim; 2716 hold buffers against 2650),25.9,0,14.1,,,,,014_release_3.0.rst
+077,f7c8a81,base,record run in a fresh clone of f7c8a81; sign-off clocks fails (port register window 48.9 ps against 45.2; clock pin slew 62.8 ps against 60); stopped,28.9,0,15.0,,,,,014_release_3.0.rst
+078,,base,e7 layout with the slew aim given to base too (2695 hold buffers against 2600; report assembly still late; dropped),19.0,0,13.8,,,,,014_release_3.0.rst
+080,4ac40fc,base_eco,make signoff-base SIGNOFF_FLAGS=--record in the working tree at 4ac40fc (base with release 2.0's tree settings; SIGNOFF FAIL: clock power 8.159 mW against 7.78; power 59.24 mW; IR 1.61%; 2029 hold buffers),34.1,0,15.0,0,0,11260,52.9,014_release_3.0.rst
+081,f7c8a81,rev2_eco,make -j2 signoff-base signoff-rev2 SIGNOFF_FLAGS=--record in a fresh clone of f7c8a81 (rev2 settings equal to 4ac40fc; SIGNOFF PASS 29 passed; clock power 7.708 mW; power 58.88 mW; IR 1.44%; 2478 hold buffers),25.5,0,13.9,0,0,11360,55.4,014_release_3.0.rst
+084,4ac40fc,base_eco,make handoff (views of run 080; LEF equal to 1.1's; rpt_ready 10.06 ps lower at the top against 10 allowed; fail),34.1,0,15.0,,,,,014_release_3.0.rst
+085,f7c8a81,rev2_eco,make handoff (views of run 081; LEF equal to 1.1's and pins to base; within 7.63 ps; pass),25.5,0,13.9,,,,,014_release_3.0.rst
