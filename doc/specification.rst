@@ -1177,25 +1177,25 @@ until it is clocked at least 15 ps ahead of the mean at SS, but no more
 than 25 ps, because the input budgets give no hold time (minimum input
 delay 0 at the mean arrival).
 
-The tree is built from LVT buffers (``BUFx12f``, ``BUFx8``, ``BUFx4f``
-and ``BUFx2``) over clusters of 32 sinks within 50 um (``flow/backend.mk``).
-Release 3.0 must spend no more clock energy a cycle than release 2.0,
-since its clock power limits are 2.0's figures times 9/8 (7.78 mW in base
-and 8.39 mW in rev2), and the tree of 2.0's settings, clusters of 24
-within 40 um without ``BUFx2``, read 7.853 mW in base (run 062). The leaf
-buffers draw most of the clock power, and larger clusters need fewer of
-them. ``BUFx2`` drives the five or six flops behind each synthesis clock
-gate with a smaller cell. With both changes base read 7.632 mW and rev2
-7.708 mW (runs 071 and 072), where ``BUFx2`` alone left base at 7.916 mW.
-Every clock net below the root is routed at double spacing on M2 to M7
-(``flow/global_route_prepare.tcl``), because at minimum spacing most of a
-wire's capacitance is to its neighbours and the tree builder spaces only
-the nets near the root. It lowered base's clock wire capacitance from
-3.366 to 3.247 pF. Rev2's tree is built with a slew aim of 37.5 ps given
-to the builder, the value that the builder otherwise takes from the
-libraries, because without it rev2's tree came out with a longer insertion
-delay and took more hold buffers than its bound of 2,650. Base keeps the
-libraries' aim, with which its hold buffers and clock power were measured.
+The tree is built from LVT buffers. Release 3.0 must spend no more clock
+energy a cycle than release 2.0, since its clock power limits are 2.0's
+figures times 9/8 (7.78 mW in base and 8.39 mW in rev2), and the tree of
+2.0's settings, clusters of 24 sinks within 40 um of ``BUFx12f``, ``BUFx8``
+and ``BUFx4f``, read 7.853 mW in base (run 062). The leaf buffers draw
+most of the clock power, and larger clusters need fewer of them. Rev2's
+tree therefore uses clusters of 32 within 50 um, adds ``BUFx2`` for the
+five or six flops behind each synthesis clock gate, and is built with a
+slew aim of 37.5 ps given to the builder, the value it otherwise takes from
+the libraries; without the aim, rev2's tree came out 35 ps longer and took
+2,716 hold buffers against its bound of 2,650. Rev2 then draws 7.708 mW
+(run 081). In base the same settings gave 7.632 mW but clocked the report
+assembly and report sequencer about 50 ps late, which broke the port
+register window, so base keeps 2.0's settings and draws 8.159 mW, over its
+limit (run 080, ``tb/pending``). Every clock net below the root is routed
+at double spacing on M2 to M7 (``flow/global_route_prepare.tcl``),
+because at minimum spacing most of a wire's capacitance is to its
+neighbours and the tree builder spaces only the nets near the root. It
+lowered base's clock wire capacitance from 3.366 to 3.247 pF.
 
 Hold repair after the tree works to a margin of 16 ps above the 8 ps
 uncertainty. The margin covers the optimism of the placement estimate, on
