@@ -641,8 +641,10 @@ Base's rails read 1.44% and 1.61%, rev2's 1.44% and 1.19%. With release
 2.0's tree settings, base's taps spread and every clock net spaced, base's
 IR drop is higher than in run 062 (0.95%), whose tree differed.
 
-The 3.0 layouts timed at 983.04 MHz with the standard configurations
-(``signoff run --only timing``, runs 086 and 087) are given in the README.
+Timed at 983.04 MHz with the standard configurations (``signoff run
+--only timing``, as ``make signoff-983`` runs it), the 3.0 layouts give
+setup +147.2 ps in base and +138.5 ps in rev2 and hold +15.0 and +13.9 ps,
+with all 8 timing checks passed (runs 086 and 087).
 
 The hand-off views of both layouts were built and read as a top level
 would (``make handoff``, runs 084 and 085). Rev2 passed. Base's abstract

@@ -80,3 +80,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 081,f7c8a81,rev2_eco,make -j2 signoff-base signoff-rev2 SIGNOFF_FLAGS=--record in a fresh clone of f7c8a81 (rev2 settings equal to 4ac40fc; SIGNOFF PASS 29 passed; clock power 7.708 mW; power 58.88 mW; IR 1.44%; 2478 hold buffers),25.5,0,13.9,0,0,11360,55.4,014_release_3.0.rst
 084,4ac40fc,base_eco,make handoff (views of run 080; LEF equal to 1.1's; rpt_ready 10.06 ps lower at the top against 10 allowed; fail),34.1,0,15.0,,,,,014_release_3.0.rst
 085,f7c8a81,rev2_eco,make handoff (views of run 081; LEF equal to 1.1's and pins to base; within 7.63 ps; pass),25.5,0,13.9,,,,,014_release_3.0.rst
+086,4ac40fc,base_eco,signoff run signoff/qujing.toml --only timing on the layout of run 080 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 passed),147.2,0,15.0,,,,,014_release_3.0.rst
+087,f7c8a81,rev2_eco,signoff run signoff/qujing_rev2.toml --only timing on the layout of run 081 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 passed),138.5,0,13.9,,,,,014_release_3.0.rst
