@@ -633,10 +633,12 @@ take a larger share of the shorter cycle.
 
 At 1105.92 MHz the tightest port of the block is ``rpt_ready``, with a
 setup slack at SS of +51.17 ps in base and +25.23 ps in rev2 on the
-block's own timing (runs 084 and 085, see Checks of the views). The
-release 3.0 layouts have not yet been timed at 983.04 MHz (``make
-signoff-983``, runs 086 and 087), so no port slack of theirs is given for
-that grade.
+block's own timing (runs 084 and 085, see Checks of the views). Timed at
+983.04 MHz with the standard configurations (``signoff run --only
+timing``, as ``make signoff-983`` runs it, runs 086 and 087), the same
+layouts give ``rpt_ready`` +165.9 ps in base and +139.0 ps in rev2 at SS
+on sign-off's parasitics, and the whole block +147.2 and +138.5 ps of
+setup and +15.0 and +13.9 ps of hold.
 
 Resets
 ======
