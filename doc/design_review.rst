@@ -611,11 +611,16 @@ where its covering run has not been made.
        first 2.0 build (7.334 mW) would read 8.25 mW, and no step of the
        plan held the tree to 2.0's clock energy a cycle.
      - serious
-     - Base's first layout read 7.853 mW against 7.78 mW (run 062). The
-       change to the tree that answers it is described in the run record
-       of release 3.0 (``runs/014_release_3.0.rst``).
-     - Sign-off goal ``clock_power_mw`` in runs 080 to 083 (release 3.0
-       sign-off).
+     - Base's first layout read 7.853 mW against 7.78 mW (run 062).
+       Clusters of 32 sinks within 50 um, ``BUFx2`` and the slew aim given
+       to the tree builder hold rev2 to 7.708 mW (run 081). In base they
+       gave 7.632 mW but clocked the report assembly 49 ps late, past the
+       port register window, so base keeps 2.0's settings and reads
+       8.159 mW, over its limit (run 080). Six attempts are in
+       ``runs/014_release_3.0.rst``. Base's miss stays open in
+       ``tb/pending``.
+     - Sign-off goal ``clock_power_mw`` in runs 080 (fails) and 081
+       (passes).
    * - T11
      - The Vt lists of synthesis, the flow, the equivalence proof and
        sign-off name RVT and LVT only, and 2.0 already held 32.0% LVT
@@ -651,9 +656,13 @@ where its covering run has not been made.
        bounds the paths behind the synchronizer to 400 ps
        (``tools/synth.tcl``), because layout adds a buffer tree of up to
        430 ps at SS that synthesis does not see. Rev2's worst path there
-       went from +4.9 to +87.2 ps at placement (run 066).
-     - ``make check-reset-tree`` (CI and ``make signoff``). Runs 080 to
-       083 (release 3.0 sign-off).
+       went from +4.9 to +87.2 ps at placement (run 066). With that
+       netlist base's placement leaves one search control path at
+       -421.6 ps, where two small cells drive long wires at 695 ps of slew,
+       and a path behind the synchronizer at -31.9 ps. It stays open in
+       ``tb/pending``.
+     - ``make check-reset-tree`` (CI and ``make signoff``): rev2 passes
+       with +15.1 ps and +87.2 ps, base fails (CI at 4ac40fc).
    * - T14
      - The functional constraints cited the specification by file name and
        a section that no longer exists. The specification's port rows and
@@ -665,6 +674,8 @@ where its covering run has not been made.
        (commit ba01367). The Timing budget gives the port rows at
        1105.92 MHz, and the interface specification's Minimum lengths give
        58 cycles and 57.9 ns (commit 8f8f010).
-     - The specification, interface specification and integration notes.
-       The 45 ps port skew, the registers that ``rpt_ready`` reaches and
-       the top's share of the drop are not yet written for release 3.0.
+     - The specification (Clock tree, Timing budget), the interface
+       specification (Report stream, Minimum lengths) and the integration
+       notes (Supply), which give the 45.2 ps port window, the registers
+       that ``rpt_ready`` reaches and the top's share of the drop for
+       release 3.0.
