@@ -1393,9 +1393,10 @@ their clock lead, and their inputs took the hold buffers that put both
 outlines over release 1.1's count (``runs/013_macro_gates_core_clock.rst``).
 
 Release 3.0 changes no RTL. Synthesis runs at the period of the grade, and
-at 904.22 ps it gives 61,043 cells (23,790 um2) from the RVT and LVT cells
-of release 2.0, with no SLVT cell. The node update stays 21 cycles, the
-running-best compare one cycle and the node cost ratio 1.078. The only
+at 904.22 ps it gives 60,543 cells (23,748 um2, macros included) from the
+RVT and LVT cells of release 2.0, with no SLVT cell (61,043 before the
+reset bound below). The node update stays 21 cycles, the running-best
+compare one cycle and the node cost ratio 1.077. The only
 other change to what synthesis builds is a bound of 400 ps on the paths
 behind the core reset synchronizer (``tools/synth.tcl``). Layout builds the
 reset's buffer tree from the synchronizer beside its pin, up to 430 ps at
