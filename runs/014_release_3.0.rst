@@ -662,8 +662,12 @@ Base's placement misses the placed-setup target of -45.2 ps, which CI's
                             -421.6   slack (VIOLATED)
 
 The inverter and the OR gate stand 150 um apart and drive 43 and 41 fF at
-695 ps of slew, which the placement repair left (it reported no slew
-violation remaining). Repair after the clock tree closes it. The same
+695 ps of slew. After global placement they stood 20 um apart, at (182,
+163) and (180, 183) um, beside the north edge of the core. The repair
+after global placement found no violation there, and detailed placement
+then moved them 66 and 65 um to legal sites, so the core's north edge near
+x = 180 um is too full for its cells at that stage. Repair after the
+clock tree closes the path. The same
 netlist placed in rev2 has no such path. A path behind the core reset
 synchronizer reads -31.9 ps against the +50 ps target.
 
@@ -691,6 +695,7 @@ Not checked
   inputs and gate enables is covered by sign-off slack only.
 - The release run in a fresh clone with the release bars was not made.
 - Base's record run was made in the working tree, not in a fresh clone.
-- Why the placement repair left base's 695 ps slews was not found.
+- Why the north edge of base's core is overfull at detailed placement,
+  and how far the other cells moved there, was not examined.
 - Why base's tree with release 2.0's settings draws more clock power than
   2.0's was not traced beyond the cell counts above.
