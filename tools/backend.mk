@@ -3,7 +3,7 @@
 # content of its inputs changes (tools/stage.sh).
 
 BACKEND_DIR ?= build/backend
-STAMPS = $(BACKEND_DIR)/stamps/$(VARIANT)
+BACKEND_STAMPS = $(BACKEND_DIR)/stamps/$(VARIANT)
 STAGE_LOGS = $(BACKEND_DIR)/logs/$(VARIANT)
 STAGE_SETTINGS := $(GRADE_SETTING) flow/config.mk flow/backend.mk flow/wire_rc.tcl flow/stage_report.tcl \
 	flow/utilization.tcl constraints/func.sdc
@@ -17,7 +17,7 @@ TREE_OPTIONS = CTS_ARGS='-repair_clock_nets -buf_list {\$$(CTS_BUF_LIST)} \
 # $(call stage,NAME,INPUTS,OUTPUT,FLOW TARGETS[,COMMAND BEFORE])
 define stage
 	@mkdir -p $(STAGE_LOGS)
-	@tools/stage.sh $(STAMPS)/$(1) $(3) $(2) -- \
+	@tools/stage.sh $(BACKEND_STAMPS)/$(1) $(3) $(2) -- \
 	  "echo '$(1) $(VARIANT): log in $(STAGE_LOGS)/$(1).log' && $(if $(5),$(5) &&) \
 	  { $(PIN) $(ORFS) $(TREE_OPTIONS) $(4) > $(STAGE_LOGS)/$(1).log 2>&1 || { tail -30 $(STAGE_LOGS)/$(1).log; exit 1; }; } && \
 	  cat $(ORFS_WORK)/reports/asap7/qujing/$(VARIANT)/$(1)*_figures.txt \
