@@ -61,5 +61,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/global_placed.tcl
 # spare cell groups, one a square of this side (doc/specification.rst, spare cells)
 export SPARE_PITCH = 45
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/placed.tcl
+# setup margin of the repair on the legal placement, that of the later stages
+export PLACE_SETUP_MARGIN = 10
 
 include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk

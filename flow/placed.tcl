@@ -1,3 +1,12 @@
+# Setup repair on the legal placement. Where the search control drives the
+# candidate stacks from both ends of the north macro row, the placement repair
+# left buffers sized for wires that legalizing then lengthened (record 014,
+# base placement). Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+check_placement
+
 write_db $::env(RESULTS_DIR)/3_5_place_dp.odb
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(RESULTS_DIR)/3_place.v
