@@ -12,7 +12,7 @@ STAGE_SETTINGS := $(GRADE_SETTING) flow/config.mk flow/backend.mk flow/wire_rc.t
 # CTS_ARGS replaces all the flow's tree options, so they are repeated here.
 TREE_OPTIONS = CTS_ARGS='-repair_clock_nets -buf_list {\$$(CTS_BUF_LIST)} \
 	-sink_clustering_size \$$(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter \$$(CTS_CLUSTER_DIAMETER) \
-	-max_skew \$$(CTS_MAX_SKEW)$(if $(filter rev2,$(VARIANT)), -max_slew \$$(CTS_MAX_SLEW))'
+	-max_skew \$$(CTS_MAX_SKEW) -max_slew \$$(CTS_MAX_SLEW)'
 
 # $(call stage,NAME,INPUTS,OUTPUT,FLOW TARGETS[,COMMAND BEFORE])
 define stage
