@@ -6,22 +6,16 @@ export LAYER_PARASITICS_FILE = $(FLOW_ROOT)/flow/wire_rc.tcl
 # clock paths, short. The skew bound leaves room for routing under the 5% of
 # the period that sign-off allows between port registers.
 export CTS_MAX_SKEW = 30
-# Rev2's tree is held to release 2.0's clock energy a cycle by clusters of 32
+# The tree is held to release 2.0's clock energy a cycle by clusters of 32
 # sinks within 50 um, which need fewer leaf buffers, BUFx2 for the small banks
 # behind the synthesis clock gates, and the slew aim of 37.5 ps given to the
-# builder. In base the same tree clocked the report assembly about 50 ps late,
-# which broke the port register window, so base keeps the settings of
-# release 2.0 (record 014).
-ifneq ($(filter rev2%,$(FLOW_VARIANT)),)
+# builder. The builder balances the gated branches coarsely, and left the
+# report assembly 50 to 70 ps late with these cells; the tree is evened out
+# once built (flow/cts_done.tcl), which brings it back (record 014).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 32
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SLEW = 37.5
-else
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 40
-endif
 # macro clock lead over the unit's registers: the fast corner's sets the hold
 # margin of the macro inputs, and the slow corner's is taken from the setup
 # of the same paths

@@ -26,6 +26,31 @@ proc arrival {iterm kind} {
   return [get_property $pin arrival_${kind}_rise]
 }
 
+# BUFx2 only behind the synthesis clock gates
+# BUFx2 serves the banks of five or six registers behind each synthesis gate,
+# which toggle only when their gate is open. Elsewhere the builder used it as a
+# delay cell, and its model of it read some 50 ps less than the timer's on the
+# report assembly's branch, which then clocked the assembly's port registers
+# up to 69 ps after the mean (record 014). Every other BUFx2 of the tree
+# becomes a BUFx4f.
+set strong [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_L"} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+  set behind_gate 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICGx1_* [[[$iterm getInst] getMaster] getName]]} { set behind_gate 1 }
+  }
+  if {$behind_gate} continue
+  $inst swapMaster $strong
+  incr swapped
+}
+detailed_placement
+estimate_parasitics -placement
+puts "tree BUFx2 not behind a synthesis gate: $swapped made BUFx4f"
+
 # macro clock gates on the register tree
 # A macro clock pin loads like 30 registers and sits at the far end of its
 # channel, so each macro's gate goes to the channel mouth, on the core side
@@ -166,6 +191,17 @@ foreach entry $hung {
     [$inst getName] [$net getName] $late_lead $early_lead]
 }
 detailed_placement
+estimate_parasitics -placement
+
+# the tree evened out
+# The builder balances the branches behind the root gates coarsely: with BUFx2
+# among its cells it put delay buffers on the report assembly's branch and
+# clocked the assembly's port registers 50 to 70 ps after the mean, against
+# the 5% of the period that sign-off allows (record 014). The tree is evened
+# out on its own skew, before the port budgets are taken from its mean, and
+# the repair below then mends the data paths.
+estimate_parasitics -placement
+repair_clock_tree -no_timing
 estimate_parasitics -placement
 
 # port budgets from the mean arrival of the built tree, in both modes
