@@ -21,6 +21,9 @@ export CTS_MAX_SLEW = 37.5
 # of the same paths
 export CTS_MACRO_LEAD = 35
 export CTS_MACRO_LEAD_SLOW_MAX = 110
+# a root gate whose registers come later than this after the mean of their
+# clock is moved up the trunk (flow/cts_done.tcl)
+export CTS_ROOT_GATE_LIMIT = 10
 # share of the way from the trunk driver to the macro gate where its tap goes
 export CTS_MACRO_TAP_FRACTION = 0.25
 # the chains are stitched again along the tree; a shift link may capture this

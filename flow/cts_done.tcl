@@ -204,6 +204,88 @@ estimate_parasitics -placement
 repair_clock_tree -no_timing
 estimate_parasitics -placement
 
+# root gates near the mean
+# The root gates stand together at the clock entry, and the builder hangs each
+# on the trunk by its own estimate of the tree behind it. In rev2 it put the
+# report assembly's gate two buffers below the root, and the assembly's
+# registers came 46 to 68 ps after the mean (record 014). A root gate whose
+# registers come more than CTS_ROOT_GATE_LIMIT after the mean of their clock
+# is moved up to the input of the buffer that drives it, as long as that
+# brings them nearer.
+proc registers_behind {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match BUF* $name] || [string match INV* $name] || [string match ICG* $name]} {
+      if {[string match *_clkbuf [$inst getName]] || [string match *_clktap [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[registers_behind [$output getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {instances} {
+  set sum 0.0
+  foreach inst $instances {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $instances]}]
+}
+
+proc clock_mean {clock} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock} continue
+    lappend registers $inst
+  }
+  return [mean_arrival $registers]
+}
+
+set gate_limit $::env(CTS_ROOT_GATE_LIMIT)
+foreach gate [$block getInsts] {
+  if {[odb::dbIntProperty_find $gate root_gate] eq "NULL"} continue
+  set clock_pin [$gate findITerm CLK]
+  set registers [registers_behind [[$gate findITerm GCLK] getNet]]
+  if {[llength $registers] == 0} continue
+  set clock [get_name [lindex [get_property [get_pins [[lindex $registers 0] getName]/CLK] clocks] 0]]
+  set before [expr {[mean_arrival $registers] - [clock_mean $clock]}]
+  set now $before
+  while {$now > $gate_limit} {
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    $clock_pin disconnect
+    $clock_pin connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set after [expr {[mean_arrival $registers] - [clock_mean $clock]}]
+    if {abs($after) >= abs($now)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set now $after
+  }
+  puts [format "root gate %s: %d registers, %.1f ps from the mean of %s, now %.1f ps" \
+    [$gate getName] [llength $registers] $before $clock $now]
+}
+
 # port budgets from the mean arrival of the built tree, in both modes
 source $::env(FLOW_ROOT)/flow/modes.tcl
 time_both_modes

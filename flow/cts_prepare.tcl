@@ -108,6 +108,7 @@ detailed_placement
 # The tree builder moves gates towards their registers unless they are locked.
 foreach gate $gates {
   $gate setPlacementStatus LOCKED
+  odb::dbIntProperty_create $gate root_gate 1
   puts "root gate [$gate getName] at [$gate getLocation]"
 }
 
