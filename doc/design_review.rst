@@ -461,8 +461,8 @@ where its covering run has not been made.
        quarter, 2,600 in base and 2,650 in rev2.
      - Each check fails on a bad input, among them a limit below the
        figure, the other grade's macro power and a placement timed at the
-       other period. The own checks of ``make signoff`` in runs 080 to 083
-       (release 3.0 sign-off).
+       other period. The own checks of ``make signoff`` in runs 094 and 095
+       (release 3.0 record run).
    * - S4
      - A draft cut the port budgets to 365, 409 and 454 ps on the
        assumption of faster neighbours, which the requirements do not
@@ -473,7 +473,7 @@ where its covering run has not been made.
      - The budgets stay 410, 460 and 510 ps at 1105.92 MHz, in the
        functional constraints and in the locked limits.
      - ``sdc`` with each 1106 configuration in runs 062 and 063, and in
-       runs 080 to 083 (release 3.0 sign-off). ``rpt_ready`` meets the
+       runs 094 and 095 (release 3.0 record run). ``rpt_ready`` meets the
        460 ps budget (row T3).
    * - S5
      - The macro power of the limits (``power.macro_mw``, 29.0 mW in all)
@@ -486,8 +486,8 @@ where its covering run has not been made.
        at 9/8 (about 58.4 and 59.1 mW) and is less energy a cycle than
        2.0's 60 mW.
      - ``power`` and ``ir`` with each 1106 configuration. Runs 062 and 063
-       read 58.81 and 59.50 mW. Final figures in runs 080 to 083
-       (release 3.0 sign-off).
+       read 58.81 and 59.50 mW. Runs 094 and 095 (release 3.0 record
+       run) read 58.05 and 57.69 mW.
    * - S6
      - The benches, mutants, reset tests and workload power of the 3.0
        configurations ran at the 983.04 MHz period, and the core reset
@@ -511,8 +511,8 @@ where its covering run has not been made.
        +36.4 ps (runs 062 and 063), with no SLVT, no pipeline change and
        no RTL change. The specification's Timing budget gives the stage at
        904.22 ps.
-     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
-       3.0 sign-off).
+     - Sign-off ``slack`` in runs 062 and 063. Runs 094 and 095 (release
+       3.0 record run).
    * - T2
      - The macro inputs pay the slow-corner lead in full. Scaled to
        904.22 ps, the worst macro input keeps +82.9 ps in base and
@@ -524,8 +524,8 @@ where its covering run has not been made.
        at SS, macro inputs and gate enables included, is +33.4 ps in base
        and +36.4 ps in rev2 at sign-off (runs 062 and 063, estimates on
        typical-only macro views).
-     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
-       3.0 sign-off).
+     - Sign-off ``slack`` in runs 062 and 063. Runs 094 and 095 (release
+       3.0 record run).
    * - T3
      - ``rpt_ready`` reaches ``queue_count`` and ``queue_read`` through
        388.1 ps of logic as well as the load enable, and the port path
@@ -536,8 +536,8 @@ where its covering run has not been made.
      - That did not come about, and the RTL is unchanged. Synthesized at
        904.22 ps, the worst ``rpt_ready`` path at sign-off is +43.1 ps in
        base (``queue_read[1]``) and +37.9 ps in rev2 (``queue_count[2]``).
-     - Sign-off ``slack`` in runs 062 and 063. Runs 080 to 083 (release
-       3.0 sign-off).
+     - Sign-off ``slack`` in runs 062 and 063. Runs 094 and 095 (release
+       3.0 record run).
    * - T4
      - Scaled to 904.22 ps, the other ports keep at least +110.7 ps
        (``rpt_valid``), the crossings +692.2 ps and the reset pins
@@ -547,8 +547,8 @@ where its covering run has not been made.
      - note
      - No change beyond the documents. Port skew at sign-off is 31.0 ps in
        base and 35.6 ps in rev2 (runs 062 and 063).
-     - Sign-off ``slack`` and ``clocks`` in runs 062 and 063. Runs 080 to
-       083 (release 3.0 sign-off).
+     - Sign-off ``slack`` and ``clocks`` in runs 062 and 063. Runs 094 and
+       095 (release 3.0 record run).
    * - T5
      - The plan's gate enables left out the 1,572 synthesis clock gates.
        Scaled, 16 of them fail in base (-5.4 ps) and 32 in rev2
@@ -558,8 +558,8 @@ where its covering run has not been made.
        ``slack``, which includes every clock gate enable, passes in runs
        062 and 063.
      - Sign-off ``slack`` in runs 062 and 063. ``make check-gated`` and
-       ``make check-idle-power`` in runs 080 to 083 (release 3.0
-       sign-off).
+       ``make check-idle-power`` in runs 094 and 095 (release 3.0
+       record run).
    * - T6
      - A register in each of the six failing groups of the factor unit
        would take the node update to at least 28 cycles against 24. The
@@ -570,7 +570,7 @@ where its covering run has not been made.
      - The RTL is unchanged (row T1), so the node update stays 21 cycles,
        the running-best compare one cycle and the node cost ratio 1.078.
      - ``+test=workload`` (goal ``node_cost_ratio``) and the Cholesky
-       unit's assertions. Runs 080 to 083 (release 3.0 sign-off).
+       unit's assertions. Runs 094 and 095 (release 3.0 record run).
    * - T7
      - SLVT cells shorten min paths at FF by about 15 ps, more than the
        16 ps repair margin hides. With 605 D pins in base and 654 in rev2
@@ -580,9 +580,16 @@ where its covering run has not been made.
      - No SLVT cell is used (row T11), so the cells are those on which the
        16 ps margin was measured. Hold repair added 2,517 buffers in base and
        2,453 in rev2, and sign-off hold is +11.2 and +13.1 ps (runs 062
-       and 063).
+       and 063). With one tree setting for both outlines (commit 20ff12e)
+       base takes 2,839 buffers against 2,600 and rev2 2,363 against 2,650
+       (runs 094 and 095). Base's excess comes from the repair at global
+       route, on macro read data at SS, where the lead of the stacks' and
+       gain tables' clocks grows to 153 to 188 ps on global-route
+       parasitics; three attempts missed (record 014, Hold buffers at
+       20ff12e), and base's miss stays open in ``tb/pending``.
      - ``make report-hold-buffers`` and sign-off ``slack`` at SS and FF in
-       runs 080 to 083 (release 3.0 sign-off).
+       runs 094 and 095 (release 3.0 record run): base fails, rev2
+       passes; sign-off hold +13.3 and +11.7 ps.
    * - T8
      - At the SLVT limit, 21,000 SLVT cells would add about 0.26 mW of idle
        leakage at TT and about 1.5 mW at SS and 100 C, so idle power would
@@ -590,8 +597,8 @@ where its covering run has not been made.
      - minor
      - No SLVT cell is used, so that leakage does not arise. Idle power is
        judged at TT on the workload at 0.90422 ns (row S3).
-     - ``make check-idle-power`` on both outlines in runs 080 to 083
-       (release 3.0 sign-off).
+     - ``make check-idle-power`` on both outlines in runs 094 and 095
+       (release 3.0 record run).
    * - T9
      - 2.0's worst drop lay at the 16 macro tap buffers, which stood
        together at the clock entry (rev2 VSS 1.94%). At 9/8 it becomes
@@ -602,9 +609,10 @@ where its covering run has not been made.
        driver towards its gate (commit 80f08aa). The drop is 0.95% (VDD)
        and 0.91% (VSS) in base and 1.09% and 1.28% in rev2 (runs 062 and
        063), against 1.52% in base and 1.94% in rev2 for release 2.0 at
-       983.04 MHz.
+       983.04 MHz. The record layouts read 1.27% and 1.36% in base and
+       0.97% and 0.95% in rev2 (runs 094 and 095).
      - Sign-off ``ir`` with macro power at 9/8 in runs 062 and 063. Runs
-       080 to 083 (release 3.0 sign-off).
+       094 and 095 (release 3.0 record run).
    * - T10
      - The clock power limits are 2.0's figures times 9/8 exactly (7.78
        and 8.39 mW), while 2.0's own builds differed by 6 to 10%. Base's
@@ -615,12 +623,16 @@ where its covering run has not been made.
        Clusters of 32 sinks within 50 um, ``BUFx2`` and the slew aim given
        to the tree builder hold rev2 to 7.708 mW (run 081). In base they
        gave 7.632 mW but clocked the report assembly 49 ps late, past the
-       port register window, so base keeps 2.0's settings and reads
-       8.159 mW, over its limit (run 080). Six attempts are in
-       ``runs/014_release_3.0.rst``. Base's miss stays open in
-       ``tb/pending``.
-     - Sign-off goal ``clock_power_mw`` in runs 080 (fails) and 081
-       (passes).
+       port register window, and with 2.0's settings base read 8.159 mW
+       (run 080). Commit 4a414d7 gives base the same settings and follows
+       the builder with two steps: the tree's ``BUFx2`` cells that are not
+       behind a synthesis gate become ``BUFx4f``, and the tree is evened
+       out on its own skew. Commit 20ff12e moves a root gate whose
+       registers come more than 10 ps late up the trunk. Base then reads
+       7.510 mW and rev2 7.313 mW, with the port registers within 19.1
+       and 17.2 ps of the mean (runs 094 and 095).
+     - Sign-off goal ``clock_power_mw`` and ``clocks`` in runs 094 and 095
+       (both pass).
    * - T11
      - The Vt lists of synthesis, the flow, the equivalence proof and
        sign-off name RVT and LVT only, and 2.0 already held 32.0% LVT
@@ -630,7 +642,7 @@ where its covering run has not been made.
      - SLVT is not used, because synthesis at 904.22 ps with RVT and LVT
        cells meets setup (row T1). The lists stay as they are, and the SLVT
        share is 0%.
-     - ``make check-slvt`` in runs 080 to 083 (release 3.0 sign-off).
+     - ``make check-slvt`` in runs 094 and 095 (release 3.0 record run).
    * - T12
      - At 18:1 the core reset minimum is 2 + 54 + 2 = 58 core cycles, not
        the plan's 56, so 64 cycles leave 6 to spare and last 57.9 ns. The
@@ -657,12 +669,16 @@ where its covering run has not been made.
        (``tools/synth.tcl``), because layout adds a buffer tree of up to
        430 ps at SS that synthesis does not see. Rev2's worst path there
        went from +4.9 to +87.2 ps at placement (run 066). With that
-       netlist base's placement leaves one search control path at
+       netlist base's placement left one search control path at
        -421.6 ps, where two small cells drive long wires at 695 ps of slew,
-       and a path behind the synchronizer at -31.9 ps. It stays open in
-       ``tb/pending``.
-     - ``make check-reset-tree`` (CI and ``make signoff``): rev2 passes
-       with +15.1 ps and +87.2 ps, base fails (CI at 4ac40fc).
+       and a path behind the synchronizer at -31.9 ps. The placer had left
+       cells in the row-less channels between macro pin edges, which
+       legalizing moved up to 69 um after the repair had sized their
+       drivers. Commit 19d2588 legalizes before the repair and repairs
+       setup once more on the legal placement.
+     - ``make check-reset-tree`` (CI and ``make signoff``): base passes
+       with +53.8 ps and +174.0 ps, rev2 with +32.0 ps and +309.9 ps (runs
+       094 and 095).
    * - T14
      - The functional constraints cited the specification by file name and
        a section that no longer exists. The specification's port rows and

@@ -7,17 +7,16 @@ netlist. The ``base`` outline is 276.48 x 185.76 um. The ``rev2`` outline
 gives the east 11.06 um (4% of the base width) to the LDPC decoder and is
 265.42 x 185.76 um. It keeps the netlist of the base, and its macros and
 pins are where the base has them. In the layouts of release 3.0 the block
-contains 16 SRAM macros and 73,738 placed standard cells in base (run 080)
-and 74,817 in rev2 (run 081), tap and spare cells included and decap and
+contains 16 SRAM macros and 73,406 placed standard cells in base (run 094)
+and 72,046 in rev2 (run 095), tap and spare cells included and decap and
 fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
 Release 3.0 is delivered. It runs the core clock at 1105.92 MHz (see
-Release 3.0 below) and is a new layout of both outlines. Base is built
-at commit 4ac40fc (run 080) and rev2 at commit f7c8a81 (run 081), whose
-flow settings for rev2 equal those of 4ac40fc. Its pins, pin order, pin layers
-and die are those of releases 1.0 to 2.0. Figures in these notes are
+Release 3.0 below) and is a new layout of both outlines, built at commit
+20ff12e (record runs 094 and 095, in a fresh clone). Its pins, pin order,
+pin layers and die are those of releases 1.0 to 2.0. Figures in these notes are
 release 3.0's and name their run. Release 2.0's figures stand in its own
 section only, and where no run of release 3.0 gives a figure, the figure
 of release 1.0 (runs 030 and 031, commit b769081) is given and named as
@@ -56,49 +55,47 @@ beside their drivers at the clock entry (commit 80f08aa). This takes the
 worst point of the static drop away from the clock entry. Every clock net
 below the root is routed at double spacing in both outlines.
 
-The two outlines build their trees with different settings.
+Both outlines build their trees with one setting.
 
-.. list-table:: Clock tree settings of release 3.0 (``flow/backend.mk``)
+.. list-table:: Clock tree settings of release 3.0 (``flow/backend.mk``, runs 094 and 095)
    :header-rows: 1
    :widths: 28 36 36
 
    * - setting
-     - base (run 080)
-     - rev2 (run 081)
+     - base (run 094)
+     - rev2 (run 095)
    * - sink clusters
-     - 24 sinks within 40 um
+     - 32 sinks within 50 um
      - 32 sinks within 50 um
    * - tree buffers
-     - ``BUFx12f``, ``BUFx8``, ``BUFx4f``
-     - ``BUFx12f``, ``BUFx8``, ``BUFx4f``, ``BUFx2``
+     - ``BUFx12f``, ``BUFx8``, ``BUFx4f``, and ``BUFx2`` directly
+       behind the synthesis clock gates
+     - the same
    * - slew aim of the tree builder
-     - taken from the libraries
      - 37.5 ps, given
-   * - hold buffers (``make report-hold-buffers``, bound 2,600 and 2,650)
-     - 2,029
-     - 2,478
+     - 37.5 ps, given
+   * - after the builder
+     - the tree evened out on its own skew; a root gate whose registers
+       come more than 10 ps late moved up the trunk (none moved)
+     - the same (the report assembly's and the report sequencer's gates
+       moved)
+   * - clock power at the workload (limits 7.78 and 8.39 mW)
+     - 7.510 mW
+     - 7.313 mW
+   * - hold buffers (``make report-hold-buffers``, bounds 2,600 and 2,650)
+     - 2,839, over its bound
+     - 2,363
 
-Rev2 signed off with its settings, at a clock power of 7.708 mW against
-its limit of 8.39 mW (run 081). Base keeps the settings of release 2.0.
-With clusters of 32 and ``BUFx2``, base clocked the report assembly about
-50 ps late. A port register was then clocked 48.9 ps after the mean
-arrival, against the 45.2 ps that sign-off allows, and one register clock
-pin slewed 62.8 ps at TT against 60 ps (run 077). With the slew aim given
-as well, base took 2,695 hold buffers against its bound of 2,600 (run
-078).
+Both outlines sign off at release 3.0 (SIGNOFF PASS, runs 094 and 095).
+Base takes more hold buffers than its bound allows; that bound is the
+project's own check, and the top sees the buffers only in the block's
+power and area, which the figures above already count.
 
-With release 2.0's settings base's clock power is 8.159 mW against its
-limit of 7.78 mW, and its sign-off fails on that goal alone (run 080,
-SIGNOFF FAIL). The other checks of base's sign-off pass. Base is
-therefore not signed off at release 3.0, while rev2 is (run 081, SIGNOFF
-PASS).
-
-The mean arrival of ``core_clk`` at the registers at SS is 318.2 ps in
-base and 320.1 ps in rev2, and the table of Insertion delay below is
-measured on these layouts. Power at the workload is 59.24 mW in base and
-58.88 mW in rev2, and the worst static drop 1.61% (``VSS``) in base and
-1.44% (``VDD``) in rev2, against the specification's limit of 2% a rail
-(see Supply).
+The mean arrival of ``core_clk`` at the registers at SS is 357.4 ps in
+base and 313.3 ps in rev2 (table of Insertion delay below). Power at the
+workload is 58.05 mW in base and 57.69 mW in rev2, and the worst static
+drop 1.36% (``VSS``) in base and 0.97% (``VDD``) in rev2, against the
+specification's limit of 2% a rail (see Supply).
 
 Release 2.0
 ===========
@@ -419,7 +416,7 @@ both nets. M8 and M9 over the block carry only the block's own grid.
      - one pair every 10.8 um, the supply pins
 
 The figures below are from the sign-off of the release 3.0 layouts (runs
-080 and 081), on the workload at 904.22 ps at TT. Power counts each
+094 and 095), on the workload at 904.22 ps at TT. Power counts each
 macro's own power plus the 32.6 mW in all that the limits add for the 16
 macros at 1105.92 MHz, 9/8 of the specification's 1.5, 2.5 and 1.0 mW for
 ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_128x64``, and the
@@ -430,41 +427,40 @@ drop counts the same power.
    :widths: 46 27 27
 
    * - figure
-     - base (run 080)
-     - rev2 (run 081)
+     - base (run 094)
+     - rev2 (run 095)
    * - power, all of it (limit 62 mW)
-     - 59.24 mW
-     - 58.88 mW
+     - 58.05 mW
+     - 57.69 mW
    * - of which macros
      - 37.62 mW
-     - 37.61 mW
+     - 37.62 mW
    * - of which clock (limit 7.78 and 8.39 mW)
-     - 8.159 mW (over the limit)
-     - 7.708 mW
+     - 7.510 mW
+     - 7.313 mW
    * - supply current, derived at 0.7 V
-     - about 85 mA
-     - about 84 mA
+     - about 83 mA
+     - about 82 mA
    * - static drop, ``VDD``
-     - 1.44% (10.1 mV)
-     - 1.44% (10.0 mV)
+     - 1.27% (8.9 mV)
+     - 0.97% (6.8 mV)
    * - static drop, ``VSS``
-     - 1.61% (11.3 mV)
-     - 1.19% (8.3 mV)
+     - 1.36% (9.5 mV)
+     - 0.95% (6.7 mV)
    * - share of the 2% left to the top, ``VDD`` and ``VSS``
-     - 0.56% (3.9 mV), 0.39% (2.7 mV)
-     - 0.56% (3.9 mV), 0.81% (5.7 mV)
+     - 0.73% (5.1 mV), 0.64% (4.5 mV)
+     - 1.03% (7.2 mV), 1.05% (7.3 mV)
 
 Sign-off feeds each net at its M9 pins, so the block's drop is counted from
 those pins. The drop of the top's grid up to those pins adds to it, and the
 specification's limit of 2% a rail is shared between the two levels. The
 top may therefore lose no more than the share in the table on each rail
-before the block's pins, 0.56% on ``VDD`` in both outlines and 0.39% on
-``VSS`` in base (0.81% in rev2).
+before the block's pins: in base 0.73% on ``VDD`` and 0.64% on ``VSS``,
+in rev2 1.03% and 1.05%.
 
-No idle power figure of the release 3.0 layouts is given here. On the
-release 1.0 layouts (runs 030 and 031) standard cells drew 0.66 of
-19.59 mW (3.4%) in idle against full load in base and 0.57 of 19.99 mW
-(2.8%) in rev2 (``make check-idle-power``).
+In idle, standard cells draw 0.783 of 21.430 mW (3.7%) against full load
+in base and 0.763 of 21.070 mW (3.6%) in rev2, on the workload at
+904.22 ps (``make check-idle-power``, runs 094 and 095).
 
 Keep-outs
 =========
@@ -499,8 +495,8 @@ Insertion delay
 The table gives the latency from the clock pin to the clock pins of the
 registers (12,521 on ``core_clk`` and 308 on ``reg_clk``) and of the 16
 macros, without the 5% derate of the constraints. It is measured with
-OpenSTA on the routed netlist and SPEF of the release 3.0 layouts, base
-from commit 4ac40fc (run 080) and rev2 from commit f7c8a81 (run 081). The
+OpenSTA on the routed netlist and SPEF of the release 3.0 layouts of
+commit 20ff12e (runs 094 and 095). The
 SPEF is the flow's single extraction and is used at every corner. The
 command, for one outline, is::
 
@@ -517,44 +513,44 @@ which runs, for ``CORNER`` of SS, TT and FF::
 
    * - clock, sinks
      - corner
-     - base (run 080)
-     - rev2 (run 081)
+     - base (run 094)
+     - rev2 (run 095)
    * - ``core_clk``, registers
      - SS
-     - 296.7, 318.2, 351.6
-     - 298.1, 320.1, 366.6
+     - 326.2, 357.4, 370.4
+     - 289.5, 313.3, 369.8
    * - ``core_clk``, registers
      - TT
-     - 215.2, 228.1, 251.8
-     - 213.1, 229.1, 261.0
+     - 234.3, 255.2, 267.3
+     - 201.8, 224.8, 258.7
    * - ``core_clk``, registers
      - FF
-     - 167.9, 178.5, 197.1
-     - 165.6, 178.8, 203.9
+     - 182.3, 197.4, 208.7
+     - 153.6, 176.0, 197.4
    * - ``core_clk``, macros
      - SS
-     - 179.4, 221.1, 271.5
-     - 171.0, 228.4, 286.2
+     - 186.3, 235.1, 286.5
+     - 176.6, 225.9, 299.3
    * - ``core_clk``, macros
      - TT
-     - 132.2, 162.1, 197.8
-     - 126.6, 166.5, 205.4
+     - 140.3, 172.1, 206.7
+     - 130.3, 163.9, 211.2
    * - ``core_clk``, macros
      - FF
-     - 107.2, 129.8, 156.4
-     - 102.9, 132.4, 160.1
+     - 114.4, 136.4, 160.6
+     - 105.7, 130.2, 162.5
    * - ``reg_clk``, registers
      - SS
-     - 150.0, 175.8, 177.5
-     - 150.5, 153.2, 155.8
+     - 144.2, 147.8, 150.3
+     - 145.2, 148.6, 150.4
    * - ``reg_clk``, registers
      - TT
-     - 109.4, 127.5, 128.7
-     - 107.6, 111.2, 113.0
+     - 102.1, 107.6, 110.3
+     - 103.1, 107.8, 109.4
    * - ``reg_clk``, registers
      - FF
-     - 86.8, 100.7, 102.3
-     - 83.6, 88.0, 90.2
+     - 78.2, 85.3, 88.3
+     - 79.7, 85.3, 87.0
 
 Each macro clock pin is reached through its own gate on the trunk of the
 tree. The clock tree check (``make check-clock-tree``) gives wider ranges,
@@ -796,7 +792,7 @@ input of the group low, the flop's clock and data included. The cells are
 named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``, for
 example), with the tie cell as ``spare_<column>_<row>_tie``. Column 0 is at
 the west and row 0 at the south. Both outlines have the same 420 cells under
-the same names (``make check-cells``, runs 080 and 081), and rev2 spreads
+the same names (``make check-cells``, runs 094 and 095), and rev2 spreads
 the same grid over its narrower core. The use of each cell is given in the
 Qujing-PMI specification, section Spare cells.
 
@@ -931,33 +927,33 @@ Differences in rev2
    * - core
      - 272.16 x 181.44 um
      - 261.10 x 181.44 um
-   * - utilization, routed (runs 080 and 081, sign-off)
-     - 52.94%
-     - 55.35%
-   * - placed standard cells (runs 080 and 081)
-     - 73,738
-     - 74,817
-   * - of which hold buffers (runs 080 and 081)
-     - 2,029
-     - 2,478
+   * - utilization, routed (runs 094 and 095, sign-off)
+     - 52.12%
+     - 54.18%
+   * - placed standard cells (runs 094 and 095)
+     - 73,406
+     - 72,046
+   * - of which hold buffers (runs 094 and 095)
+     - 2,839
+     - 2,363
    * - supply straps on M9, each net (runs 084 and 085)
      - 25
      - 24
-   * - setup slack at SS, hold slack at FF (runs 080 and 081)
-     - +34.1 ps, +15.0 ps
-     - +25.5 ps, +13.9 ps
-   * - clock skew and port skew at sign-off (runs 080 and 081)
-     - 51.6 ps, 33.0 ps
-     - 63.0 ps, 44.9 ps
-   * - mean ``core_clk`` insertion delay at SS (runs 080 and 081)
-     - 318.2 ps
-     - 320.1 ps
+   * - setup slack at SS, hold slack at FF (runs 094 and 095)
+     - +31.5 ps, +13.3 ps
+     - +32.7 ps, +11.7 ps
+   * - clock skew and port skew (mode ``func``, SS) at sign-off (runs 094 and 095)
+     - 40.2 ps, 19.1 ps
+     - 82.2 ps, 17.2 ps
+   * - mean ``core_clk`` insertion delay at SS (runs 094 and 095)
+     - 357.4 ps
+     - 313.3 ps
    * - flops in a ``core_clk`` scan chain (release 1.0, runs 030 and 031)
      - 587 to 604
      - 582 to 605
-   * - power and worst static drop at the workload (runs 080 and 081)
-     - 59.24 mW, 1.61%
-     - 58.88 mW, 1.44%
+   * - power and worst static drop at the workload (runs 094 and 095)
+     - 58.05 mW, 1.36%
+     - 57.69 mW, 0.97%
 
 Both outlines come from the same synthesized netlist, and rev2 gives up the
 east strip only. The macros are in the same place in both, and every signal

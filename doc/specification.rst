@@ -1182,16 +1182,22 @@ energy a cycle than release 2.0, since its clock power limits are 2.0's
 figures times 9/8 (7.78 mW in base and 8.39 mW in rev2), and the tree of
 2.0's settings, clusters of 24 sinks within 40 um of ``BUFx12f``, ``BUFx8``
 and ``BUFx4f``, read 7.853 mW in base (run 062). The leaf buffers draw
-most of the clock power, and larger clusters need fewer of them. Rev2's
-tree therefore uses clusters of 32 within 50 um, adds ``BUFx2`` for the
-five or six flops behind each synthesis clock gate, and is built with a
-slew aim of 37.5 ps given to the builder, the value it otherwise takes from
-the libraries; without the aim, rev2's tree came out 35 ps longer and took
-2,716 hold buffers against its bound of 2,650. Rev2 then draws 7.708 mW
-(run 081). In base the same settings gave 7.632 mW but clocked the report
-assembly and report sequencer about 50 ps late, which broke the port
-register window, so base keeps 2.0's settings and draws 8.159 mW, over its
-limit (run 080, ``tb/pending``). Every clock net below the root is routed
+most of the clock power, and larger clusters need fewer of them. Both
+outlines' trees therefore use clusters of 32 within 50 um, add ``BUFx2``
+for the five or six flops behind each synthesis clock gate, and are built
+with a slew aim of 37.5 ps given to the builder, the value it otherwise
+takes from the libraries; without the aim, rev2's tree came out 35 ps
+longer and took 2,716 hold buffers against its bound of 2,650. The builder
+also used ``BUFx2`` as delay cells, where its model read about 50 ps less
+than the timer, and so clocked base's report assembly about 50 ps late.
+Every tree ``BUFx2`` that is not directly behind a synthesis gate
+therefore becomes a ``BUFx4f``, and the tree is evened out on its own
+skew (``repair_clock_tree``) before the port registers are placed on it.
+A root gate whose registers come more than 10 ps after the mean of their
+clock (``CTS_ROOT_GATE_LIMIT``) is moved up to the input of its driving
+buffer while that brings them nearer. Base then draws 7.510 mW and rev2
+7.313 mW, with the port registers within 19.1 and 17.2 ps of the mean at
+SS (runs 094 and 095). Every clock net below the root is routed
 at double spacing on M2 to M7 (``flow/global_route_prepare.tcl``),
 because at minimum spacing most of a wire's capacitance is to its
 neighbours and the tree builder spaces only the nets near the root. It

@@ -9,8 +9,11 @@ the release 2.0 sign-off reports to the new period and expected 787
 failing setup endpoints in base and 834 in rev2, a static IR drop over 2%
 in rev2 and a clock power limit with no margin (design review, rows T1,
 T9 and T10). This record gives runs 060 to 074, which closed setup, the
-reset tree, the IR drop, clock power and hold. Figures on macro paths,
-power and IR drop rest on typical-only macro views and are estimates.
+reset tree, the IR drop, clock power and hold, the first record runs (075
+to 087), the placement and tree changes that brought base to sign-off
+(088 to 093), the record and release runs of release 3.0 (094 onwards)
+and the attempts on base's hold buffers. Figures on macro paths, power and
+IR drop rest on typical-only macro views and are estimates.
 
 First placement at 904.22 ps
 ----------------------------
@@ -568,15 +571,15 @@ gives base release 2.0's (clusters of 24 within 40 um, no BUFx2, the
 libraries' slew aim), with which base had met the port window in run 062
 and missed the clock power goal by 1 to 3%.
 
-Sign-off of release 3.0
------------------------
+Sign-off at 4ac40fc
+-------------------
 
 Base's record run is ``make signoff-base SIGNOFF_FLAGS=--record`` in the
 working tree at 4ac40fc (run 080). Rev2's is the record run in the fresh
 clone of f7c8a81 (run 081), whose rev2 flow settings equal 4ac40fc's.
 Both wrote ``runs/signoff.csv``.
 
-.. list-table:: Sign-off of release 3.0 against release 2.0 (runs 054 and 055)
+.. list-table:: Sign-off at 4ac40fc against release 2.0 (runs 054 and 055)
    :header-rows: 1
 
    * - figure
@@ -671,6 +674,296 @@ clock tree closes the path. The same
 netlist placed in rev2 has no such path. A path behind the core reset
 synchronizer reads -31.9 ps against the +50 ps target.
 
+Base placement
+--------------
+
+The miss of base's placed setup (Sign-off at 4ac40fc above) came from the
+order of the placement steps. The global placer leaves cells in the
+channels between the pin edges of facing macros, where there are no rows:
+496 cells in base stood 15 um or more from a row. It kept them out of
+neither hard nor soft placement blockages nor the macro halos, which were
+each tried. The repair after global placement sized their drivers for the
+short wires they had there, and detailed placement then moved some of them
+up to 69 um to legal sites. Commit 19d2588 legalizes the cells at the
+start of the step after global placement (``flow/global_placed.tcl``), so
+that its repair sees legal positions, and repairs setup once more after
+detailed placement (``flow/placed.tcl``) with a margin of 10 ps
+(``PLACE_SETUP_MARGIN``), the margin of the later stages, which the flow
+does not pass to this stage.
+
+.. list-table:: Placed setup at SS, placement parasitics and ideal clocks
+   :header-rows: 1
+
+   * - run
+     - change
+     - base, flow's report
+     - base, ``make check-reset-tree``
+     - rev2, ``make check-reset-tree``
+   * - 080
+     - none (commit 4ac40fc)
+     - -421.6 ps
+     - -421.6 ps, -31.9 ps behind the synchronizer
+     - not run on this build
+   * - 088
+     - legalized before the repair
+     - -115.4 ps
+     - not run
+     - not run
+   * - 089, 090
+     - and repaired on the legal placement (commit 19d2588)
+     - +51.6 ps
+     - +53.8 ps, +174.0 ps behind the synchronizer
+     - +32.0 ps, +309.9 ps behind the synchronizer
+
+Placed utilization is 51.1% in base and 53.3% in rev2 (its own outline).
+
+One tree for both outlines
+--------------------------
+
+Commit 4a414d7 gives base rev2's tree settings: clusters of 32 sinks
+within 50 um, ``BUFx2`` among the tree's cells and the slew aim of 37.5 ps
+given to the builder. With these settings the builder had clocked base's
+report assembly about 50 ps late (runs 077 and 078). It had used ``BUFx2``
+as delay cells on that branch, where its own delay model read about 50 ps
+less than the timer. Two steps at the start of ``flow/cts_done.tcl`` now
+follow the builder:
+
+- every tree ``BUFx2`` that is not directly behind a synthesis clock gate
+  becomes a ``BUFx4f`` (118 in base, 88 in rev2);
+- ``repair_clock_tree`` evens out the tree on its own skew before the port
+  budgets are taken. It kept its first round in base and took back its
+  first round in rev2.
+
+At the tree stage base's port registers then lay within -15.3 and +14.5
+ps of the mean arrival (up to +32.9 ps before), with no register moved,
+and the clock cell estimate at TT fell from 7.76 mW (release 2.0's
+settings) to 7.19 mW (run 091).
+
+In rev2 the builder hung the report assembly's and the report sequencer's
+root gates two buffers below the root, and their registers came 44.2 and
+55.4 ps after the mean of the core clock. Commit 20ff12e tags each root
+gate before the tree is built (``flow/cts_prepare.tcl``), and a root gate
+whose registers come more than 10 ps late (``CTS_ROOT_GATE_LIMIT``) is
+moved up to the input of its driving buffer while that brings them nearer.
+Rev2's two gates now stand at +8.6 and -13.2 ps, and one port register,
+not 75, is moved up its branch. Base's gates lie within 5 ps and do not
+move, so base's layout at 20ff12e equals that of 4a414d7.
+
+Hold buffers at 20ff12e
+-----------------------
+
+With one tree for both outlines, base took 2,839 hold buffers against its
+bound of 2,600 (run 094), and rev2 2,363 against 2,650 (run 095). The
+repair after the tree inserted 997 in base, the repair at global route
+1,784 and the ECO 54. In rev2 the repair at global route inserted 1,001.
+
+A global route of run 094's base tree without the repair (run 096, a probe
+on core 14 at one thread) gives the endpoints that the repair at global
+route takes on. Setup then read +18.4 ps at SS, over the 10 ps margin, so
+that repair did not need to change cells for setup. Of the 582 endpoints
+within the 16 ps hold margin, 460 are a macro's read data to its read
+register, at SS: 261 in the search control's stacks (106 of them below 0,
+worst -25.1 ps on stack 3), 192 in the factor unit's gain tables and 7 in
+the Gram banks. The macro views are typical only, so a macro's
+clock-to-output is the same at SS as at TT, while the lead of its clock
+over its registers grows with the slow cells of the registers' deeper
+tree. The lead of each macro clock over its read registers at SS was:
+
+.. list-table:: Macro clock lead over the read registers at SS, base, run 094's tree
+   :header-rows: 1
+
+   * - macros
+     - gate hung (placement wires)
+     - end of the tree stage (placement wires)
+     - global route (run 096)
+   * - search control stacks 0 to 3
+     - 101.1 to 110.8 ps
+     - 129.6 to 145.2 ps
+     - 153.2 to 187.8 ps
+   * - factor unit gain tables 0 and 1
+     - 104.8 and 106.5 ps
+     - 109.6 and 109.3 ps
+     - 155.7 and 155.1 ps
+   * - Gram banks 0 to 7
+     - 54.9 to 88.6 ps
+     - 74.4 to 118.8 ps
+     - 72.4 to 138.5 ps
+   * - report buffers 0 and 1
+     - 105.6 and 105.5 ps
+     - 112.3 and 113.7 ps
+     - 112.5 and 113.3 ps
+
+The hang measures the lead against the mean of all of the unit's
+registers; the later columns against the macro's own read registers. The
+stacks and gain tables hang near the root, and their registers lie behind
+eight to nine tree levels, which the global routes lengthen more than the
+short path to the macro gate. Three attempts were made on this tree:
+
+.. list-table:: Attempts on base's hold buffers
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 096
+     - hold margin 8 ps in place of 16 at global route
+     - 1,707 buffers at global route in place of 1,783: most go to
+       endpoints below 0
+   * - 096
+     - setup repair at global route with no threshold swap and no
+       down-sizing, or with ``-few_cells``
+     - 1,783 and 1,775 buffers: the resizing of the setup repair is not
+       the cause
+   * - 097
+     - slow-corner lead cap of the macro gates 80 ps in place of 110
+     - fast-corner leads fell to 7.6 to 36.9 ps and the report buffers
+       lagged their registers by 20 to 29 ps; the repair after the tree
+       inserted 1,917 buffers and the one at global route 1,065, 2,982
+       together against 2,781
+     
+Run 096 ran each repair on the same global route and took it back before
+the next, so the counts are of one step and not of a finished layout.
+Base's hold buffers stay over their bound, listed in ``tb/pending``. The
+cause is the growth of the macro lead from the hang to global route. A
+hang that measures the lead again after the tree is evened out, and
+against the macro's own read registers, was not tried.
+
+Sign-off of release 3.0
+-----------------------
+
+The record run of release 3.0 is ``make -j2 signoff SIGNOFF_FLAGS=--record``
+in a fresh clone of 20ff12e, with an empty build folder and no lock beside
+it (runs 094 and 095). It synthesized, laid out both outlines in their
+chains and gave SIGNOFF PASS on ``base_eco`` and ``rev2_eco``, 28 checks
+passed each (lock, antenna, rebuilt, levels, faults and record not
+applicable). Its figures are committed in ``runs/signoff.csv`` (a7cd78d).
+The layouts equal those of runs 092 and 093 in the working tree (the same
+hold buffers, cells and utilization).
+
+.. list-table:: Sign-off of release 3.0 (runs 094 and 095) against release 2.0 (runs 054 and 055)
+   :header-rows: 1
+
+   * - figure
+     - base 2.0
+     - base 3.0
+     - rev2 2.0
+     - rev2 3.0
+   * - verdict
+     - PASS
+     - PASS, 28 passed
+     - PASS
+     - PASS, 28 passed
+   * - setup at SS
+     - +37.3 ps
+     - +31.5 ps
+     - +35.9 ps
+     - +32.7 ps
+   * - hold at FF
+     - +13.4 ps
+     - +13.3 ps
+     - +11.7 ps
+     - +11.7 ps
+   * - power (goal 62 mW; 2.0: 60 mW)
+     - 51.87 mW
+     - 58.05 mW
+     - 52.48 mW
+     - 57.69 mW
+   * - clock power (7.78 and 8.39 mW)
+     - 6.912 mW
+     - 7.510 mW
+     - 7.456 mW
+     - 7.313 mW
+   * - static IR drop, VDD and VSS
+     - 1.52%, 1.40%
+     - 1.27%, 1.36%
+     - 1.64%, 1.94%
+     - 0.97%, 0.95%
+   * - clock skew, sign-off
+     - 50.2 ps
+     - 40.2 ps
+     - 47.5 ps
+     - 82.2 ps
+   * - port register window at SS (45.2 ps)
+     - 21.3 ps
+     - 19.1 ps
+     - 15.3 ps
+     - 17.2 ps
+   * - mutants, all benches
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - same RTL
+     - same RTL
+
+Power and IR drop rest on typical-only macro views and are estimates.
+Base's worst drop lies at the tap buffer of gain table 1 (VSS, 9.5 mV),
+rev2's at the trunk's leaf and root buffers near the clock entry. Rev2's
+skew of 82.2 ps at sign-off (84.4 ps over every register at SS in
+``make check-clock-tree``, latency 252.8 to 388.3 ps) is twice base's; it
+is reported and not bounded, its port registers lie within 17.2 ps of the
+mean at SS, and the cause of the wider spread was not traced.
+
+Every own check of ``make signoff`` ran at the end of its chain on these
+layouts:
+
+.. list-table:: Own checks of runs 094 and 095
+   :header-rows: 1
+
+   * - check
+     - base
+     - rev2
+   * - ``check-clock-tree`` (SS, every register)
+     - latency 293.2 to 388.9 ps, skew 46.4 ps
+     - latency 252.8 to 388.3 ps, skew 84.4 ps
+   * - ``check-scan``
+     - 22 chains, 305 to 605 flops, 6,121 bits
+     - 22 chains, 305 to 606 flops, 6,143 bits
+   * - ``check-reset-x``
+     - pass on the RTL and the layout netlist
+     - pass on the layout netlist
+   * - ``check-idle-power``
+     - 3.7% (0.783 of 21.430 mW)
+     - 3.6% (0.763 of 21.070 mW)
+   * - ``check-cells``
+     - 73,406 cells, 2,839 hold buffers
+     - 72,046 cells, 2,363 hold buffers
+   * - ``report-hold-buffers`` (2,600 and 2,650)
+     - fails: 2,839
+     - 2,363
+   * - ``check-coupling``
+     - fails: one net at placement (below)
+     - pass
+   * - ``check-reset-tree`` (placed WNS, behind the synchronizer)
+     - +53.8 ps, +174.0 ps
+     - +32.0 ps, +309.9 ps
+   * - ``check-utilization``
+     - 52.1%
+     - 54.2% (limit 56%)
+   * - ``check-gated``, ``check-slvt``
+     - 97.7%, 0%
+     - same netlist, 0%
+   * - ``check-macro-clocks``, ``check-macro-gating``
+     - pass, every macro within 5%
+     - pass, every macro within 5% (and on the RTL)
+   * - ``report-power-classes`` (23.0 and 23.7 mW)
+     - 20.43 mW
+     - 20.07 mW
+   * - ``check-floorplan``, ``check-rev2``
+     - pass
+     - pass, 325 pins
+
+``check-coupling`` fails on base because the setup repair on the legal
+placement (commit 19d2588, ``flow/placed.tcl``) left one net ahead of set
+or reset pins that the router warns could be flipped by its neighbours::
+
+    [WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins: net6495 may move by 0.74 of the supply. Stronger drivers, buffers or space for the wires cure it.
+
+That repair sized 27,369 cells for three failing endpoints. No later stage
+of the layout or of its ECO warns of any net, and rev2's logs are clean.
+The check holds every stage, so it stays failed and is listed in
+``tb/pending``.
+
+@@RELEASE@@
+
 Not checked
 -----------
 
@@ -691,11 +984,24 @@ Not checked
 - The placement figures of runs 060 to 066 use ideal clocks and placement
   parasitics, and cannot be set against the review's scaling of routed
   slack.
-- No macro clock lead table was made for release 3.0. Setup on the macro
-  inputs and gate enables is covered by sign-off slack only.
-- The release run in a fresh clone with the release bars was not made.
-- Base's record run was made in the working tree, not in a fresh clone.
-- Why the north edge of base's core is overfull at detailed placement,
-  and how far the other cells moved there, was not examined.
+- The macro clock lead table of Hold buffers at 20ff12e is base's, at SS
+  and against the read registers only. No lead table was made at FF, for
+  rev2 or on the final layouts. Setup on the macro inputs and gate enables
+  is covered by sign-off slack only.
+- Runs 088 to 093 were made in the working tree before this record's
+  last session. Their logs are not kept, and their figures are those
+  noted when they ran; runs 094 and 095 rebuilt the same layouts.
+- Runs 096 and 097 are probes of one outline and one step: their hold
+  buffer counts are of the repair at the tree stage and at global route,
+  not of finished layouts.
+- A hang of the macro gates that measures the lead again once the tree is
+  evened out, or with an allowance for the growth at global route, was
+  not tried.
+- Which cells net6495 of base's placement drives, and why the setup repair
+  on the legal placement sized 27,369 cells for three endpoints, was not
+  examined. A probe of that repair with ``-few_cells`` (on a legal
+  placement rebuilt outside the flow, -128.3 ps against the flow's -115.4
+  ps) left -106.9 ps.
+- Why rev2's clock skew is twice base's was not traced.
 - Why base's tree with release 2.0's settings draws more clock power than
   2.0's was not traced beyond the cell counts above.

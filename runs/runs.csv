@@ -82,3 +82,13 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 085,f7c8a81,rev2_eco,make handoff (views of run 081; LEF equal to 1.1's and pins to base; within 7.63 ps; pass),25.5,0,13.9,,,,,014_release_3.0.rst
 086,4ac40fc,base_eco,signoff run signoff/qujing.toml --only timing on the layout of run 080 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 passed),147.2,0,15.0,,,,,014_release_3.0.rst
 087,f7c8a81,rev2_eco,signoff run signoff/qujing_rev2.toml --only timing on the layout of run 081 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 passed),138.5,0,13.9,,,,,014_release_3.0.rst
+088,19d2588,base,placement with detailed placement before the placement repair and no repair on the legal placement (working tree; flow's placed WNS at SS),-115.4,,,,,,,014_release_3.0.rst
+089,19d2588,base,placement (working tree; flow's placed WNS at SS; make check-reset-tree +53.8 ps and +174.0 ps behind the synchronizer),51.6,0,,,,,51.1,014_release_3.0.rst
+090,19d2588,rev2,placement (working tree; make check-reset-tree +32.0 ps and +309.9 ps behind the synchronizer),29.5,0,,,,,53.3,014_release_3.0.rst
+091,4a414d7,base_eco,layout in the working tree with one tree setting for both outlines (clock cell estimate at TT 7.19 mW; signoff run --only power: clock_power_mw 7.510 and power_mw 58.05),,,,,,,,014_release_3.0.rst
+092,20ff12e,base_eco,layout in the working tree (flow's final report; 2839 hold buffers; equal to run 091),25.0,0,13.3,,,,52.1,014_release_3.0.rst
+093,20ff12e,rev2_eco,layout in the working tree (flow's final report; 2363 hold buffers),22.8,0,13.4,,,,54.2,014_release_3.0.rst
+094,20ff12e,base_eco,make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of 20ff12e (SIGNOFF PASS 28 passed; power 58.05 mW; clock power 7.510 mW; IR 1.36%; 2839 hold buffers; own checks fail on hold buffers and coupling),31.5,0,13.3,0,0,10855,52.1,014_release_3.0.rst
+095,20ff12e,rev2_eco,make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of 20ff12e (SIGNOFF PASS 28 passed; power 57.69 mW; clock power 7.313 mW; IR 0.97%; 2363 hold buffers; its own checks pass),32.7,0,11.7,0,0,10805,54.2,014_release_3.0.rst
+096,20ff12e,base,probe: global route of run 094's tree without repair and hold repair trials taken back one by one (hold WNS at SS before repair; 582 endpoints within 16 ps; 1783 buffers at margin 16 and 1707 at 8),18.4,0,-25.1,,,,,014_release_3.0.rst
+097,20ff12e,base,attempt: tree stage with CTS_MACRO_LEAD_SLOW_MAX=80 and global route with a repair trial (1917 hold buffers at the tree stage and 1065 at global route; not committed),19.7,0,16.0,,,,,014_release_3.0.rst
