@@ -323,39 +323,34 @@ that does not exist, an SDC that sources a file, a Liberty view with the
 setup arc of ``rpt_ready`` removed, and an FF view that holds the SS delays.
 
 The hand-off of release 3.0 is ``make handoff`` on the layout of each
-outline, base from commit 4ac40fc (run 084) and rev2 from commit f7c8a81
-(run 085). In both outlines the abstract equals the layout and the LEF of
+outline of commit 20ff12e (runs 098 and 099, on the layouts of runs 094
+and 095). In both outlines the abstract equals the layout and the LEF of
 release 1.1, and the six Liberty views and the two SDC files read without
-a warning. Every west, north and south pin of rev2 equals the base's, and
-rev2 passes every check.
-
-Base fails ``scripts/handoff_ports.py``, and no other check. At SS, in
-mode ``func`` and in mode ``shift``, the setup slack of ``rpt_ready`` at
-the top is 10.06 ps below the block's (41.11 against 51.17 ps in mode
-``func``), and the bound is 10 ps. The model is pessimistic there, so a
-top timed with the base views sees ``rpt_ready`` 10.06 ps tighter than the
-block is, and never looser. In every other mode, corner and check of base
-the largest difference is 4.11 ps (setup of ``rpt_ready`` at TT).
+a warning. Every west, north and south pin of rev2 equals the base's.
+Both outlines pass every check. The largest difference of a port slack
+between the top and the block is 4.65 ps in base (setup of ``scan_in[7]``
+at SS in mode ``shift``) and 5.45 ps in rev2 (setup of ``rpt_ready`` at
+TT in mode ``shift``), against the 10 ps that the check allows.
 
 .. list-table:: Port slacks, top against block, release 3.0
    :header-rows: 1
    :widths: 24 38 38
 
    * - figure
-     - base (run 084)
-     - rev2 (run 085)
+     - base (run 098)
+     - rev2 (run 099)
    * - worst setup at SS, mode ``func``, block and top
-     - +51.17 and +41.11 ps (``rpt_ready``)
-     - +25.23 and +17.60 ps (``rpt_ready``)
+     - +55.91 and +55.90 ps (``rpt_ready``)
+     - +41.60 and +36.31 ps (``rpt_ready``)
    * - worst hold at FF, mode ``func``, block and top
-     - +17.16 and +17.47 ps (``reg_wdata[0]``)
-     - +13.77 and +13.31 ps (``reg_wdata[1]``)
+     - +13.12 ps (``reg_wdata[2]``) and +12.41 ps (``reg_wdata[13]``)
+     - +13.19 and +12.79 ps (``reg_wdata[1]``)
    * - worst hold of a scan port at FF, mode ``shift``, block and top
-     - +20.19 and +20.03 ps
-     - +23.53 and +22.63 ps
+     - +15.70 and +15.31 ps
+     - +17.61 and +17.91 ps
    * - largest difference over all ports, modes and corners
-     - 10.06 ps (setup of ``rpt_ready`` at SS, over the bound)
-     - 7.63 ps (setup of ``rpt_ready`` at SS)
+     - 4.65 ps (setup of ``scan_in[7]`` at SS, mode ``shift``)
+     - 5.45 ps (setup of ``rpt_ready`` at TT, mode ``shift``)
 
 The models leave out path exceptions given with ``-through`` or ``-to``,
 as the tool that writes them warns, so a model can be tighter than the
@@ -471,7 +466,7 @@ writes it, covers every layer from M1 to M9 with one obstruction over the
 whole die, the pin shapes lying inside it, so the top routes no signal
 over the block below V9. This was checked on the base abstract of release
 1.0 (run 030), which the abstracts of release 3.0 equal in die, pins and
-obstructions (runs 084 and 085).
+obstructions (runs 098 and 099).
 Only V9 and the Pad layer are free, and the top can bring its supply straps
 across the block on Pad and drop V9 vias onto the M9 pins.
 
@@ -936,7 +931,7 @@ Differences in rev2
    * - of which hold buffers (runs 094 and 095)
      - 2,839
      - 2,363
-   * - supply straps on M9, each net (runs 084 and 085)
+   * - supply straps on M9, each net (runs 098 and 099)
      - 25
      - 24
    * - setup slack at SS, hold slack at FF (runs 094 and 095)
