@@ -86,7 +86,8 @@ Both outlines build their trees with one setting.
      - 2,839, over its bound
      - 2,363
 
-Both outlines sign off at release 3.0 (SIGNOFF PASS, runs 094 and 095).
+Both outlines sign off at release 3.0 (SIGNOFF PASS in the record runs
+094 and 095 and in the release runs 102 and 103).
 Base takes more hold buffers than its bound allows; that bound is the
 project's own check, and the top sees the buffers only in the block's
 power and area, which the figures above already count.
@@ -623,13 +624,14 @@ take a larger share of the shorter cycle.
      - 50%
 
 At 1105.92 MHz the tightest port of the block is ``rpt_ready``, with a
-setup slack at SS of +51.17 ps in base and +25.23 ps in rev2 on the
-block's own timing (runs 084 and 085, see Checks of the views). Timed at
-983.04 MHz with the standard configurations (``signoff run --only
-timing``, as ``make signoff-983`` runs it, runs 086 and 087), the same
-layouts give ``rpt_ready`` +165.9 ps in base and +139.0 ps in rev2 at SS
-on sign-off's parasitics, and the whole block +147.2 and +138.5 ps of
-setup and +15.0 and +13.9 ps of hold.
+setup slack at SS of +55.91 ps in base and +41.60 ps in rev2 on the
+block's own timing (runs 098 and 099, see Checks of the views). Timed at
+983.04 MHz with the standard configurations (``make signoff-983``, which
+runs ``signoff run --only timing``, runs 100 and 101), the same layouts
+give the whole block +144.5 ps of setup at SS in base and +145.7 ps in
+rev2, and +13.3 and +11.7 ps of hold at FF, with all 8 timing checks
+passed. The slack of ``rpt_ready`` alone at 983.04 MHz was not taken out
+of those reports.
 
 Resets
 ======

@@ -962,7 +962,40 @@ of the layout or of its ECO warns of any net, and rev2's logs are clean.
 The check holds every stage, so it stays failed and is listed in
 ``tb/pending``.
 
-@@RELEASE@@
+The hand-off views of both record layouts pass ``make handoff`` (runs 098
+and 099): the abstracts equal the 1.1 LEF, rev2's pins equal base's, the
+views read without a warning, and the port slacks of a top timed through
+them lie within 4.65 ps of the block's in base and 5.45 ps in rev2. Timed
+at 983.04 MHz with the standard configurations (``make signoff-983``, runs
+100 and 101), the layouts give setup +144.5 ps in base and +145.7 ps in
+rev2 at SS and hold +13.3 and +11.7 ps at FF, with all 8 timing checks
+passed. ``doc/pins.rst``, written again by ``make pin-table`` from the
+record layouts, is unchanged.
+
+Release run
+-----------
+
+The release run is ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of a7cd78d (20ff12e with the record committed) beside the lock, with
+an empty build folder (runs 102 and 103). It started at 14:04, and the two
+sign-offs ended at 15:32 and 15:33 with SIGNOFF PASS on ``base_eco`` and
+``rev2_eco``, 30 checks passed each: the lock check compared 44 locked
+files and found none missing or changed, and the record check found every
+figure within 2% of ``runs/signoff.csv``. The figures equal those of the
+record run to the last digit. The own checks at the end of each chain gave
+the results of runs 094 and 095: base fails ``report-hold-buffers``
+(2,839) and ``check-coupling``, and every other own check passes in both
+outlines, so the make ends with an error. The make ended at 16:04, 2 hours after it started.
+
+Memory in use peaked at 30.4 GB in the release run (sampled every 15 s,
+with the standard-grade timing of runs 100 and 101 and the hand-off of run
+099 beside it for part of the time), and at 35.1 GB in the record run,
+beside probes of up to 3.6 GB.
+
+CI (``.ci/run`` in a fresh clone of e039c9d, empty HOME, bare
+environment) passed 10 of 10 steps in 18.9 minutes, beside the release
+run's own checks.
+
 
 Not checked
 -----------
@@ -1003,5 +1036,9 @@ Not checked
   placement rebuilt outside the flow, -128.3 ps against the flow's -115.4
   ps) left -106.9 ps.
 - Why rev2's clock skew is twice base's was not traced.
+- The slack of ``rpt_ready`` alone at 983.04 MHz was not taken out of
+  runs 100 and 101.
+- The release run's make ends with an error, because two own checks fail
+  in base (hold buffers and coupling); its sign-offs pass.
 - Why base's tree with release 2.0's settings draws more clock power than
   2.0's was not traced beyond the cell counts above.

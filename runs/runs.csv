@@ -92,3 +92,9 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 095,20ff12e,rev2_eco,make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of 20ff12e (SIGNOFF PASS 28 passed; power 57.69 mW; clock power 7.313 mW; IR 0.97%; 2363 hold buffers; its own checks pass),32.7,0,11.7,0,0,10805,54.2,014_release_3.0.rst
 096,20ff12e,base,probe: global route of run 094's tree without repair and hold repair trials taken back one by one (hold WNS at SS before repair; 582 endpoints within 16 ps; 1783 buffers at margin 16 and 1707 at 8),18.4,0,-25.1,,,,,014_release_3.0.rst
 097,20ff12e,base,attempt: tree stage with CTS_MACRO_LEAD_SLOW_MAX=80 and global route with a repair trial (1917 hold buffers at the tree stage and 1065 at global route; not committed),19.7,0,16.0,,,,,014_release_3.0.rst
+098,20ff12e,base_eco,make handoff on the layout of run 094 (LEF equal to 1.1's; port slacks of the top within 4.65 ps of the block's; pass),31.5,0,13.3,,,,,014_release_3.0.rst
+099,20ff12e,rev2_eco,make handoff on the layout of run 095 (LEF equal to 1.1's and pins to base; within 5.45 ps; pass),32.7,0,11.7,,,,,014_release_3.0.rst
+100,20ff12e,base_eco,make signoff-983 on the layout of run 094 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),144.5,0,13.3,,,,,014_release_3.0.rst
+101,20ff12e,rev2_eco,make signoff-983 on the layout of run 095 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),145.7,0,11.7,,,,,014_release_3.0.rst
+102,a7cd78d,base_eco,make -j2 signoff SIGNOFF_FLAGS=--release in a fresh clone of a7cd78d beside the lock (SIGNOFF PASS 30 passed with lock and record; figures equal to run 094; own checks fail on hold buffers and coupling in base and pass otherwise),31.5,0,13.3,0,0,10855,52.1,014_release_3.0.rst
+103,a7cd78d,rev2_eco,make -j2 signoff SIGNOFF_FLAGS=--release in a fresh clone of a7cd78d beside the lock (SIGNOFF PASS 30 passed with lock and record; figures equal to run 095; its own checks pass),32.7,0,11.7,0,0,10805,54.2,014_release_3.0.rst
