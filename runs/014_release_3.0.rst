@@ -1030,9 +1030,10 @@ Not checked
 - A hang of the macro gates that measures the lead again once the tree is
   evened out, or with an allowance for the growth at global route, was
   not tried.
-- Which cells net6495 of base's placement drives, and why the setup repair
-  on the legal placement sized 27,369 cells for three endpoints, was not
-  examined. A probe of that repair with ``-few_cells`` (on a legal
+- At placement, net6495 runs from a ``BUFx16f`` at (114.4, 152.7) um to
+  four loads, the farthest at (139.5, 90.0) and (255.7, 151.9) um. Which
+  set or reset pins lie behind it, and why the setup repair on the legal
+  placement sized 27,369 cells for three endpoints, was not examined. A probe of that repair with ``-few_cells`` (on a legal
   placement rebuilt outside the flow, -128.3 ps against the flow's -115.4
   ps) left -106.9 ps.
 - Why rev2's clock skew is twice base's was not traced.
