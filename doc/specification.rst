@@ -1219,6 +1219,16 @@ found about 520 endpoints within 60 ps. The flow's extraction was at most
 3.1 ps better than sign-off there, and the placement estimate at most
 33.5 ps better in base and 25.3 ps in rev2 (record 010).
 
+At 1105.92 MHz base's repair at global route inserts 1,784 hold buffers,
+most of them on the read data of the search control's stacks and the
+factor unit's gain tables at SS, and base takes 2,839 against the bound of
+2,600 (runs 094 and 096). The macro views are typical only, so a macro's
+clock-to-output at SS is that of TT, while the lead of its clock over its
+read registers grows with the slow corner and, for the macros hung near
+the root, from at most 110 ps when the gate is hung to 153 to 188 ps on
+global-route parasitics (record 014, Hold buffers at 20ff12e). The miss is
+open in ``tb/pending``.
+
 In the release 1.0 base layout at SS, with the 5% derates of the
 constraints, ``core_clk`` reaches the registers 278 to 435 ps after its
 port and the macros 222 to 323 ps after it, and ``reg_clk`` reaches its
