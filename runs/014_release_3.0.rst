@@ -992,9 +992,9 @@ with the standard-grade timing of runs 100 and 101 and the hand-off of run
 099 beside it for part of the time), and at 35.1 GB in the record run,
 beside probes of up to 3.6 GB.
 
-CI (``.ci/run`` in a fresh clone of e039c9d, empty HOME, bare
-environment) passed 10 of 10 steps in 18.9 minutes, beside the release
-run's own checks.
+CI (``.ci/run`` in a fresh clone, empty HOME, bare environment) passed
+10 of 10 steps at e039c9d in 18.9 minutes, beside the release run's own
+checks, and at f936798 in 19.6 minutes.
 
 
 Not checked
