@@ -164,10 +164,10 @@ Release 1.1
 ===========
 
 Two things change for the top, both in the interface specification
-(Revisions): the ID register reads version 2 in bits 15 to 8, and FRAMING
-is no longer set by a ``gram_last`` inside a matrix that is dropped after
-the 20th, which now sets OVERFLOW alone. Software that counts one error for
-each event counts a cut 21st matrix once. Nothing else that the top sees
+(Revisions): the ID register reads version 2 in bits 15 to 8, and a
+``gram_last`` inside a matrix that is dropped after the 20th sets OVERFLOW
+and no longer FRAMING. Software that counts one error for each event
+counts a cut 21st matrix once. Nothing else that the top sees
 changes. The LEF, the pins, the supply pins and the obstructions of each
 outline equal those of release 1.0 (``make handoff`` compares the new
 abstract with 1.0's and fails on any difference, runs 044 and 045), and

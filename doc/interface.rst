@@ -247,7 +247,7 @@ writes. Fields not listed read 0.
      - MATRICES
      - RO
      - 0
-     - ``[4:0]`` matrices received in the last report that closed
+     - ``[4:0]`` matrices searched in the last report that closed
 
 CONTROL, MATRIX_COUNT, SUBSET and SNR_SCALE take effect at the next report
 start, through the snapshot. A flag that is set in the cycle in which it is
@@ -262,15 +262,15 @@ written with 1 stays set.
    * - START_REFUSED
      - ``rpt_start`` is refused because two reports are open.
    * - COUNT_MISMATCH
-     - a report closes whose number of complete matrices received differs
-       from the MATRIX_COUNT of its snapshot.
+     - a report closes whose M, the complete matrices searched (at most
+       20), differs from the MATRIX_COUNT of its snapshot.
    * - FRAMING
      - ``gram_last`` comes on a beat of one of the first 20 matrices that
        is not the last beat of its matrix. A beat that is dropped after the
        20th complete matrix never sets FRAMING.
    * - OVERFLOW
-     - a beat arrives after the 20th complete matrix of a report. It is set
-       alone, wherever ``gram_last`` falls in the dropped beats.
+     - a beat arrives after the 20th complete matrix of a report. FRAMING
+       is not set, wherever ``gram_last`` falls in the dropped beats.
 
 Register port
 -------------
@@ -297,8 +297,9 @@ columns ``4 (b & 1)`` to ``4 (b & 1) + 3``, with column ``4 (b & 1) + q`` in
 ``gram_data[32q + 31 : 32q]`` as ``{im[15:0], re[15:0]}``. A report is the
 matrices sent between two ``gram_last`` beats, and ``gram_last`` marks the
 last beat of the report. Only ``gram_last`` ends the ingest of a report.
-The number of complete matrices received (M) is what is searched and
-reported, and the matrix index of a result is its position in the report.
+The complete matrices received, up to the 20th, are searched and
+reported, and M is their number. The matrix index of a result is its
+position in the report.
 
 ``gram_ready`` is high only while a report is open for ingest and the
 ingest clock gate is open. It is registered, so it is still high in the
@@ -307,8 +308,10 @@ cycle. A beat that transfers in that cycle is a normal transfer. It is
 held in the ingest until the next report is opened by ``rpt_start``, with
 ``gram_ready`` low meanwhile, and it is then written as beat 0 of that
 report. It is never dropped and never counted in the report that ended,
-but a core reset before the next start discards it. The estimator may
-therefore send the first beat of the next report right after ``gram_last``.
+but a core reset before the next start discards it. A report whose only
+beat is the held beat with ``gram_last`` ends at its start, and
+``gram_ready`` stays low for it. The estimator may therefore send the
+first beat of the next report right after ``gram_last``.
 The ingest of the next report starts once that report has been opened and
 the last rows of the current one are written into their banks.
 
@@ -348,13 +351,15 @@ started.
 
 After the search of a report has ended, its result words are sent in
 matrix order, one word a matrix. A word transfers at a rising edge at which
-``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_data`` and
-``rpt_last`` are stable while ``rpt_valid`` is high and the word has not
-transferred. ``rpt_last`` is high on the last word of the report.
-``rpt_done`` is high for one cycle, the cycle after the last word
-transfers, and the report then closes. A report with no complete matrix
-sends one word of 0 (index 0, not valid) with ``rpt_last``. The words of a
-report follow one a cycle while ``rpt_ready`` is high.
+``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_valid``,
+``rpt_data`` and ``rpt_last`` hold from the cycle in which ``rpt_valid``
+rises until the word transfers. ``rpt_last`` is high on the last word of
+the report. ``rpt_done`` is high for one cycle, the cycle after the last
+word transfers, and the report then closes. A report with no complete
+matrix sends one word of 0 (index 0, not valid) with ``rpt_last``. The
+words of a report follow one a cycle while ``rpt_ready`` is high. The
+first word of the next report may follow in any cycle after the last word
+of the report before, the ``rpt_done`` cycle included.
 
 ``rpt_ready`` drives the load enable of the south output register directly,
 so the encoder may change it in any cycle and no word is lost or repeated.
@@ -389,6 +394,11 @@ handshake with two-stage synchronizers in both directions:
 #. The core sees the acknowledge, captures the held copy and drops its
    request.
 #. The register domain sees the request low and drops the acknowledge.
+
+The core raises its request at the third ``core_clk`` edge after the edge
+that samples the start, or later while the previous report's handshake is
+in progress. The register domain copies at the third ``clk_reg`` edge after
+the request rises, or the fourth when it rises close to an edge.
 
 The copy is stable from the acknowledge until the request falls. The core
 captures it at most 3 ``reg_clk`` cycles and 3 ``core_clk`` cycles after it
@@ -443,13 +453,15 @@ stream stop, ``gram_ready``, ``rpt_valid`` and ``rpt_done`` fall at once,
 and no further word of those reports is sent. Beats in the port flops and
 in the ingest, queued result words and a beat held after ``gram_last`` are
 discarded. The Gram banks and report buffers keep stale data that is never
-read. The registers keep their values, and NODE_COUNT and MATRICES keep
-the last closed report. STATUS bit 8 reads 0 within 3 ``reg_clk`` cycles.
-Flag events still waiting in the core are lost, and a status transfer that
-the register domain has already seen is applied whole. A snapshot request
-in flight is dropped. The register domain completes its half of the
-handshake on its own, and the core raises no new request before it sees
-the old acknowledge low.
+read. The registers keep their values. NODE_COUNT and MATRICES keep the
+last close that reached the register domain, so a report that closes less
+than 12 ``reg_clk`` cycles before the reset can be missing from them, as
+its flags can. STATUS bit 8 reads 0 within 3 ``reg_clk`` cycles. Flag
+events and counters still waiting in the core are lost, and a status
+transfer that the register domain has already seen is applied whole. A
+snapshot request in flight is dropped. The register domain completes its
+half of the handshake on its own, and the core raises no new request
+before it sees the old acknowledge low.
 
 After a core reset the channel estimator must discard the rest of the Gram
 report it was sending, and the encoder must discard the words it received
@@ -460,8 +472,9 @@ Register reset alone
 --------------------
 
 A register reset returns every register to its reset value at the first
-``clk_reg`` edge in reset and clears the flags. ``reg_rdata`` is not reset
-and keeps the last value read. Reports already started keep their snapshot
+``clk_reg`` edge in reset and clears the flags. ``reg_rdata`` is not reset.
+It can change at the first ``clk_reg`` edge in reset and then keeps its
+value until the next read. Reports already started keep their snapshot
 and finish. A snapshot request that is pending when the register domain
 leaves reset is copied at R3 with the reset values, so a report whose start
 meets a register reset is searched either with the registers as programmed
@@ -534,10 +547,12 @@ First usable cycle
      - Taken when sampled at C3 or later. A pulse sampled at C1 or C2 is
        ignored and sets no flag.
    * - ``gram_valid``
-     - A beat can transfer once ``gram_ready`` is high, at the earliest at
-       C7 for a start sampled at C3. In general ``gram_ready`` rises at the
-       third edge after the start is sampled when the ingest clock gate is
-       open, or the fourth after an idle gap.
+     - A beat can transfer once ``gram_ready`` is high. ``gram_ready``
+       rises at the third or fourth edge after the edge that samples the
+       start (at C6 for a start sampled at C3, so that the first beat can
+       transfer at C7). While the ingest still writes the report before, it
+       rises at most 24 cycles after the later of the start and the edge at
+       which the ``gram_last`` beat of the report before transfers.
    * - ``rpt_ready``
      - Any cycle. The first word of a report follows the end of its
        search.
@@ -583,7 +598,7 @@ Where requests meet
    * - ``rst_core_n`` in the middle of a report
      - The open reports are abandoned. The estimator and the encoder
        discard their partial reports before the next ``rpt_start``.
-   * - ``gram_last`` before MATRIX_COUNT matrices, or after more
+   * - M differs from MATRIX_COUNT
      - ``gram_last`` alone ends the ingest. The M complete matrices
        received are searched and reported, MATRICES reads M, and
        COUNT_MISMATCH is set.
@@ -628,7 +643,7 @@ revision 3.0, whose changes follow from the clock alone.
    * - 1.1
      - FRAMING is set only by a ``gram_last`` inside one of the first 20
        matrices. A report whose ``gram_last`` falls inside a matrix dropped
-       after the 20th complete one sets OVERFLOW alone.
+       after the 20th complete one sets OVERFLOW and not FRAMING.
      - Such a report sets FRAMING as well as OVERFLOW.
    * - 1.1
      - ID reads version 2.
