@@ -5,7 +5,7 @@ SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models
 SCAN_WIDTH ?= 22
 SIM_BENCH ?= tb/qujing_tb.sv
 
-.PHONY: sim-scan-shift sim-reset-x sim-workload-windows sim-bench sim-gating sim-gating-compiled
+.PHONY: sim-scan-shift sim-reset-x sim-reset-race sim-workload-windows sim-bench sim-gating sim-gating-compiled
 
 sim-scan-shift:
 	poppy sim tests/scan_shift_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top scan_shift_tb \
@@ -14,6 +14,23 @@ sim-scan-shift:
 sim-reset-x:
 	poppy sim tests/reset_x_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top reset_x_tb \
 	  -nospecify --threads $(SIM_THREADS) -G SCAN_WIDTH=$(SCAN_WIDTH) -G CORE_PERIOD=$(CORE_PERIOD_NS)
+
+# The register reset at each copy edge, with a late acknowledge injected
+# (tb/qujing_reset_race_tb.sv). Like sim-bench, the verdict is the bench's
+# last line.
+RACE_BENCH := tb/qujing_reset_race_tb.sv
+
+sim-reset-race:
+	@mkdir -p $(dir $(RACE_LOG))
+	@$(PIN) poppy sim $(RACE_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_reset_race_tb --timescale 1ns/1ps \
+	  -nospecify --threads $(SIM_THREADS) $(RACE_ARGS) > $(RACE_LOG) 2>&1; \
+	status=$$?; verdict=$$(tail -1 $(RACE_LOG)); \
+	grep -h '^BENCH FAIL at\|^reset ' $(RACE_LOG); \
+	case "$$status $$verdict" in \
+	  "0 BENCH PASS") echo "PASS sim-reset-race $(RACE_ARGS)";; \
+	  *"BENCH FAIL") echo "FAIL sim-reset-race $(RACE_ARGS), log in $(RACE_LOG)"; exit 1;; \
+	  *) tail -5 $(RACE_LOG); echo "sim-reset-race cannot run: exit $$status, log in $(RACE_LOG)"; exit 2;; \
+	esac
 
 # One run of the design's bench (BENCH_ARGS) on RTL or a netlist. poppy
 # exits 0 on a BENCH FAIL, so the verdict is the bench's own last line, and a
