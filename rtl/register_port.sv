@@ -36,6 +36,7 @@ module register_port #(
   logic        write_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
+  logic        in_reset;
   logic        live;
   logic        access;
 
@@ -91,6 +92,14 @@ module register_port #(
     wdata_q <= reg_wdata;
   end
 
+  // the registers and both copies take the reset from this flop, so that an assertion close to
+  // an edge reaches all of them at the same edge. Its loads leave it most of the 16 ns cycle to
+  // settle, so one stage is enough. The acknowledges also take the reset straight from the
+  // synchronizer, which can withhold a copy from the core but never send one that was not made.
+  always_ff @(posedge reg_clk) begin
+    in_reset <= ~reg_rst_n;
+  end
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       live <= 1'b0;
@@ -115,7 +124,7 @@ module register_port #(
   assign flags_set = status_apply ? applied_flags : 4'b0000;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (in_reset) begin
       rank_limit <= 2'd3;
       prune_disable <= 1'b0;
       matrix_count <= 5'd20;
@@ -191,10 +200,10 @@ module register_port #(
     .q   (snapshot_req_sync)
   );
 
-  assign snapshot_load = snapshot_req_sync & ~snapshot_ack & reg_rst_n;
+  assign snapshot_load = snapshot_req_sync & ~snapshot_ack & ~in_reset;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n || in_reset) begin
       snapshot_ack <= 1'b0;
     end else begin
       snapshot_ack <= snapshot_req_sync;
@@ -214,14 +223,20 @@ module register_port #(
     .q   (status_req_sync)
   );
 
-  assign status_load = status_req_sync & ~status_ack & reg_rst_n;
+  assign status_load = status_req_sync & ~status_ack & ~in_reset;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+    if (!reg_rst_n || in_reset) begin
       status_ack <= 1'b0;
-      status_apply <= 1'b0;
     end else begin
       status_ack <= status_req_sync;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (in_reset) begin
+      status_apply <= 1'b0;
+    end else begin
       status_apply <= status_load;
     end
   end

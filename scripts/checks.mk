@@ -35,7 +35,7 @@ DESIGN_JSON ?= design.json
 DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
-	check-scan check-reset-x check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
+	check-scan check-reset-x check-reset-race check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
 	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks check-design-grade checks-both
 
 checks: checks-outline check-gated checks-both
@@ -125,6 +125,14 @@ check-scan: $(CELL_MODELS)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-scan-shift SIM_SOURCES=$(CHECKS_DIR)/$(VARIANT)/$(STAGE).v \
 	  SIM_CELLS="$(CELL_MODELS)" CHAIN_FILE=$(CHECKS_DIR)/$(VARIANT)/chains.txt || status=1; \
 	exit $$status
+
+# register reset at the snapshot and status copies, on the RTL, at two phases
+# of the register clock
+check-reset-race: $(CELL_MODELS)
+	@for seed in 1 2; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-race SIM_SOURCES="$(DESIGN_RTL)" \
+	    SIM_CELLS="$(CELL_MODELS)" RACE_ARGS=+seed=$$seed RACE_LOG=$(CHECKS_DIR)/reset_race/seed$$seed.log || exit 1; \
+	done
 
 # on the RTL, and on the layout's netlist with the kit's cell models
 check-reset-x: $(CELL_MODELS)
@@ -233,6 +241,10 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) fail python3 scripts/design_grade.py design.json design.json --period $(PERIOD_NS_1106)
 	$(EXPECT) pass $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_good.sv SIM_CELLS= SCAN_WIDTH=8
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-x SIM_SOURCES=$(CASES)/reset_bad.sv SIM_CELLS= SCAN_WIDTH=8
+	patch -s -o - rtl/register_port.sv $(CASES)/register_port_race.patch > $(SELFTEST)/register_port_race.sv
+	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-race \
+	  SIM_SOURCES="$(subst rtl/register_port.sv,$(SELFTEST)/register_port_race.sv,$(DESIGN_RTL))" SIM_CELLS="$(CELL_MODELS)" \
+	  RACE_LOG=$(SELFTEST)/reset_race.log
 
 # Hand-off views as a top level reads them. rev2's pins are held to the base
 # views, so base is checked first.

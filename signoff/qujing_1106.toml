@@ -94,8 +94,13 @@ reason = "four-phase snapshot and status handshakes and the report-open level, e
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_port.snapshot_data", "u_register_port.held_flags", "u_register_port.held_close", "u_register_port.held_matrices", "u_register_port.held_nodes"]
-reason = "held stable from acknowledge until the request falls; captured only behind the synchronized handshake"
+from = ["u_register_port.snapshot_data"]
+reason = "loaded at every edge at which the acknowledge rises (a register reset can withhold that acknowledge but not the load) and at none while it is high; the core captures only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_flags", "u_register_port.held_close", "u_register_port.held_matrices", "u_register_port.held_nodes"]
+reason = "loaded at the edge that raises the request and not again until the synchronized acknowledge has fallen; the register domain copies them only behind the synchronized request"
 
 [[crossing]]
 scheme = "other"
