@@ -6,16 +6,16 @@ Qujing-PMI has three interfaces in normal operation: a Gram stream from
 the channel estimator on the west edge, a report stream with its start and
 done signals to the CSI report encoder on the south edge, and a register
 port on the north edge. The Gram and report streams and ``rpt_start`` run
-on ``core_clk``, at 1105.92 MHz in release 3.0 and at 983.04 MHz in
-releases 1.0 to 2.0. The register port runs on ``reg_clk`` (61.44 MHz),
+on ``core_clk``, at 1105.92 MHz in releases 3.0 and 3.1 and at 983.04 MHz
+in releases 1.0 to 2.0. The register port runs on ``reg_clk`` (61.44 MHz),
 which is asynchronous to ``core_clk``. Every port is sampled or driven by
 a flop on the rising edge of its clock, except ``rpt_ready`` (see Report
 stream). The function and the result word are defined in the Qujing-PMI
 specification.
 
-This is revision 3.0, which release 3.0 of the block implements. Releases
-1.1 and 2.0 implement revision 1.1 and release 1.0 revision 1.0, and they
-differ only where the table in Revisions says.
+This is revision 3.1, which release 3.1 of the block implements. Release
+3.0 implements revision 3.0, releases 1.1 and 2.0 revision 1.1 and release
+1.0 revision 1.0, and they differ only where the table in Revisions says.
 
 Ports
 =====
@@ -442,7 +442,12 @@ The four port flops ``gram_ready``, ``rpt_valid``, ``rpt_done`` and
 while the logic behind it is in reset. The other control flops take the
 synchronized reset at the next clock edges. In the core, the first edge in
 reset sets the enables of the root clock gates and the second clears every
-control flop behind them. The gates stay forced open until C7, which is 4
+control flop behind them. In the register domain, the first edge in reset
+clears the acknowledges of both crossings and sets a registered copy of the
+reset, and the second returns the registers to their reset values. The
+registers and both copies to and from the core take the reset from that one
+flop, so a reset close to an edge reaches all of them at the same edge, and
+an acknowledge rises only at an edge that makes its copy. The gates stay forced open until C7, which is 4
 cycles after the release at C2 and one more for the enable flop.
 
 Core reset alone
@@ -471,16 +476,18 @@ reset are otherwise taken as the start of the next report.
 Register reset alone
 --------------------
 
-A register reset returns every register to its reset value at the first
+A register reset returns every register to its reset value at the second
 ``clk_reg`` edge in reset and clears the flags. ``reg_rdata`` is not reset.
 It can change at the first ``clk_reg`` edge in reset and then keeps its
 value until the next read. Reports already started keep their snapshot
 and finish. A snapshot request that is pending when the register domain
-leaves reset is copied at R3 with the reset values, so a report whose start
+leaves reset is copied at R4 with the reset values, so a report whose start
 meets a register reset is searched either with the registers as programmed
-or with the reset values, never a mix. A status transfer in flight is
-copied at R3 and applied at R4 to the reset registers, so flags and
-counters raised before the reset can appear after it. A register access
+or with the reset values, never a mix. A status transfer that the register
+domain has not acknowledged when the reset asserts is copied at R4 and
+applied at R5 to the reset registers, so flags and counters raised before
+the reset can appear after it. One acknowledged before is cleared with the
+registers. A register access
 whose acknowledge the master has not seen when ``rst_reg_n`` falls is
 performed again after the reset, on the reset values.
 
@@ -527,12 +534,12 @@ Minimum lengths
        reset. The logic alone needs 2 edges, or 3 from an unknown state.
    * - ``rst_reg_n``
      - 8 ``reg_clk`` cycles (130.2 ns)
-     - The first edge in reset clears the registers and the acknowledges.
-       An acknowledge caught by the reset is seen by the core within 3
-       ``core_clk`` cycles, and the register domain sees the core's request
+     - The first edge in reset clears the acknowledges, and the second
+       the registers. An acknowledge caught by the reset is seen by the
+       core within 3 ``core_clk`` cycles, and the register domain sees the core's request
        fall within 3 ``reg_clk`` cycles. 8 cycles cover these 4 twice, so
        only requests still unanswered remain when the domain leaves reset.
-       The logic alone needs 1 edge, or 2 from an unknown state.
+       The logic alone needs 2 edges, from any state.
 
 First usable cycle
 ------------------
@@ -613,7 +620,7 @@ Where requests meet
      - Not acknowledged. It is performed and acknowledged at R4 if the
        master holds it.
    * - A start while the register domain is in reset
-     - The report opens and ingests. Its snapshot is copied at R3 with the
+     - The report opens and ingests. Its snapshot is copied at R4 with the
        reset values, and its search starts after that.
    * - A flag set and cleared in the same ``reg_clk`` cycle
      - The flag stays set.
@@ -628,7 +635,9 @@ ports, budgets, other registers, search and result words are those of 1.0.
 Release 2.0 gates the clock of each SRAM macro and changes no port,
 budget, register or result, so it implements revision 1.1, and ID still
 reads version 2. Release 3.0 runs ``core_clk`` faster and implements
-revision 3.0, whose changes follow from the clock alone.
+revision 3.0, whose changes follow from the clock alone. Release 3.1
+implements revision 3.1, which changes how the register domain takes its
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -659,3 +668,13 @@ revision 3.0, whose changes follow from the clock alone.
        behaviour changes. ID still reads version 2.
      - ``core_clk`` at 983.04 MHz, crossings bounded at 1.0 ns and the
        minimum derived at 16:1.
+   * - 3.1
+     - A register reset returns the registers to their reset values at the
+       second ``clk_reg`` edge in reset, and a copy pending when the
+       register domain leaves reset is made at R4. An acknowledge of the
+       snapshot or status crossing rises only at an edge that makes its
+       copy (Resets).
+     - The registers return to their reset values at the first edge in
+       reset, and a pending copy is made at R3. A reset that reaches the
+       load enable and the acknowledge at different edges can acknowledge a
+       copy that was not made.

@@ -825,6 +825,11 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own domain. Datapath registers have no reset, and
 control registers take the synchronized reset synchronously, so that every
 flop but the synchronizers and four port flops is a scan flop. The
+registers of the register domain, and its copies to and from the core, take
+the reset through one more flop, so that an assertion close to an edge
+reaches all of them at the same edge. The two acknowledges take the
+synchronizer's output as well, which can withhold an acknowledge but never
+raise one without its copy. The
 crossings between the two domains are four-phase handshakes with two-stage
 synchronizers, and the data they carry is held stable from acknowledge
 until the request falls. In mode ``func`` their paths, and those from the
@@ -1423,6 +1428,18 @@ requires. The period less the tree and that target leaves about 424 ps. A
 bound of 500 ps left +45.9 ps, and 400 ps gives +87.2 ps (run 066). The run
 record *Release 3.0: timing and power closure at 1105.92 MHz* gives the
 runs.
+
+Release 3.1 changes the register port's reset, for this reason. The
+synchronized register reset, asserted asynchronously, was a combinational
+term of the snapshot and status load enables and the synchronous reset of
+both acknowledges. A reset that reached a load enable before a copy edge
+and the acknowledge after it raised the acknowledge over a copy that was
+not made, so the core could search a report with the settings of the
+report before, or drop a status transfer. ``make check-reset-race``
+(``tb/qujing_reset_race_tb.sv``) makes the acknowledge take the reset one
+edge late and fails on the release 3.0 port. Release 3.1 is a new layout
+of both outlines from the new netlist, at the period, pins, pin order and
+die of release 3.0.
 
 Design decisions
 ================
