@@ -24,6 +24,25 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# clock buffers that drive a large bank
+# The tree keeps BUFx2 behind the synthesis gates for their small banks, but
+# the builder can leave one driving a whole cluster of a large bank. A BUFx2
+# holds the 60 ps clock slew limit at TT up to about 20 loads (20 gave
+# 47.4 ps in rev2 and 30 gave 73.2 ps in base, record 015), so one with more
+# becomes a BUFx4f.
+set clock_loads_max 20
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUFx2_ASAP7_75t_* $master]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set loads [expr {[llength [$output getITerms]] - 1}]
+  if {$loads <= $clock_loads_max} continue
+  set stronger [string map {BUFx2_ BUFx4f_} $master]
+  replace_cell [$inst getName] $stronger
+  puts "eco: [$inst getName] drives $loads loads, $master made $stronger"
+}
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental
