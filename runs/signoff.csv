@@ -5,40 +5,40 @@ qujing-1106-base_eco,bench_idle_end_ns,180310
 qujing-1106-base_eco,bench_idle_start_ns,176310
 qujing-1106-base_eco,bench_lanes,2
 qujing-1106-base_eco,bench_node_cycles,38.782
-qujing-1106-base_eco,cell_area_um2,10854.6
+qujing-1106-base_eco,cell_area_um2,10741.5
 qujing-1106-base_eco,core_area_um2,49380.7
 qujing-1106-base_eco,die_area_um2,51358.9
 qujing-1106-base_eco,excepted_endpoints,860
 qujing-1106-base_eco,exceptions,15
-qujing-1106-base_eco,hold_slack_ns,0.013255
+qujing-1106-base_eco,hold_slack_ns,0.013932
 qujing-1106-base_eco,max_delays_ns,0.9
 qujing-1106-base_eco,node_cost_ratio,1.07728
 qujing-1106-base_eco,period_ns,0.90422
-qujing-1106-base_eco,power_mw,58.0513
-qujing-1106-base_eco,setup_slack_ns,0.031491
-qujing-1106-base_eco,synth_cells,60543
-qujing-1106-base_eco,timed_endpoints,57166
-qujing-1106-base_eco,wire_length_um,497060
+qujing-1106-base_eco,power_mw,57.7043
+qujing-1106-base_eco,setup_slack_ns,0.035127
+qujing-1106-base_eco,synth_cells,60927
+qujing-1106-base_eco,timed_endpoints,57222
+qujing-1106-base_eco,wire_length_um,494313
 qujing-1106-rev2_eco,bench_busy_end_ns,175880
 qujing-1106-rev2_eco,bench_busy_start_ns,821.736
 qujing-1106-rev2_eco,bench_idle_end_ns,180310
 qujing-1106-rev2_eco,bench_idle_start_ns,176310
 qujing-1106-rev2_eco,bench_lanes,2
 qujing-1106-rev2_eco,bench_node_cycles,38.782
-qujing-1106-rev2_eco,cell_area_um2,10804.8
+qujing-1106-rev2_eco,cell_area_um2,10777
 qujing-1106-rev2_eco,core_area_um2,47372.2
 qujing-1106-rev2_eco,die_area_um2,49304.6
 qujing-1106-rev2_eco,excepted_endpoints,860
 qujing-1106-rev2_eco,exceptions,15
-qujing-1106-rev2_eco,hold_slack_ns,0.011711
+qujing-1106-rev2_eco,hold_slack_ns,0.014177
 qujing-1106-rev2_eco,max_delays_ns,0.9
 qujing-1106-rev2_eco,node_cost_ratio,1.07728
 qujing-1106-rev2_eco,period_ns,0.90422
-qujing-1106-rev2_eco,power_mw,57.6855
-qujing-1106-rev2_eco,setup_slack_ns,0.032712
-qujing-1106-rev2_eco,synth_cells,60543
-qujing-1106-rev2_eco,timed_endpoints,57166
-qujing-1106-rev2_eco,wire_length_um,503612
+qujing-1106-rev2_eco,power_mw,57.935
+qujing-1106-rev2_eco,setup_slack_ns,0.024965
+qujing-1106-rev2_eco,synth_cells,60927
+qujing-1106-rev2_eco,timed_endpoints,57222
+qujing-1106-rev2_eco,wire_length_um,512166
 qujing-base_eco,bench_busy_end_ns,197950
 qujing-base_eco,bench_busy_start_ns,822.545
 qujing-base_eco,bench_idle_end_ns,202380
