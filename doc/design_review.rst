@@ -15,8 +15,9 @@ definition of release 2.0, and rows E8 to E10 those of the release 1.1
 review. Rows S1 to S6 are the findings on the definition of release 3.0,
 the speed grade at 1105.92 MHz, and rows T1 to T14 those of the review of
 its plan, which scaled the release 2.0 sign-off reports to the 904.22 ps
-period. Where a feared miss did not come about, the row gives the measured
-figure. All were reviewed the same way. Each row gives the case that
+period. Row U1 is a case found in the release 3.0 RTL after its freeze,
+which release 3.1 fixes. Where a feared miss did not come about, the row
+gives the measured figure. All were reviewed the same way. Each row gives the case that
 failed, its severity, the change made or the reason for none, and the run
 that covers it.
 
@@ -695,3 +696,23 @@ where its covering run has not been made.
        notes (Supply), which give the 45.2 ps port window, the registers
        that ``rpt_ready`` reaches and the top's share of the drop for
        release 3.0.
+   * - U1
+     - ``rst_reg_n`` falls just before the ``clk_reg`` edge that copies a
+       snapshot. The synchronized reset reaches the load enable of
+       ``snapshot_data`` before the edge and the synchronous reset of
+       ``snapshot_ack`` after it. The acknowledge rises with the copy of
+       the report before still held, the core captures it, and the report
+       is searched with a rank limit, subset and SNR scales that were
+       never programmed together, with no flag. The status transfer has
+       the same structure, and the core drops a transfer that was never
+       copied.
+     - major
+     - The registers, both load enables and ``status_apply`` take the
+       reset from one registered copy, and the acknowledges take the
+       synchronizer's output as well, which can only withhold them
+       (release 3.1, specification section RTL freeze).
+     - ``make check-reset-race`` (CI and ``make signoff``), which forces
+       the acknowledge to take the reset one edge late: fails on the
+       release 3.0 port, passes on 3.1 (``tb/README.rst``, Register reset
+       at a copy edge). ``test=snapshot_sweep,seed=7`` and
+       ``test=reg_reset,seed=6`` pass. Layout runs 106 and 107.

@@ -6,23 +6,37 @@ Qujing-PMI is one hard block on ASAP7, delivered in two outlines from one
 netlist. The ``base`` outline is 276.48 x 185.76 um. The ``rev2`` outline
 gives the east 11.06 um (4% of the base width) to the LDPC decoder and is
 265.42 x 185.76 um. It keeps the netlist of the base, and its macros and
-pins are where the base has them. In the layouts of release 3.0 the block
-contains 16 SRAM macros and 73,406 placed standard cells in base (run 094)
-and 72,046 in rev2 (run 095), tap and spare cells included and decap and
+pins are where the base has them. In the layouts of release 3.1 the block
+contains 16 SRAM macros and 72,712 placed standard cells in base (run 106)
+and 72,210 in rev2 (run 107), tap and spare cells included and decap and
 fill not counted (``make check-cells``). Its function, clocks and
 floorplan are described in the Qujing-PMI specification, and its ports,
 registers, handshakes and resets in the Qujing-PMI interface specification.
 
-Release 3.0 is delivered. It runs the core clock at 1105.92 MHz (see
-Release 3.0 below) and is a new layout of both outlines, built at commit
-20ff12e (record runs 094 and 095, in a fresh clone). Its pins, pin order,
-pin layers and die are those of releases 1.0 to 2.0. Figures in these notes are
-release 3.0's and name their run. Release 2.0's figures stand in its own
-section only, and where no run of release 3.0 gives a figure, the figure
-of release 1.0 (runs 030 and 031, commit b769081) is given and named as
-such. Figures on macro paths, power and static IR drop rest on the
+Release 3.1 is delivered. It runs the core clock at 1105.92 MHz like
+release 3.0 (see Release 3.0 below), changes how the register port takes
+its reset (see Release 3.1), and is a new layout of both outlines, built at
+commit bc3126e (record runs 106 and 107). Its pins, pin order, pin layers
+and die are those of releases 1.0 to 3.0. Figures in these notes are
+release 3.1's and name their run. The figures of releases 3.0 and 2.0
+stand in their own sections only, and where no run of release 3.1 gives a
+figure, the figure of release 1.0 (runs 030 and 031, commit b769081) is
+given and named as such. Figures on macro paths, power and static IR drop rest on the
 macros' typical-only views and are estimates. The older releases are
 rebuilt as the README gives in section Releases.
+
+Release 3.1
+===========
+
+Release 3.1 changes no port, budget, register or result. A register reset
+now returns the registers to their reset values at the second ``clk_reg``
+edge in reset, and a snapshot or status copy pending when the register
+domain leaves reset is made at R4. An acknowledge to the core rises only at
+an edge that makes its copy, so a register reset at a copy edge gives a
+report the registers as programmed or the reset values (interface
+specification, Resets and revision 3.1). The minimum length of
+``rst_reg_n`` is unchanged. The layout is new, so the top takes all views
+of release 3.1 together, in place of those of 3.0.
 
 Release 3.0
 ===========
@@ -55,15 +69,16 @@ beside their drivers at the clock entry (commit 80f08aa). This takes the
 worst point of the static drop away from the clock entry. Every clock net
 below the root is routed at double spacing in both outlines.
 
-Both outlines build their trees with one setting.
+Both outlines build their trees with one setting, which release 3.1
+keeps. The table and the figures after it are those of the 3.1 layouts.
 
-.. list-table:: Clock tree settings of release 3.0 (``flow/backend.mk``, runs 094 and 095)
+.. list-table:: Clock tree settings of release 3.1 (``flow/backend.mk``, runs 106 and 107)
    :header-rows: 1
    :widths: 28 36 36
 
    * - setting
-     - base (run 094)
-     - rev2 (run 095)
+     - base (run 106)
+     - rev2 (run 107)
    * - sink clusters
      - 32 sinks within 50 um
      - 32 sinks within 50 um
@@ -79,23 +94,24 @@ Both outlines build their trees with one setting.
        come more than 10 ps late moved up the trunk (none moved)
      - the same (the report assembly's and the report sequencer's gates
        moved)
+   * - in the ECO
+     - a clock ``BUFx2`` with more than 20 loads made ``BUFx4f`` (one,
+       clock slew at TT 39.8 ps)
+     - none to swap (clock slew at TT 47.4 ps)
    * - clock power at the workload (limits 7.78 and 8.39 mW)
-     - 7.510 mW
-     - 7.313 mW
+     - 7.294 mW
+     - 7.318 mW
    * - hold buffers (``make report-hold-buffers``, bounds 2,600 and 2,650)
-     - 2,839, over its bound
-     - 2,363
+     - 2,281
+     - 2,165
 
-Both outlines sign off at release 3.0 (SIGNOFF PASS in the record runs
-094 and 095 and in the release runs 102 and 103).
-Base takes more hold buffers than its bound allows; that bound is the
-project's own check, and the top sees the buffers only in the block's
-power and area, which the figures above already count.
+Both outlines sign off at release 3.1 (SIGNOFF PASS in the record runs
+106 and 107), and every own check of the project passes in both.
 
-The mean arrival of ``core_clk`` at the registers at SS is 357.4 ps in
-base and 313.3 ps in rev2 (table of Insertion delay below). Power at the
-workload is 58.05 mW in base and 57.69 mW in rev2, and the worst static
-drop 1.36% (``VSS``) in base and 0.97% (``VDD``) in rev2, against the
+The mean arrival of ``core_clk`` at the registers at SS is 340.0 ps in
+base and 349.4 ps in rev2 (table of Insertion delay below). Power at the
+workload is 57.70 mW in base and 57.94 mW in rev2, and the worst static
+drop 1.06% (``VSS``) in base and 1.16% (``VDD``) in rev2, against the
 specification's limit of 2% a rail (see Supply).
 
 Release 2.0
@@ -241,7 +257,7 @@ delay of the block. The output ``rpt_valid`` is a port flop outside the
 chains, so it has the same arcs in both modes. The table gives its clock to
 output in the base views of release 1.0, written from the layout of run
 030, at the first entry of each table (clock slew 0 and a load of 2.9 fF,
-the smallest of the table). It has not been tabulated for release 3.0.
+the smallest of the table). It has not been tabulated for release 3.1.
 
 .. list-table:: Clock to output of ``rpt_valid`` in ps, base, release 1.0 (run 030)
    :header-rows: 1
@@ -323,35 +339,34 @@ the base, a Liberty view whose arc names a pin
 that does not exist, an SDC that sources a file, a Liberty view with the
 setup arc of ``rpt_ready`` removed, and an FF view that holds the SS delays.
 
-The hand-off of release 3.0 is ``make handoff`` on the layout of each
-outline of commit 20ff12e (runs 098 and 099, on the layouts of runs 094
-and 095). In both outlines the abstract equals the layout and the LEF of
+The hand-off of release 3.1 is ``make handoff`` on the layout of each
+outline of commit bc3126e (runs 108 and 109, on the layouts of runs 106
+and 107). In both outlines the abstract equals the layout and the LEF of
 release 1.1, and the six Liberty views and the two SDC files read without
 a warning. Every west, north and south pin of rev2 equals the base's.
 Both outlines pass every check. The largest difference of a port slack
-between the top and the block is 4.65 ps in base (setup of ``scan_in[7]``
-at SS in mode ``shift``) and 5.45 ps in rev2 (setup of ``rpt_ready`` at
-TT in mode ``shift``), against the 10 ps that the check allows.
+between the top and the block is 8.52 ps in base (hold of ``rpt_ready``
+at SS) and 3.26 ps in rev2 (setup of ``scan_out[10]`` at SS in mode ``shift``), against the 10 ps that the check allows.
 
-.. list-table:: Port slacks, top against block, release 3.0
+.. list-table:: Port slacks, top against block, release 3.1
    :header-rows: 1
    :widths: 24 38 38
 
    * - figure
-     - base (run 098)
-     - rev2 (run 099)
+     - base (run 108)
+     - rev2 (run 109)
    * - worst setup at SS, mode ``func``, block and top
-     - +55.91 and +55.90 ps (``rpt_ready``)
-     - +41.60 and +36.31 ps (``rpt_ready``)
+     - +47.11 and +49.25 ps (``rpt_ready``)
+     - +19.32 and +21.23 ps (``rpt_ready``)
    * - worst hold at FF, mode ``func``, block and top
-     - +13.12 ps (``reg_wdata[2]``) and +12.41 ps (``reg_wdata[13]``)
-     - +13.19 and +12.79 ps (``reg_wdata[1]``)
+     - +19.14 and +19.52 ps (``reg_wdata[2]``)
+     - +16.60 and +15.47 ps (``reg_addr[2]``)
    * - worst hold of a scan port at FF, mode ``shift``, block and top
-     - +15.70 and +15.31 ps
-     - +17.61 and +17.91 ps
+     - +24.12 and +23.09 ps
+     - +22.24 and +21.86 ps
    * - largest difference over all ports, modes and corners
-     - 4.65 ps (setup of ``scan_in[7]`` at SS, mode ``shift``)
-     - 5.45 ps (setup of ``rpt_ready`` at TT, mode ``shift``)
+     - 8.52 ps (hold of ``rpt_ready`` at SS, modes ``func`` and ``shift``)
+     - 3.26 ps (setup of ``scan_out[10]`` at SS, mode ``shift``)
 
 The models leave out path exceptions given with ``-through`` or ``-to``,
 as the tool that writes them warns, so a model can be tighter than the
@@ -364,7 +379,7 @@ The signal pins lie on the west edge (M4) and on the north and south edges
 (M5), where the interface specification places their ports. The east edge
 faces the LDPC decoder and has none. Positions are those of the delivered
 layouts, and ``make pin-table`` writes the tables below again from their
-DEFs. Written from the layouts of release 3.0, they are unchanged.
+DEFs. Written from the layouts of release 3.1, they are unchanged.
 
 .. include:: pins.rst
 
@@ -411,52 +426,52 @@ both nets. M8 and M9 over the block carry only the block's own grid.
      - 1.6
      - one pair every 10.8 um, the supply pins
 
-The figures below are from the sign-off of the release 3.0 layouts (runs
-094 and 095), on the workload at 904.22 ps at TT. Power counts each
+The figures below are from the sign-off of the release 3.1 layouts (runs
+106 and 107), on the workload at 904.22 ps at TT. Power counts each
 macro's own power plus the 32.6 mW in all that the limits add for the 16
 macros at 1105.92 MHz, 9/8 of the specification's 1.5, 2.5 and 1.0 mW for
 ``fakeram_256x64``, ``fakeram_256x128`` and ``fakeram7_128x64``, and the
 drop counts the same power.
 
-.. list-table:: Power and static drop at the workload, release 3.0
+.. list-table:: Power and static drop at the workload, release 3.1
    :header-rows: 1
    :widths: 46 27 27
 
    * - figure
-     - base (run 094)
-     - rev2 (run 095)
+     - base (run 106)
+     - rev2 (run 107)
    * - power, all of it (limit 62 mW)
-     - 58.05 mW
-     - 57.69 mW
+     - 57.70 mW
+     - 57.94 mW
    * - of which macros
-     - 37.62 mW
+     - 37.61 mW
      - 37.62 mW
    * - of which clock (limit 7.78 and 8.39 mW)
-     - 7.510 mW
-     - 7.313 mW
+     - 7.294 mW
+     - 7.318 mW
    * - supply current, derived at 0.7 V
-     - about 83 mA
      - about 82 mA
+     - about 83 mA
    * - static drop, ``VDD``
-     - 1.27% (8.9 mV)
-     - 0.97% (6.8 mV)
+     - 0.98% (6.9 mV)
+     - 1.16% (8.1 mV)
    * - static drop, ``VSS``
-     - 1.36% (9.5 mV)
-     - 0.95% (6.7 mV)
+     - 1.06% (7.4 mV)
+     - 1.05% (7.4 mV)
    * - share of the 2% left to the top, ``VDD`` and ``VSS``
-     - 0.73% (5.1 mV), 0.64% (4.5 mV)
-     - 1.03% (7.2 mV), 1.05% (7.3 mV)
+     - 1.02% (7.1 mV), 0.94% (6.6 mV)
+     - 0.84% (5.9 mV), 0.95% (6.6 mV)
 
 Sign-off feeds each net at its M9 pins, so the block's drop is counted from
 those pins. The drop of the top's grid up to those pins adds to it, and the
 specification's limit of 2% a rail is shared between the two levels. The
 top may therefore lose no more than the share in the table on each rail
-before the block's pins: in base 0.73% on ``VDD`` and 0.64% on ``VSS``,
-in rev2 1.03% and 1.05%.
+before the block's pins: in base 1.02% on ``VDD`` and 0.94% on ``VSS``,
+in rev2 0.84% and 0.95%.
 
-In idle, standard cells draw 0.783 of 21.430 mW (3.7%) against full load
-in base and 0.763 of 21.070 mW (3.6%) in rev2, on the workload at
-904.22 ps (``make check-idle-power``, runs 094 and 095).
+In idle, standard cells draw 0.823 of 21.100 mW (3.9%) against full load
+in base and 0.826 of 21.320 mW (3.9%) in rev2, on the workload at
+904.22 ps (``make check-idle-power``, runs 106 and 107).
 
 Keep-outs
 =========
@@ -466,8 +481,8 @@ supply uses M1, M2 and M5 to M9. The LEF abstract, as ``make handoff``
 writes it, covers every layer from M1 to M9 with one obstruction over the
 whole die, the pin shapes lying inside it, so the top routes no signal
 over the block below V9. This was checked on the base abstract of release
-1.0 (run 030), which the abstracts of release 3.0 equal in die, pins and
-obstructions (runs 098 and 099).
+1.0 (run 030), which the abstracts of release 3.1 equal in die, pins and
+obstructions (runs 108 and 109).
 Only V9 and the Pad layer are free, and the top can bring its supply straps
 across the block on Pad and drop V9 vias onto the M9 pins.
 
@@ -477,7 +492,7 @@ from the west, and M5 from the north and south.
 Clocks
 ======
 
-``clk_core`` (``core_clk``, 1105.92 MHz in release 3.0) and ``clk_reg``
+``clk_core`` (``core_clk``, 1105.92 MHz in releases 3.0 and 3.1) and ``clk_reg``
 (``reg_clk``, 61.44 MHz) are asynchronous to each other and enter on the
 north edge. Each drives its own tree down to the registers, and the root
 clock gates of ``core_clk`` stand beside its entry. Each macro is clocked
@@ -489,10 +504,10 @@ Insertion delay
 ---------------
 
 The table gives the latency from the clock pin to the clock pins of the
-registers (12,521 on ``core_clk`` and 308 on ``reg_clk``) and of the 16
+registers (12,521 on ``core_clk`` and 309 on ``reg_clk``) and of the 16
 macros, without the 5% derate of the constraints. It is measured with
-OpenSTA on the routed netlist and SPEF of the release 3.0 layouts of
-commit 20ff12e (runs 094 and 095). The
+OpenSTA on the routed netlist and SPEF of the release 3.1 layouts of
+commit bc3126e (runs 106 and 107). The
 SPEF is the flow's single extraction and is used at every corner. The
 command, for one outline, is::
 
@@ -503,50 +518,50 @@ which runs, for ``CORNER`` of SS, TT and FF::
     CORNER=SS NETLIST=<results>/base_eco/6_final.v SPEF=<results>/base_eco/6_final.spef \
       sta -no_init -no_splash -threads 1 -exit scripts/clock_latency.tcl
 
-.. list-table:: Insertion delay in ps (minimum, mean, maximum), release 3.0
+.. list-table:: Insertion delay in ps (minimum, mean, maximum), release 3.1
    :header-rows: 1
    :widths: 26 10 32 32
 
    * - clock, sinks
      - corner
-     - base (run 094)
-     - rev2 (run 095)
+     - base (run 106)
+     - rev2 (run 107)
    * - ``core_clk``, registers
      - SS
-     - 326.2, 357.4, 370.4
-     - 289.5, 313.3, 369.8
+     - 314.5, 340.0, 374.0
+     - 322.2, 349.4, 375.8
    * - ``core_clk``, registers
      - TT
-     - 234.3, 255.2, 267.3
-     - 201.8, 224.8, 258.7
+     - 222.4, 243.9, 267.1
+     - 228.4, 248.8, 265.8
    * - ``core_clk``, registers
      - FF
-     - 182.3, 197.4, 208.7
-     - 153.6, 176.0, 197.4
+     - 170.9, 190.5, 206.5
+     - 173.1, 191.6, 203.2
    * - ``core_clk``, macros
      - SS
-     - 186.3, 235.1, 286.5
-     - 176.6, 225.9, 299.3
+     - 194.4, 235.0, 295.1
+     - 189.9, 252.1, 302.5
    * - ``core_clk``, macros
      - TT
-     - 140.3, 172.1, 206.7
-     - 130.3, 163.9, 211.2
+     - 145.2, 171.8, 211.3
+     - 141.4, 183.6, 216.0
    * - ``core_clk``, macros
      - FF
-     - 114.4, 136.4, 160.6
-     - 105.7, 130.2, 162.5
+     - 118.0, 136.4, 163.7
+     - 113.7, 145.0, 166.8
    * - ``reg_clk``, registers
      - SS
-     - 144.2, 147.8, 150.3
-     - 145.2, 148.6, 150.4
+     - 185.9, 210.8, 214.7
+     - 133.1, 159.7, 165.1
    * - ``reg_clk``, registers
      - TT
-     - 102.1, 107.6, 110.3
-     - 103.1, 107.8, 109.4
+     - 135.9, 151.4, 153.7
+     - 96.0, 113.2, 116.4
    * - ``reg_clk``, registers
      - FF
-     - 78.2, 85.3, 88.3
-     - 79.7, 85.3, 87.0
+     - 107.4, 118.0, 121.1
+     - 75.7, 87.8, 91.6
 
 Each macro clock pin is reached through its own gate on the trunk of the
 tree. The clock tree check (``make check-clock-tree``) gives wider ranges,
@@ -561,7 +576,7 @@ ask sign-off's helper for the register clock pin whose latency lies nearest
 the mean of its clock at every corner loaded, and give each budget with that
 pin as its reference (``-reference_pin``). The SDC files of the hand-off
 name the pin. They are written in a session of the TT corner alone, so
-their pin is the one nearest the TT mean. The pins of release 3.0 are
+their pin is the one nearest the TT mean. The pins of release 3.1 are
 those named in its own SDC files. In both SDC files of the base of release
 1.0, written from the layout of run 030, they were the clock pins of the
 registers ``u_gram_ingest.port_data[10]$_DFF_P_`` (``core_clk``) and
@@ -587,7 +602,7 @@ registers ``u_gram_ingest.port_data[10]$_DFF_P_`` (``core_clk``) and
 There the ``core_clk`` pin was 11.4 ps ahead of the mean at SS and 5.8 ps
 behind it at FF, so a top that timed its ports with those SDC files at SS
 or FF took the budgets against a clock that much off the mean. The offset
-of the release 3.0 pins has not been tabulated.
+of the release 3.1 pins has not been tabulated.
 
 A neighbour therefore has the budget of the interface specification when its
 registers are clocked at the same time as the block's mean arrival, that is,
@@ -641,7 +656,7 @@ asynchronously and are released through a synchronizer in the block, so in
 mode ``func`` the top may release them at any time. Their order, their
 minimum lengths and the first usable cycle after each are given in the
 interface specification, sections Resets, Minimum lengths and First usable
-cycle. In release 3.0 the minimum of ``rst_core_n`` is derived at the 18:1
+cycle. In releases 3.0 and 3.1 the minimum of ``rst_core_n`` is derived at the 18:1
 ratio of the two clocks, where the crossings are idle 58 core cycles after
 the reset asserts. The 64 cycles of the interface specification cover it,
 and last 57.9 ns at 904.22 ps.
@@ -661,7 +676,7 @@ specification, section Ports. In mode ``func`` both pins are 0, which also
 holds every ``scan_out`` at 0. ``test_mode`` makes each synchronized reset
 follow its pin (interface specification, section Test mode).
 
-The table gives the chains of release 1.0. Those of release 3.0 are not
+The table gives the chains of release 1.0. Those of release 3.1 are not
 tabulated here, and are given by the routed netlist of each outline.
 
 .. list-table:: Flops in each scan chain, release 1.0 (``scripts/scan_chains.tcl`` on the routed netlists of runs 030 and 031)
@@ -789,7 +804,7 @@ input of the group low, the flop's clock and data included. The cells are
 named ``spare_<column>_<row>_<kind><index>`` (``spare_3_2_nand1``, for
 example), with the tie cell as ``spare_<column>_<row>_tie``. Column 0 is at
 the west and row 0 at the south. Both outlines have the same 420 cells under
-the same names (``make check-cells``, runs 094 and 095), and rev2 spreads
+the same names (``make check-cells``, runs 106 and 107), and rev2 spreads
 the same grid over its narrower core. The use of each cell is given in the
 Qujing-PMI specification, section Spare cells.
 
@@ -800,7 +815,7 @@ their group's tie cell, and left the other 417 free.
 The tables give the origin (lower left corner) of each group's tie cell in
 the layouts of release 1.0 (runs 030 and 031). The other cells of a group
 lie within 5 um east or west and 1.1 um north or south of it. The
-positions in the release 3.0 layouts are not tabulated here.
+positions in the release 3.1 layouts are not tabulated here.
 
 .. list-table:: Spare groups of base, release 1.0 (run 030), tie cell x, y in um
    :header-rows: 1
@@ -924,38 +939,38 @@ Differences in rev2
    * - core
      - 272.16 x 181.44 um
      - 261.10 x 181.44 um
-   * - utilization, routed (runs 094 and 095, sign-off)
-     - 52.12%
-     - 54.18%
-   * - placed standard cells (runs 094 and 095)
-     - 73,406
-     - 72,046
-   * - of which hold buffers (runs 094 and 095)
-     - 2,839
-     - 2,363
-   * - supply straps on M9, each net (runs 098 and 099)
+   * - utilization, routed (runs 106 and 107, sign-off)
+     - 51.89%
+     - 54.12%
+   * - placed standard cells (runs 106 and 107)
+     - 72,712
+     - 72,210
+   * - of which hold buffers (runs 106 and 107)
+     - 2,281
+     - 2,165
+   * - supply straps on M9, each net (runs 106 and 107, sign-off)
      - 25
      - 24
-   * - setup slack at SS, hold slack at FF (runs 094 and 095)
-     - +31.5 ps, +13.3 ps
-     - +32.7 ps, +11.7 ps
-   * - clock skew and port skew (mode ``func``, SS) at sign-off (runs 094 and 095)
-     - 40.2 ps, 19.1 ps
-     - 82.2 ps, 17.2 ps
-   * - mean ``core_clk`` insertion delay at SS (runs 094 and 095)
-     - 357.4 ps
-     - 313.3 ps
+   * - setup slack at SS, hold slack at FF (runs 106 and 107)
+     - +35.1 ps, +13.9 ps
+     - +25.0 ps, +14.2 ps
+   * - clock skew and port skew (mode ``func``, SS) at sign-off (runs 106 and 107)
+     - 60.5 ps, 36.7 ps
+     - 54.9 ps, 28.3 ps
+   * - mean ``core_clk`` insertion delay at SS (runs 106 and 107)
+     - 340.0 ps
+     - 349.4 ps
    * - flops in a ``core_clk`` scan chain (release 1.0, runs 030 and 031)
      - 587 to 604
      - 582 to 605
-   * - power and worst static drop at the workload (runs 094 and 095)
-     - 58.05 mW, 1.36%
-     - 57.69 mW, 0.97%
+   * - power and worst static drop at the workload (runs 106 and 107)
+     - 57.70 mW, 1.06%
+     - 57.94 mW, 1.16%
 
 Both outlines come from the same synthesized netlist, and rev2 gives up the
 east strip only. The macros are in the same place in both, and every signal
 pin keeps its base position. The sign-off configuration of rev2 for
-release 3.0 (``signoff/qujing_1106_rev2.toml``) holds its pins and their
+releases 3.0 and 3.1 (``signoff/qujing_1106_rev2.toml``) holds its pins and their
 order to the delivered base layout in its ``[frozen]`` table. Placement,
 the clock tree and its settings (see Release 3.0), repair buffers, the
 scan order and routing are each outline's own, so the routed netlist, the

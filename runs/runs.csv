@@ -98,3 +98,9 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 101,20ff12e,rev2_eco,make signoff-983 on the layout of run 095 (the 3.0 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),145.7,0,11.7,,,,,014_release_3.0.rst
 102,a7cd78d,base_eco,make -j2 signoff SIGNOFF_FLAGS=--release in a fresh clone of a7cd78d beside the lock (SIGNOFF PASS 30 passed with lock and record; figures equal to run 094; own checks fail on hold buffers and coupling in base and pass otherwise),31.5,0,13.3,0,0,10855,52.1,014_release_3.0.rst
 103,a7cd78d,rev2_eco,make -j2 signoff SIGNOFF_FLAGS=--release in a fresh clone of a7cd78d beside the lock (SIGNOFF PASS 30 passed with lock and record; figures equal to run 095; its own checks pass),32.7,0,11.7,0,0,10805,54.2,014_release_3.0.rst
+104,405fa7c,base_eco,make -j2 signoff SIGNOFF_FLAGS=--record in a fresh clone of 405fa7c (stopped after base's sign-off failed clocks: slew at TT 73.2 ps against 60 ps on 28 register clock pins behind one BUFx2; every other finished check passed),,,,,,,,015_release_3.1.rst
+105,405fa7c,rev2_eco,the same run of 405fa7c (stopped before rev2's sign-off ended; every finished check passed),,,,,,,,015_release_3.1.rst
+106,bc3126e,base_eco,make -j2 signoff SIGNOFF_FLAGS=--record in the clone of run 104 updated to bc3126e (ECO and sign-off redone; SIGNOFF PASS 29 passed; every own check passes),35.1,0,13.9,0,0,10742,51.9,015_release_3.1.rst
+107,bc3126e,rev2_eco,the same run (SIGNOFF PASS 29 passed; every own check passes),25.0,0,14.2,0,0,10777,54.1,015_release_3.1.rst
+108,bc3126e,base_eco,make handoff on the layout of run 106 (LEF equal to 1.1's; port slacks of the top within 8.52 ps of the block's; pass),35.1,0,13.9,,,,,015_release_3.1.rst
+109,bc3126e,rev2_eco,make handoff on the layout of run 107 (LEF equal to 1.1's and pins to base; within 3.26 ps; pass),25.0,0,14.2,,,,,015_release_3.1.rst
