@@ -639,12 +639,12 @@ take a larger share of the shorter cycle.
      - 50%
 
 At 1105.92 MHz the tightest port of the block is ``rpt_ready``, with a
-setup slack at SS of +55.91 ps in base and +41.60 ps in rev2 on the
-block's own timing (runs 098 and 099, see Checks of the views). Timed at
+setup slack at SS of +47.11 ps in base and +19.32 ps in rev2 on the
+block's own timing (runs 108 and 109, see Checks of the views). Timed at
 983.04 MHz with the standard configurations (``make signoff-983``, which
-runs ``signoff run --only timing``, runs 100 and 101), the same layouts
-give the whole block +144.5 ps of setup at SS in base and +145.7 ps in
-rev2, and +13.3 and +11.7 ps of hold at FF, with all 8 timing checks
+runs ``signoff run --only timing``, runs 110 and 111), the same layouts
+give the whole block +148.2 ps of setup at SS in base and +138.0 ps in
+rev2, and +13.9 and +14.2 ps of hold at FF, with all 8 timing checks
 passed. The slack of ``rpt_ready`` alone at 983.04 MHz was not taken out
 of those reports.
 
@@ -656,8 +656,8 @@ asynchronously and are released through a synchronizer in the block, so in
 mode ``func`` the top may release them at any time. Their order, their
 minimum lengths and the first usable cycle after each are given in the
 interface specification, sections Resets, Minimum lengths and First usable
-cycle. In releases 3.0 and 3.1 the minimum of ``rst_core_n`` is derived at the 18:1
-ratio of the two clocks, where the crossings are idle 58 core cycles after
+cycle. In releases 3.0 and 3.1 the minimum of ``rst_core_n`` is derived at
+the 18:1 ratio of the two clocks, where the crossings are idle 58 core cycles after
 the reset asserts. The 64 cycles of the interface specification cover it,
 and last 57.9 ns at 904.22 ps.
 

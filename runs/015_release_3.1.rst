@@ -178,12 +178,16 @@ supply pins, and rev2's pins equal base's. The top's port slacks lie within
 rev2 (setup of ``scan_out[10]`` at SS in mode ``shift``), against 10 ps.
 ``make pin-table`` on the new layouts leaves ``doc/pins.rst`` unchanged.
 
+``make signoff-983`` times the two layouts at 983.04 MHz with the standard
+configurations (runs 110 and 111, SIGNOFF PARTIAL, 8 timing checks passed
+in each): setup +148.2 and +138.0 ps at SS, hold +13.9 and +14.2 ps at FF
+(3.0: +144.5 and +145.7 ps, +13.3 and +11.7 ps).
+
 Not run or not checked
 ----------------------
 
 - No release run of 3.1 (``--release`` beside the lock, from an empty build
-  folder) has been made, and the standard grade (``make signoff-983``) was
-  not run on the 3.1 layouts.
+  folder) has been made.
 - Runs 106 and 107 reused the synthesis and layouts of runs 104 and 105 in
   the same clone, and did not start from an empty build folder.
 - The port register window roughly doubled in both outlines. It stays

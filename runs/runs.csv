@@ -104,3 +104,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 107,bc3126e,rev2_eco,the same run (SIGNOFF PASS 29 passed; every own check passes),25.0,0,14.2,0,0,10777,54.1,015_release_3.1.rst
 108,bc3126e,base_eco,make handoff on the layout of run 106 (LEF equal to 1.1's; port slacks of the top within 8.52 ps of the block's; pass),35.1,0,13.9,,,,,015_release_3.1.rst
 109,bc3126e,rev2_eco,make handoff on the layout of run 107 (LEF equal to 1.1's and pins to base; within 3.26 ps; pass),25.0,0,14.2,,,,,015_release_3.1.rst
+110,bc3126e,base_eco,make signoff-983 on the layout of run 106 (the 3.1 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),148.2,0,13.9,,,,,015_release_3.1.rst
+111,bc3126e,rev2_eco,make signoff-983 on the layout of run 107 (the 3.1 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),138.0,0,14.2,,,,,015_release_3.1.rst
