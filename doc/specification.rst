@@ -1202,7 +1202,11 @@ A root gate whose registers come more than 10 ps after the mean of their
 clock (``CTS_ROOT_GATE_LIMIT``) is moved up to the input of its driving
 buffer while that brings them nearer. Base then draws 7.510 mW and rev2
 7.313 mW, with the port registers within 19.1 and 17.2 ps of the mean at
-SS (runs 094 and 095). Every clock net below the root is routed
+SS (runs 094 and 095). In the release 3.1 layouts these read 7.294 and
+7.318 mW and 36.7 and 28.3 ps (runs 106 and 107). Where the builder
+leaves a ``BUFx2`` behind a synthesis gate on more than 20 loads, the ECO
+makes it a ``BUFx4f``, because it would exceed the clock slew limit of
+60 ps at TT. Every clock net below the root is routed
 at double spacing on M2 to M7 (``flow/global_route_prepare.tcl``),
 because at minimum spacing most of a wire's capacitance is to its
 neighbours and the tree builder spaces only the nets near the root. It
