@@ -5,7 +5,7 @@ SIM_MACROS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models
 SCAN_WIDTH ?= 22
 SIM_BENCH ?= tb/qujing_tb.sv
 
-.PHONY: sim-scan-shift sim-reset-x sim-reset-race sim-workload-windows sim-bench sim-gating sim-gating-compiled
+.PHONY: sim-scan-shift sim-reset-x sim-reset-race sim-workload-windows sim-bench sim-vectors sim-gating sim-gating-compiled
 
 sim-scan-shift:
 	poppy sim tests/scan_shift_tb.sv $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top scan_shift_tb \
@@ -35,9 +35,15 @@ sim-reset-race:
 # One run of the design's bench (BENCH_ARGS) on RTL or a netlist. poppy
 # exits 0 on a BENCH FAIL, so the verdict is the bench's own last line, and a
 # run without one could not run. The bench sets no timescale of its own.
+# SIM_LANES builds the RTL at another LANES setting, through
+# tb/qujing_lanes_tb.sv, which holds the bench and sets the design's LANES.
+SIM_LANES ?=
+LANES_BENCH := tb/qujing_lanes_tb.sv
+BENCH_TOP = $(if $(SIM_LANES),$(LANES_BENCH) --top qujing_lanes_tb -G LANES=$(SIM_LANES),--top qujing_tb)
+
 sim-bench:
 	@mkdir -p $(dir $(BENCH_LOG))
-	@$(PIN) poppy sim $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_tb --timescale 1ns/1ps \
+	@$(PIN) poppy sim $(SIM_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) $(BENCH_TOP) --timescale 1ns/1ps \
 	  -nospecify --threads $(SIM_THREADS) $(BENCH_ARGS) > $(BENCH_LOG) 2>&1; \
 	status=$$?; verdict=$$(tail -1 $(BENCH_LOG)); \
 	grep '^BENCH FAIL at' $(BENCH_LOG); \
@@ -45,6 +51,23 @@ sim-bench:
 	  "0 BENCH PASS") echo "BENCH PASS: $(BENCH_ARGS)";; \
 	  *"BENCH FAIL") echo "BENCH FAIL: $(BENCH_ARGS), log in $(BENCH_LOG)"; exit 1;; \
 	  *) tail -5 $(BENCH_LOG); echo "sim-bench cannot run: exit $$status, log in $(BENCH_LOG)"; exit 2;; \
+	esac
+
+# One vector set of tests/cases through tb/qujing_vectors_tb.sv (VECTORS_ARGS
+# with +set=NAME), at LANES SIM_LANES or the design's 2. The verdict is the
+# bench's last line, as in sim-bench.
+VECTORS_BENCH := tb/qujing_vectors_tb.sv
+
+sim-vectors:
+	@mkdir -p $(dir $(VECTORS_LOG))
+	@$(PIN) poppy sim $(VECTORS_BENCH) $(SIM_SOURCES) $(SIM_CELLS) $(SIM_MACROS) --top qujing_vectors_tb --timescale 1ns/1ps \
+	  -nospecify --threads $(SIM_THREADS) -G LANES=$(or $(SIM_LANES),2) $(VECTORS_ARGS) > $(VECTORS_LOG) 2>&1; \
+	status=$$?; verdict=$$(tail -1 $(VECTORS_LOG)); \
+	grep '^BENCH FAIL at' $(VECTORS_LOG); \
+	case "$$status $$verdict" in \
+	  "0 BENCH PASS") echo "BENCH PASS: vectors $(VECTORS_ARGS) LANES=$(or $(SIM_LANES),2)";; \
+	  *"BENCH FAIL") echo "BENCH FAIL: vectors $(VECTORS_ARGS) LANES=$(or $(SIM_LANES),2), log in $(VECTORS_LOG)"; exit 1;; \
+	  *) tail -5 $(VECTORS_LOG); echo "sim-vectors cannot run: exit $$status, log in $(VECTORS_LOG)"; exit 2;; \
 	esac
 
 # the netlist runs compiled: the event-driven run had not reached the first
