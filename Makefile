@@ -57,7 +57,8 @@ ci-place:
 
 ci-checks:
 	$(MAKE) --no-print-directory check-floorplan check-utilization check-rev2 STAGE=3_place
-	$(MAKE) --no-print-directory check-reset-tree check-reset-race
+	$(MAKE) --no-print-directory check-reset-tree check-reset-race check-vectors
+	$(MAKE) --no-print-directory check-lanes LANES_JOBS=7 CPUS=0-13
 	$(MAKE) --no-print-directory check-scripts-selftest check-coupling-selftest
 
 ci-equivalence: equivalence
@@ -122,7 +123,7 @@ checks-rev2: signoff-rev2 $(CELL_MODELS)
 	status=0; \
 	taskset -c $(REV2_CPUS) $(MAKE) $(OWN_CHECKS) CPUS=$(REV2_CPUS) VARIANT=rev2 SIGNOFF_RUN=$(SIGNOFF_DIR)/rev2 \
 	  GATING_VARIANT=rev2_eco checks-outline check-coupling check-macro-gating report-power-classes \
-	  checks-both check-reset-tree check-reset-race || status=1; \
+	  checks-both check-reset-tree check-reset-race check-vectors check-lanes || status=1; \
 	taskset -c $(REV2_CPUS) $(MAKE) $(OWN_CHECKS) CPUS=$(REV2_CPUS) check-macro-gating || status=1; \
 	exit $$status
 

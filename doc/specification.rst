@@ -599,7 +599,9 @@ block was planned at. The first synthesis (commit c14f089) put every lane
 count above that figure, from 59,150 cells at two lanes to 81,257 at six,
 because the Cholesky unit, the projection pipeline and the Gram write
 buffers hold more state than the plan assumed. The run record *First
-synthesis and the lane count* gives the table.
+synthesis and the lane count* gives the table. The RTL takes every count
+from 2 to 6, and ``make check-lanes`` runs the design's bench on the RTL
+at 3 to 6 lanes (``tb/README.rst``, Other LANES settings).
 
 Units
 =====

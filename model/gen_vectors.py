@@ -403,6 +403,69 @@ def saturation_set(rng):
             Report(grams, EDGE_SNR, EDGE_MASK, rank_limit=3)]
 
 
+# A rank-4 node takes the reciprocals of d_1 and d_2 from its parent's stack entry. The
+# reciprocal 2^31 / m of a mantissa m of 0x8000 is 0x10000 and needs all 17 bits of its field,
+# which happens only where d_2 is a power of two, or within 2^(e - 15) above 2^e for e > 15.
+
+def narrow_capacity(gram, snr, mask, precoder):
+    """Capacity of a rank-4 precoder whose fourth row takes the reciprocal of d_2 in 16 bits."""
+    mat = model.Matrix(gram, snr, mask)
+    l, i13, n = precoder
+    full = model.layers_of(4, l, i13, n)
+    cand = mat.root(4, l, n)
+    for level, (beam, cophase) in enumerate(full[1:], start=1):
+        if level == 3:
+            e, rm = cand["recips"][1]
+            cand = dict(cand, recips=[cand["recips"][0], (e, rm & 0xFFFF)] + cand["recips"][2:])
+        cand = mat.extend(4, cand, beam, cophase)
+    return cand["capacity"]
+
+
+def pivot_case(rng, exponent):
+    """A matrix and rank-4 SNR scale whose best precoder is of rank 4 with d_2 of mantissa
+    0x8000 and exponent e, where the 17th bit of that reciprocal changes the capacity."""
+    window = 1 << max(exponent - 15, 0)
+    while True:
+        gram = channel_gram(rng, rng.randint(4, 8), rng.uniform(8000, 32767),
+                            spread=rng.uniform(0.6, 1.0))
+        snr = [16, 16, 16, 4096]
+        l, i13, n = best_of(gram, snr)[3]
+        full = model.layers_of(4, l, i13, n)
+        mat = model.Matrix(gram, snr, 0xFFFF)
+
+        def d_2(scale):
+            mat.snr[3] = scale
+            return mat.extend(4, mat.root(4, l, n), *full[1])["d"][1]
+
+        # the lowest scale that lifts d_2 to 2^e, and the three above it
+        low, high = 1, 0xFFFF
+        if d_2(high) < (1 << exponent):
+            continue
+        while low < high:
+            middle = (low + high) // 2
+            if d_2(middle) >= (1 << exponent):
+                high = middle
+            else:
+                low = middle + 1
+        for scale in range(low, min(low + 4, 0x10000)):
+            if not (1 << exponent) <= d_2(scale) < (1 << exponent) + window:
+                continue
+            snr = [16, 16, 16, scale]
+            best = best_of(gram, snr)
+            if best[1] != 4 or best[3] != (l, i13, n):
+                continue
+            if narrow_capacity(gram, snr, 0xFFFF, best[3]) != best[0]:
+                return gram, snr
+
+
+def pivots_set(rng):
+    reports = []
+    for number, exponent in enumerate((13, 14, 15, 16, 17)):
+        gram, snr = pivot_case(rng, exponent)
+        reports.append(Report([gram], snr, prune_disable=number % 2))
+    return reports
+
+
 SETS = {
     "random": random_set,
     "ranks": ranks_set,
@@ -413,6 +476,7 @@ SETS = {
     "framing": framing_set,
     "bounds": bounds_set,
     "saturation": saturation_set,
+    "pivots": pivots_set,
 }
 
 

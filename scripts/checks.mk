@@ -36,7 +36,8 @@ DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 .PHONY: checks checks-outline check-floorplan check-utilization check-slvt check-gated check-rev2 check-clock-tree \
 	check-scan check-reset-x check-reset-race check-idle-power check-cells check-scripts-selftest report-hold-buffers report-hold-margin \
-	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks check-design-grade checks-both
+	check-handoff check-handoff-selftest check-reset-tree check-macro-clocks check-design-grade checks-both \
+	check-lanes check-vectors
 
 checks: checks-outline check-gated checks-both
 
@@ -133,6 +134,25 @@ check-reset-race: $(CELL_MODELS)
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-race SIM_SOURCES="$(DESIGN_RTL)" \
 	    SIM_CELLS="$(CELL_MODELS)" RACE_ARGS=+seed=$$seed RACE_LOG=$(CHECKS_DIR)/reset_race/seed$$seed.log || exit 1; \
 	done
+
+# The design's bench on the RTL built at LANES 3 to 6 (the design is built at
+# 2), every run of design.json at each. A run that fails must be listed in
+# tb/pending, and a listed run must fail (scripts/lanes_check.py).
+LANES_SET ?= 3 4 5 6
+LANES_JOBS ?= 4
+check-lanes: $(CELL_MODELS)
+	python3 scripts/lanes_check.py --lanes $(LANES_SET) --jobs $(LANES_JOBS) --out $(CHECKS_DIR)/lanes \
+	  SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)" CPUS=$(CPUS)
+
+# The vector sets that the design's bench does not read, through the vector
+# bench on the RTL, at two phases of reg_clk
+VECTOR_SETS := pivots
+check-vectors: $(CELL_MODELS)
+	@for set in $(VECTOR_SETS); do for seed in 1 2; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-vectors SIM_SOURCES="$(DESIGN_RTL)" \
+	    SIM_CELLS="$(CELL_MODELS)" VECTORS_ARGS="+set=$$set +seed=$$seed" \
+	    VECTORS_LOG=$(CHECKS_DIR)/vectors/$$set.seed$$seed.log || exit $$?; \
+	done; done
 
 # on the RTL, and on the layout's netlist with the kit's cell models
 check-reset-x: $(CELL_MODELS)
@@ -245,6 +265,20 @@ check-scripts-selftest: $(CELL_MODELS)
 	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-reset-race \
 	  SIM_SOURCES="$(subst rtl/register_port.sv,$(SELFTEST)/register_port_race.sv,$(DESIGN_RTL))" SIM_CELLS="$(CELL_MODELS)" \
 	  RACE_LOG=$(SELFTEST)/reset_race.log
+	$(EXPECT) pass python3 scripts/lanes_check.py --lanes 6 --first 1 --out $(SELFTEST)/lanes \
+	  SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)" CPUS=$(CPUS)
+	patch -s -o - rtl/projection_array.sv $(CASES)/projection_array_high_index.patch > $(SELFTEST)/projection_array_high_index.sv
+	$(EXPECT) fail python3 scripts/lanes_check.py --lanes 6 --first 1 --out $(SELFTEST)/lanes \
+	  SIM_SOURCES="$(subst rtl/projection_array.sv,$(SELFTEST)/projection_array_high_index.sv,$(DESIGN_RTL))" \
+	  SIM_CELLS="$(CELL_MODELS)" CPUS=$(CPUS)
+	$(EXPECT) fail python3 scripts/lanes_check.py --lanes 6 --first 1 --pending $(CASES)/lanes_pending_stale.txt \
+	  --out $(SELFTEST)/lanes SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)" CPUS=$(CPUS)
+	$(EXPECT) error python3 scripts/lanes_check.py --lanes 6 --first 1 --pending $(SELFTEST)/no_pending \
+	  --out $(SELFTEST)/lanes SIM_SOURCES="$(DESIGN_RTL)" SIM_CELLS="$(CELL_MODELS)" CPUS=$(CPUS)
+	patch -s -o - rtl/cholesky_update.sv $(CASES)/cholesky_update_reciprocal_bit.patch > $(SELFTEST)/cholesky_update_reciprocal_bit.sv
+	$(EXPECT) fail $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sim-vectors \
+	  SIM_SOURCES="$(subst rtl/cholesky_update.sv,$(SELFTEST)/cholesky_update_reciprocal_bit.sv,$(DESIGN_RTL))" \
+	  SIM_CELLS="$(CELL_MODELS)" VECTORS_ARGS="+set=pivots +seed=1" VECTORS_LOG=$(SELFTEST)/vectors.log
 
 # Hand-off views as a top level reads them. rev2's pins are held to the base
 # views, so base is checked first.
