@@ -106,3 +106,6 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 109,bc3126e,rev2_eco,make handoff on the layout of run 107 (LEF equal to 1.1's and pins to base; within 3.26 ps; pass),25.0,0,14.2,,,,,015_release_3.1.rst
 110,bc3126e,base_eco,make signoff-983 on the layout of run 106 (the 3.1 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),148.2,0,13.9,,,,,015_release_3.1.rst
 111,bc3126e,rev2_eco,make signoff-983 on the layout of run 107 (the 3.1 layout at 983.04 MHz; SIGNOFF PARTIAL; 8 timing checks passed),138.0,0,14.2,,,,,015_release_3.1.rst
+112,e2820fd,-,.ci/run in a fresh clone of e2820fd (empty HOME; bare environment; 10 of 10 steps passed in 999 s; check-lanes 47 of 48 runs pass with the listed miss LANES=4 +test=random +seed=11; check-vectors passes at two reg_clk phases; mutants 28 of 30 and 19 of 20),,,,,,,,016_lanes_and_pivots.rst
+113,e2820fd,-,make sim-bench with SIM_LANES on the RTL: 1060 runs of further seeds (test=random at 2 lanes: 10 of 340 fail; random stalls and starts at 2 to 6 lanes: 3 of 720 fail; every failure on gram_ready at edge 3),,,,,,,,016_lanes_and_pivots.rst
+114,e2820fd,-,each fault of record 016 applied as its patch: check-lanes at 6 lanes 0 of 12 runs pass; check-vectors fails all 5 words of pivots,,,,,,,,016_lanes_and_pivots.rst
