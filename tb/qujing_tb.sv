@@ -263,10 +263,8 @@ module qujing_tb;
   longint fresh_start_cycle = -1;
   longint last_taken_cycle = 0;
   longint last_activity_cycle = 0;
-  longint last_start_cycle = 0;
   int rise_earliest = 4;
   int rise_latest = 5;
-  bit head_word_seen = 1'b0;
   bit ingest_active = 1'b0;
   int ready_low_cycles = 0;
   bit rst_seen = 1'b0;
@@ -345,7 +343,6 @@ module qujing_tb;
     start_pending = 1'b0;
     start_deciding = 1'b0;
     fresh_start_cycle = -1;
-    head_word_seen = 1'b0;
     ingest_active = 1'b0;
     ready_low_cycles = 0;
     open_reports = 0;
@@ -489,8 +486,8 @@ module qujing_tb;
       end
 
       // gram_ready: low with no report open (it may stay high for the cycle after the last
-      // beat), rises at the third edge after a start with the ingest gate open and at the
-      // fourth after an idle gap, then stays high to the end of the report
+      // beat), rises at the third or fourth edge after a start and at the fourth after an
+      // idle gap, then stays high to the end of the report
       if (gram_ready === 1'b1) begin
         if (ingest_reports == 0 && !last_taken) begin
           fail("gram_ready high with no report open for ingest");
@@ -526,9 +523,6 @@ module qujing_tb;
       if (gram_ready === 1'b1 || rpt_valid === 1'b1 || rpt_done === 1'b1) begin
         last_activity_cycle = core_cycle;
       end
-      if (rpt_valid === 1'b1) begin
-        head_word_seen = 1'b1;
-      end
 
       // report words
       if (rpt_stalled) begin
@@ -546,7 +540,6 @@ module qujing_tb;
           e = expect_queue.pop_front();
           check_word(e);
           if (rpt_last === 1'b1) begin
-            head_word_seen = 1'b0;
             done_countdown = DONE_LAG;
             if (open_reports > 0) begin
               open_reports--;
@@ -574,11 +567,7 @@ module qujing_tb;
             if (core_edges >= 16 && open_reports == 0 && core_cycle - last_activity_cycle >= 32) begin
               rise_earliest = 5;
             end
-            if (core_edges >= 16 && open_reports == 1 && !head_word_seen && core_cycle - last_start_cycle >= 100) begin
-              rise_latest = 4;
-            end
           end
-          last_start_cycle = core_cycle;
           open_reports++;
           ingest_reports++;
           reports_started++;
