@@ -109,3 +109,5 @@ run,commit,variant,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utiliz
 112,e2820fd,-,.ci/run in a fresh clone of e2820fd (empty HOME; bare environment; 10 of 10 steps passed in 999 s; check-lanes 47 of 48 runs pass with the listed miss LANES=4 +test=random +seed=11; check-vectors passes at two reg_clk phases; mutants 28 of 30 and 19 of 20),,,,,,,,016_lanes_and_pivots.rst
 113,e2820fd,-,make sim-bench with SIM_LANES on the RTL: 1060 runs of further seeds (test=random at 2 lanes: 10 of 340 fail; random stalls and starts at 2 to 6 lanes: 3 of 720 fail; every failure on gram_ready at edge 3),,,,,,,,016_lanes_and_pivots.rst
 114,e2820fd,-,each fault of record 016 applied as its patch: check-lanes at 6 lanes 0 of 12 runs pass; check-vectors fails all 5 words of pivots,,,,,,,,016_lanes_and_pivots.rst
+115,69a1b2e,-,.ci/run in a fresh clone of 69a1b2e (empty HOME; bare environment; 10 of 10 steps passed in 1188 s; check-lanes 48 of 48 runs pass with nothing listed; check-vectors passes at two reg_clk phases; mutants 28 of 30 and 19 of 20),,,,,,,,017_bench_gram_ready.rst
+116,69a1b2e,-,make sim-bench with SIM_LANES on the RTL: the 1060 runs of run 113 again (test=random at 2 lanes: 340 of 340 pass; random stalls and starts at 2 to 6 lanes: 720 of 720 pass),,,,,,,,017_bench_gram_ready.rst
